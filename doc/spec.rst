@@ -1,0 +1,478 @@
+=====================================
+Despreader bank design specification
+=====================================
+
+The despreader bank despreads the multi-access return link of the ground
+terminal. It takes 32 antenna elements from the array front end, forms one beam
+per user, removes the carrier, correlates against each user's Gold code and
+sends one soft symbol per user and dump to the decoder. Four copies of one
+hardened partition, ``mar_despreader``, do the per-user signal processing. The
+top, ``mar_bank``, assembles samples, closes the carrier and code tracking loops
+of all users, adapts their weights, buffers symbols and holds the register port.
+
+The design is built on IHP SG13G2 with OpenROAD-flow-scripts through synthesis
+and our own Tcl stages after it. The ports, bus formats and register map are in
+the interface specification (``doc/interface.rst``). The review findings and
+their tests are in the design review table (``doc/design_review.rst``).
+
+Levels and sizes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Macros
+   * - top
+     - ``mar_bank``
+     - one
+     - 2 x 64x64 (loop filter, lock), 1 x 256x32 (symbols)
+   * - partition
+     - ``mar_despreader``
+     - ``u_desp_nw``, ``u_desp_sw``, ``u_desp_ne``, ``u_desp_se``
+     - 2 x 256x48 (weights), 1 x 64x64 (NCO state)
+
+Partition p (0 = nw, 1 = sw, 2 = ne, 3 = se) serves global users ``p*U`` to
+``p*U+U-1``. U is ``USERS_PER_PARTITION`` in ``mar_pkg``. It is 4, and 3 to 6
+are legal. Above 4 a partition holds a third 256x48 weight macro and six
+lanes. The top instantiates the partition with no parameter override.
+
+All macros sit behind wrappers (``mar_sram_256x48``, ``mar_sram_64x64``,
+``mar_sram_256x32``) with the BIST port tied off and ``A_DLY`` tied high. Clock
+gates (``mar_clock_gate``, on ``sg13g2_slgcp_1``) and synchronizers
+(``mar_sync``, ``mar_reset_sync``) also sit behind wrappers.
+
+Number formats
+==============
+
+Every value is two's complement unless it is called unsigned. ``>>>`` is an
+arithmetic right shift, ``sat_n`` clamps to the range of an n-bit signed value,
+and ``sgn(v)`` is +1 for v >= 0 and -1 otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - element x_e (e = 0 to 31)
+     - 4-bit I, 4-bit Q
+   * - weight w_e
+     - 12-bit I, 12-bit Q
+   * - lane product w_e * x_e
+     - 17-bit I and Q, exact
+   * - beamformed sample y
+     - 22-bit I and Q, exact
+   * - sine table entry
+     - 8-bit unsigned
+   * - rotated sample r
+     - 22-bit I and Q
+   * - correlator accumulator
+     - 33-bit, exact for 2046 samples
+   * - dump value
+     - 16-bit
+   * - carrier phase, code phase
+     - 32-bit unsigned, 29-bit unsigned fraction of a chip
+   * - carrier rate, code rate
+     - 29-bit signed, 29-bit unsigned
+   * - loop integrators
+     - 32-bit signed
+   * - symbol part
+     - 12-bit
+
+Frame schedule
+==============
+
+The core clock is 40 times the sample rate, so one 40-cycle frame holds one
+sample of all 32 elements. The partition splits the frame into U slots of
+``floor(40/U)`` cycles (10 at U = 4) and processes its local user s in slot s.
+All four partitions run the same slot at the same time, so one broadcast
+serves them.
+
+Broadcast
+---------
+
+The top sends the four beats of the current sample in every slot. At U = 3 and
+4 a beat goes out every two cycles (slot cycles 0, 2, 4 and 6). At U = 5 and 6
+a beat goes out every cycle (slot cycles 0 to 3). ``elem_valid`` marks each
+beat and ``elem_first`` marks beat 0 of slot 0, once a frame. The partition's
+frame cycle 0 is the cycle in which that beat stands in its input register.
+The partition re-aligns its frame counter at every ``elem_first`` and stays
+idle after frame cycle 39 until the next one.
+
+Beamforming
+-----------
+
+The beamformed sample of user s is
+
+    y = sum over e of w_e * x_e
+
+with plain complex products, I = wI*xI - wQ*xQ and Q = wI*xQ + wQ*xI. At
+U = 3 and 4, word k (k = 0 to 7) of weight macro m holds elements ``4k+2m`` and
+``4k+2m+1``, and the macro row is ``{s, set, k}`` (s*64 + set*8 + k). The
+weight reads take slot cycles 0 to 7, one word from each macro a cycle, for
+the four lanes. At U = 5 and 6 the store is packed densely: word w (0 to 15)
+of set ``(s, set)`` holds elements 2w and 2w+1, its global number is
+``g = (s*8 + set)*16 + w``, and it lies in row ``g div 3`` of macro
+``g mod 3``. Six lanes then read three words a cycle and rotate by the set's
+starting macro.
+
+Carrier NCO and rotator
+-----------------------
+
+The NCO macro (64x64) holds two words a user: the rate word in row 2s and the
+phase word in row 2s+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 63:32
+     - Bits 31:0
+   * - rate
+     - carrier rate, 29-bit signed in bits 60:32
+     - code rate, 29-bit unsigned in bits 28:0
+   * - phase
+     - carrier phase, 32-bit unsigned
+     - code phase fraction in bits 28:0, bits 31:29 zero
+
+In user s's slot the partition reads the rate word at slot cycle 0 and the
+phase word at cycle 1, advances both phases by one sample, and writes the
+phase word back whole at cycle 3. The sample of this slot uses the phases as
+read:
+
+    carrier' = carrier + sext32(carrier rate), modulo 2^32
+
+    code sum = code fraction + code rate (30 bits), carry = bit 29,
+    code fraction' = bits 28:0
+
+A rate update from the loop is one whole-word write in a free NCO cycle (2 and
+4 to 9 at U = 4). The phase advance of the slot in which a rate is written uses
+the old rate. The partition delivers every dump early enough that the updated
+rate is used from the user's next sample on (see Loop latency).
+
+The rotator multiplies y by exp(-j*theta), where theta = 2*pi*(q+0.5)/256 and
+q is bits 31:24 of the carrier phase. The quarter-wave table holds
+``T[i] = round(255*sin(2*pi*(i+0.5)/256))`` for i = 0 to 63. With quadrant
+``a = q[7:6]`` and index ``i = q[5:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - a
+     - cos
+     - sin
+   * - 0
+     - T[63-i]
+     - T[i]
+   * - 1
+     - -T[i]
+     - T[63-i]
+   * - 2
+     - -T[63-i]
+     - -T[i]
+   * - 3
+     - T[i]
+     - -T[63-i]
+
+    rI = (yI*cos + yQ*sin + 128) >>> 8
+
+    rQ = (yQ*cos - yI*sin + 128) >>> 8
+
+Both fit 22 bits because |yI| and |yQ| are at most 2^20 and the table at most
+255.
+
+Code generator and correlators
+------------------------------
+
+Each user has the standard preferred pair of 10-stage LFSRs. As vectors
+``g1[9:0]`` and ``g2[9:0]`` (bit 9 is stage 10) the chip bit is
+``g1[9] ^ g2[9]``, and one step is
+
+    g1 = {g1[8:0], g1[2] ^ g1[9]}
+
+    g2 = {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]}
+
+A chip bit of 0 is +1 and 1 is -1. The next chip is ``g1[8] ^ g2[8]``. When a
+user is enabled, g1 is loaded with all ones, g2 with the user's code seed, the
+previous chip with +1, the chip count and the accumulators with zero.
+
+The prompt chip c_P is the current chip. With the code fraction f as read,
+the early chip c_E is the next chip if f >= 2^28 and the current one
+otherwise, and the late chip c_L is the current chip if f >= 2^28 and the
+previous one otherwise. The six accumulators of the user add
+``c_E*r``, ``c_P*r`` and ``c_L*r`` in I and Q. When the advance carries, the
+previous chip takes the current chip and both registers step once.
+
+Dump
+----
+
+A dump ends with the sample whose advance carries and completes the user's
+programmed number of chips N (``DUMP_CHIPS``, 16 to 1023; smaller values act
+as 16). The accumulators, including that sample, are scaled by the user's
+``DUMP_SHIFT`` d (0 to 31) as
+
+    v = sat16((acc + 2^(d-1)) >>> d) for d >= 1, and v = sat16(acc) for d = 0
+
+and sent as two beats on ``dump_data``. The accumulators and chip count are
+then cleared. The first beat leaves the partition at a fixed cycle D after the
+start of the slot that processed the dump's last sample. D is at most 20 at
+every U (D = 19 at U = 4). A partition sends at most one dump a slot.
+
+Regressor snapshot
+------------------
+
+At the dump's last sample, the partition stores a sign snapshot of every
+element, despread and derotated there. For element e with sign bits of xI and
+xQ giving (a, b) = (sgn(xI), sgn(xQ)), the snapshot is first multiplied by
+c_P, then by j^-k, where k = (phase[31:30] + phase[29]) mod 4 is the nearest
+quadrant of the carrier phase as read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - r_e
+   * - 0
+     - (a, b)
+   * - 1
+     - (b, -a)
+   * - 2
+     - (-a, -b)
+   * - 3
+     - (-b, a)
+
+The snapshot of a user is held until that user's next dump.
+
+Weight writer
+-------------
+
+A weight-update command carries the signs of the decision error
+``e = (eI, eQ)`` and the step exponent mu. For each element the writer applies
+
+    w_e = sat12(w_e + 2^mu * (sgn(e) * conj(r_e)) / 2)
+
+in I and Q, where the product of the two sign pairs has parts in {-2, 0, 2}.
+This is the sign-sign LMS step for ``y = sum(w*x)``: the gradient of
+``|d - y|^2`` with respect to ``conj(w_e)`` is ``-e*conj(z_e)``, with z_e the
+despread, derotated element. The command is applied only if the user's
+``ADAPT`` bit is set.
+
+At U = 3 and 4 the writer owns slot cycles 8 and 9. It is pipelined across
+slots: cycle 8 reads word j+1 and cycle 9 writes word j, read one slot
+earlier. The update of user s starts in slot s (word 0 read at cycle 8) of the
+first frame in which the command has arrived, the writer is idle and no
+register access to the weights waits. Words 0 to 7 of both macros are then
+written in the following eight slots. With the update starting in frame m,
+the user's sample of frame ``m + floor((j+1)/U) + 1`` is the first to see word
+j. A new command for a user whose previous command has not started replaces
+it. At U = 5 the writer owns slot cycles 6 and 7, and at U = 6 the four idle
+cycles at the end of the frame (36 to 39).
+
+Top pipeline
+============
+
+Sample assembly
+---------------
+
+The front end delivers four 64-bit beats a sample on ``fe_beat`` with
+``fe_valid``, and ``fe_first`` on beat 0. The assembly buffer holds two
+samples. One is assembled while the other is broadcast. The frame counter
+starts on the first complete sample after ``CONTROL.RUN`` is set, and a frame
+starts every 40 cycles after that. At each frame start the top takes the
+oldest complete sample for broadcast and frees the buffer of the last frame.
+
+- Underrun: no complete sample at a frame start. The top broadcasts an
+  all-zero sample with normal frame timing, so every NCO and code advances
+  once, discards any partial sample, restarts assembly at the next
+  ``fe_first`` and sets ``STATUS.UNDERRUN``.
+- Overrun: a beat with ``fe_first`` while both buffers are held. The new
+  sample is dropped whole and ``STATUS.OVERRUN`` is set.
+- Framing: ``fe_first`` before four beats, or a beat without ``fe_first`` when
+  none is expected. The partial sample is dropped, the new ``fe_first`` starts
+  a sample, and ``STATUS.FRAMING`` is set.
+
+Clearing ``RUN`` drops the partial sample, lets the frame in progress finish
+and starts no new one.
+
+Tracking loop
+-------------
+
+One loop pipeline serves all 4U users. A dump enters a per-partition queue of
+U entries. The loop takes one dump every two cycles, lowest partition number
+first, reads the user's loop word and lock word from the two 64x64 macros, and
+computes
+
+    carrier discriminator Dc = PI * PQ (Costas)
+
+    code discriminator Dk = (EI^2 + EQ^2) - (LI^2 + LQ^2)
+
+From the gains in ``LOOP_GAINS`` (shift counts) and the integrators Ic and Ik
+of the loop word:
+
+    Ic' = sat32(Ic + (Dc >>> KI_CARRIER)),  carrier rate = sat29(Ic' + (Dc >>> KP_CARRIER))
+
+    Ik' = sat32(Ik + (Dk >>> KI_CODE)),  code rate = clamp(Ik' + (Dk >>> KP_CODE), 0, 2^29-1)
+
+If the user's ``TRACK_ENABLE`` bit is set, the loop word is written back and a
+rate update is sent. Otherwise neither happens, and the rates that software
+wrote stand.
+
+The lock word holds a 4-bit count L. If |PI| >= 2*|PQ| and
+|PI| >= ``LOCK_THRESHOLD``, L = min(L+1, 15), otherwise L = max(L-2, 0). The
+user is locked while L >= 8. The lock word is always written back.
+
+The decision is ``A*sgn(PI)`` in I and 0 in Q, with A from ``REFERENCE``. The
+error is ``eI = A*sgn(PI) - PI`` and ``eQ = -PQ``, and its signs go to the
+partition as a weight-update command with the exponent from ``ADAPT_STEP``.
+
+The symbol ``{locked, global user, PI12, PQ12}`` goes into the 256-entry
+symbol buffer, with ``P12 = sat12((P16 + 8) >>> 4)``. When the buffer is full
+the new symbol is dropped, ``SYMBOLS_DROPPED`` counts it and
+``STATUS.SYMBOL_OVERFLOW`` is set.
+
+The state is written 5 cycles after it is read, an odd distance, so that with
+one dump every two cycles a read and a write never meet in one cycle of a
+single-port macro.
+
+Loop latency
+------------
+
+Latency is counted from the clock edge at which a partition's output register
+launches the dump's first beat (edge 0) to the edge at which the new rates are
+written into that partition's NCO macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 1
+     - first dump beat captured at the top's port cluster
+   * - 2
+     - dump in the loop input register
+   * - 3
+     - state macros read (address sampled)
+   * - 4
+     - state words registered at the macro pins
+   * - 4 to 6
+     - discriminators, started on the beats at edge 3
+   * - 7
+     - loop filter results registered
+   * - 8
+     - state written back, rate update registered at the port cluster
+   * - 9
+     - rate update in the partition input register
+   * - 12 at most
+     - rate word written, after at most two busy NCO cycles
+
+The weight-update command follows the rate update one cycle later on the same
+bus.
+
+.. list-table:: Worst loop latency by U
+   :header-rows: 1
+
+   * - U
+     - Slot cycles
+     - Without contention
+     - With contention
+   * - 3
+     - 13
+     - 12
+     - 18 (four dumps in one slot, the last waits 6 cycles)
+   * - 4
+     - 10
+     - 12
+     - 18
+   * - 5
+     - 8
+     - 12
+     - 18 (four dumps take 8 cycles, exactly one slot)
+   * - 6
+     - 6
+     - 12
+     - 28 (the queue grows by 2 cycles a slot over six slots)
+
+At U = 3 to 5, D + 18 is below 40, so the new rate is always used from the
+user's next sample. At U = 6, when more than four dumps arrive within two
+slots, a rate can be used one sample later.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - core
+     - ``clk``
+     - 7.407 ns (135 MHz)
+     - 40 ns
+     - everything but the register port front end
+   * - register port
+     - ``reg_clk``
+     - 40 ns (25 MHz)
+     - 40 ns
+     - register port front end, asynchronous to ``clk``
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in both modes, with
+5% OCV derates. The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0)
+and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1), both timed at the slow
+corner (setup and hold) and the fast corner (hold).
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port front end. Both
+are active low, asserted asynchronously and released through a two-stage
+synchronizer in their own domain. Each partition synchronizes its ``rst_n``
+again, so a partition leaves reset up to two cycles after the top. This is
+harmless because a partition takes its frame timing from the first broadcast
+beat. With ``test_mode`` = 1 every asynchronous reset is driven straight from
+its pin.
+
+A core reset alone:
+
+- clears every register of the top's core and of the partitions, so frame
+  timing stops, every user is disabled, the queues, status and symbol buffer
+  pointers are empty and ``sym_valid`` falls;
+- leaves the contents of every SRAM macro undefined. A macro may be accessed
+  in the cycle in which the reset asserts, so a word can be corrupted.
+  Software must reload weights, NCO words and loop words before enabling a
+  user again;
+- gives no register acknowledge while it lasts. A register request pending at
+  the port completes after the core leaves reset, and a write is then applied.
+
+A register port reset alone:
+
+- clears the front end's request, acknowledge and read data, so ``reg_ack``
+  falls;
+- takes no new request until the core reports that the access in flight has
+  finished and its acknowledge is low. That answer is discarded, so the next
+  read never returns the previous read's data.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``rst_n``
+     - 8 ``clk`` cycles and 3 ``reg_clk`` cycles (120 ns)
+     - release of both synchronizer levels, and the register front end must
+       see the core's acknowledge and busy flag fall
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles (160 ns)
+     - a request raised just before the reset must reach the core and its busy
+       flag return through two synchronizer stages
+
+Floorplan and clocking
+======================
+
+The floorplan, power grid, clock trees and scan chains are derived in the
+floorplan notes (``doc/floorplan.rst``).
