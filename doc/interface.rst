@@ -224,6 +224,30 @@ in the first cycle without one.
      - read data 31:16
      - read data 15:0
 
+Symbol link
+===========
+
+A symbol moves when ``sym_valid`` and ``sym_ready`` are both high. While
+``sym_valid`` is high and ``sym_ready`` low, ``sym_data`` holds. Symbols leave
+in the order the loop takes the dumps: slot by slot, lowest partition first
+within a slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - locked
+   * - 30:29
+     - 0
+   * - 28:24
+     - global user
+   * - 23:12
+     - PI12
+   * - 11:0
+     - PQ12
+
 Update bus
 ==========
 

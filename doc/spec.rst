@@ -202,7 +202,8 @@ The prompt chip c_P is the current chip. With the code fraction f as read,
 the early chip c_E is the next chip if f >= 2^28 and the current one
 otherwise, and the late chip c_L is the current chip if f >= 2^28 and the
 previous one otherwise. The six accumulators of the user add
-``c_E*r``, ``c_P*r`` and ``c_L*r`` in I and Q. When the advance carries, the
+``c_E*r``, ``c_P*r`` and ``c_L*r`` in I and Q. They wrap at 33 bits,
+which no legal dump reaches. When the advance carries, the
 previous chip takes the current chip and both registers step once.
 
 Dump
@@ -264,7 +265,12 @@ slots: cycle 8 reads word j+1 and cycle 9 writes word j, read one slot
 earlier. The update of user s starts in slot s (word 0 read at cycle 8) of the
 first frame in which the command has arrived, the writer is idle and no
 register access to the weights waits. Words 0 to 7 of both macros are then
-written in the following eight slots. With the update starting in frame m,
+written in the following eight slots, so the writer is busy from slot S to
+S+8 and the next update can start at slot S+9. An idle writer serves the
+pending user whose slot comes first. ``ENABLE``, ``ADAPT`` and ``SET`` are
+read when an update starts, and a command for a user without ``ADAPT`` is
+dropped then. Each word uses the snapshot as it stands when the word is
+written. With the update starting in frame m,
 the user's sample of frame ``m + floor((j+1)/U) + 1`` is the first to see word
 j. A new command for a user whose previous command has not started replaces
 it. At U = 5 the writer owns slot cycles 6 and 7, and at U = 6 the four idle
@@ -315,6 +321,8 @@ of the loop word:
 
     Ik' = sat32(Ik + (Dk >>> KI_CODE)),  code rate = clamp(Ik' + (Dk >>> KP_CODE), 0, 2^29-1)
 
+The rate word that an update writes has bits 63:61 and 31:29 zero. The
+rounding add, the magnitudes, the error and Dk are computed at full width.
 If the user's ``TRACK_ENABLE`` bit is set, the loop word is written back and a
 rate update is sent. Otherwise neither happens, and the rates that software
 wrote stand.
