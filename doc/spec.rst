@@ -98,8 +98,11 @@ The top sends the four beats of the current sample in every slot. At U = 3 and
 a beat goes out every cycle (slot cycles 0 to 3). ``elem_valid`` marks each
 beat and ``elem_first`` marks beat 0 of slot 0, once a frame. The partition's
 frame cycle 0 is the cycle in which that beat stands in its input register.
-The partition re-aligns its frame counter at every ``elem_first`` and stays
-idle after frame cycle 39 until the next one.
+The partition re-aligns its frame counter at every ``elem_first``. Without
+one, the counter keeps running and the frame is empty: an empty frame reads
+and writes no NCO word, accumulates nothing and sends no dump, but the weight
+writer and register accesses go on in their usual cycles. Register accesses
+and weight updates therefore complete while frame timing is stopped.
 
 Beamforming
 -----------
@@ -299,8 +302,10 @@ oldest complete sample for broadcast and frees the buffer of the last frame.
   none is expected. The partial sample is dropped, the new ``fe_first`` starts
   a sample, and ``STATUS.FRAMING`` is set.
 
-Clearing ``RUN`` drops the partial sample, lets the frame in progress finish
-and starts no new one.
+Beats are taken only while ``RUN`` is set. Clearing ``RUN`` drops the partial
+sample, lets the frame in progress finish and starts no new one. Neither an
+underrun nor clearing ``RUN`` sets ``FRAMING``: the partial sample that they
+discard is not a framing error.
 
 Tracking loop
 -------------
