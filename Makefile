@@ -1,0 +1,33 @@
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+THREADS ?= 8
+SIGNOFF = signoff run -j $(THREADS)
+
+.PHONY: all ci bench model-check early early-despreader early-bank
+
+all: ci
+
+# CI
+# The README's test command: bench, model, own tests, flow to placement and early sign-off.
+ci: bench model-check ci-flow early
+
+# FUNCTION
+bench:
+	$(SIGNOFF) signoff/mar_bank.toml --only lock,design,bench --out build/signoff/bench
+
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+# EARLY SIGN-OFF
+early: early-despreader early-bank
+
+early-despreader: place-despreader
+	$(SIGNOFF) signoff/mar_despreader.toml --early build/mar_despreader/placed.odb --out build/signoff/early_despreader
+
+early-bank: synth-bank
+	$(SIGNOFF) signoff/mar_bank.toml --early build/mar_bank/synth.v --out build/signoff/early_bank
+
+include mk/flow.mk

@@ -1,0 +1,61 @@
+include = "signoff/mar_despreader.limits.toml"
+design = "designs/mar_despreader.json"
+patience = 4
+
+[files]
+synth = "build/mar_despreader/synth.v"
+odb = "build/mar_despreader/final.odb"
+gds = "build/mar_despreader/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mar_despreader.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mar_despreader.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# PORT BUDGETS
+# One set for all four placed contexts; the top's port clusters drive through
+# a buf_4 and load each output with about 20 fF.
+[[timing.port]]
+name = "elem_*"
+modes = ["func"]
+input_ns = [0.0, 4.81]
+
+[[timing.port]]
+name = "upd_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "dump_*"
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset from the top, asserted asynchronously and released through the partition's own synchronizer"
