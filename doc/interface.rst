@@ -292,7 +292,7 @@ Register port protocol
 The port uses a four-phase handshake on ``reg_clk``. The master drives
 ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``, and holds
 all of them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack``
-is high. The master then lowers ``reg_req``, the bank lowers ``reg_ack``, and
+is high after a read, and holds the last read's data after a write. The master then lowers ``reg_req``, the bank lowers ``reg_ack``, and
 the next request may start once ``reg_ack`` is low. An acknowledged write has
 been performed, and a read returns the value at the time of its access.
 
@@ -343,7 +343,7 @@ been performed, and a read returns the value at the time of its access.
    * - 0x009
      - ``SYMBOL_LEVEL``
      - RO
-     - [8:0] symbols in the buffer
+     - [8:0] symbols held, the output register included (at most 256)
    * - 0x00A
      - ``SYMBOLS_DROPPED``
      - RO, a write clears

@@ -287,25 +287,30 @@ Sample assembly
 
 The front end delivers four 64-bit beats a sample on ``fe_beat`` with
 ``fe_valid``, and ``fe_first`` on beat 0. The assembly buffer holds two
-samples. One is assembled while the other is broadcast. The frame counter
-starts on the first complete sample after ``CONTROL.RUN`` is set, and a frame
-starts every 40 cycles after that. At each frame start the top takes the
+samples. One is assembled while the other is broadcast. The first frame
+starts 4 cycles after the first sample completes with ``CONTROL.RUN`` set,
+and a frame starts every 40 cycles after that. The frame phase is not
+re-aligned later. At each frame start the top takes the
 oldest complete sample for broadcast and frees the buffer of the last frame.
 
 - Underrun: no complete sample at a frame start. The top broadcasts an
   all-zero sample with normal frame timing, so every NCO and code advances
-  once, discards any partial sample, restarts assembly at the next
-  ``fe_first`` and sets ``STATUS.UNDERRUN``.
+  once, and sets ``STATUS.UNDERRUN``. A sample still being assembled is kept
+  and goes out in the next frame once complete. A front end whose phase has
+  slipped against the frame timing therefore costs one zero sample and then
+  runs one frame later, and a sample that lost a beat is dropped by the
+  framing rule when the next ``fe_first`` arrives.
 - Overrun: a beat with ``fe_first`` while both buffers are held. The new
   sample is dropped whole and ``STATUS.OVERRUN`` is set.
 - Framing: ``fe_first`` before four beats, or a beat without ``fe_first`` when
   none is expected. The partial sample is dropped, the new ``fe_first`` starts
   a sample, and ``STATUS.FRAMING`` is set.
 
-Beats are taken only while ``RUN`` is set. Clearing ``RUN`` drops the partial
+Beats are taken only while ``RUN`` is set, and no status bit is raised
+while it is clear. The remaining beats of a sample dropped by overrun or
+framing are skipped without a further status bit. Clearing ``RUN`` drops the partial
 sample, lets the frame in progress finish and starts no new one. Neither an
-underrun nor clearing ``RUN`` sets ``FRAMING``: the partial sample that they
-discard is not a framing error.
+underrun nor clearing ``RUN`` sets ``FRAMING``.
 
 Tracking loop
 -------------
