@@ -127,7 +127,9 @@ Second reading
        a sample period passed, leaving codes half a chip behind.
      - medium
      - On underrun an all-zero sample is broadcast with normal frame timing,
-       and the partial sample is discarded.
+       so every NCO and code advances once. A sample still in assembly is
+       kept for the next frame rather than discarded, so that a front end
+       whose phase has slipped does not underrun in every frame.
      - bench run ``frontend``
    * - R2-5
      - An asynchronous core reset in mid-traffic changes macro pins inside
