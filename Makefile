@@ -31,3 +31,4 @@ early-bank: synth-bank
 	$(SIGNOFF) signoff/mar_bank.toml --early build/mar_bank/synth.v --out build/signoff/early_bank
 
 include mk/flow.mk
+include mk/tests.mk

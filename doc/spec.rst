@@ -222,7 +222,8 @@ as 16). The accumulators, including that sample, are scaled by the user's
 and sent as two beats on ``dump_data``. The accumulators and chip count are
 then cleared. The first beat leaves the partition at a fixed cycle D after the
 start of the slot that processed the dump's last sample. D is at most 20 at
-every U (D = 19 at U = 4). A partition sends at most one dump a slot.
+every U (D = 19 at U = 3 and 4, D = 17 at U = 5 and 6). A partition sends at
+most one dump a slot.
 
 Regressor snapshot
 ------------------

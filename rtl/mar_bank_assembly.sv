@@ -18,8 +18,8 @@ module mar_bank_assembly
   output logic        framing
 );
 
-  // The first frame is decided this many cycles after the sample that starts
-  // it is complete, so that later samples may arrive a few cycles late
+  // The first frame starts this many cycles after the sample that starts it
+  // is complete, so that later samples may arrive a few cycles late
   // (underrun) or early (overrun, with beats spread over the frame) without
   // an error.
   localparam int START_MARGIN = 4;
@@ -54,8 +54,9 @@ module mar_bank_assembly
   end
 
   // BUFFER STATE
-  logic [1:0] beat_count;     // next beat of the sample, 0 when a first beat is due
-  logic       storing;        // the sample in progress is being kept
+  logic [1:0] beat_count;     // next beat of the sample in progress, 0 when a first beat is due
+  logic       storing;        // the sample in progress is kept
+  logic       waiting;        // beats are skipped until the next first beat
   logic       fill_buffer;    // buffer of the sample in progress
   logic [1:0] ready;          // complete and waiting for a frame
   logic [1:0] shown;          // broadcast in the current frame
@@ -101,7 +102,7 @@ module mar_bank_assembly
       slot_cycle <= '0;
     end else if (start) begin
       running <= 1'b1;
-      frame_cycle <= 6'(FRAME_CYCLES - START_MARGIN);
+      frame_cycle <= 6'(FRAME_CYCLES - START_MARGIN + 1);   // start is seen a cycle after completion
     end else if (frame_end) begin
       running <= run;
       frame_live <= run;
@@ -123,28 +124,46 @@ module mar_bank_assembly
   end
 
   // ASSEMBLY
-  logic       keep;           // this beat is written into a buffer
-  logic       target;
-  logic       completes;
+  // A sample dropped by overrun or framing, a stray beat included, still has
+  // its beats counted, so that the rest of it is skipped without a further
+  // status bit. A sample in progress at an underrun is kept.
+  logic taken;                // a beat while RUN is set
+  logic stray;                // a beat without fe_first when none is expected
+  logic early_first;          // fe_first cuts a kept sample short
+  logic keep;                 // this beat is written into a buffer
+  logic target;
+  logic completes;
 
-  assign keep = beat_valid && run && (beat_first ? any_free : (storing && beat_count != 2'd0));
+  assign taken = beat_valid && run;
+  assign stray = taken && !beat_first && beat_count == 2'd0 && !waiting;
+  assign early_first = taken && beat_first && storing;
+  assign keep = taken && (beat_first ? any_free : storing);
   assign target = beat_first ? free_choice : fill_buffer;
-  assign completes = keep && !beat_first && beat_count == 2'd3 && !starve;
+  assign completes = keep && !beat_first && beat_count == 2'd3;
 
+  // Clearing RUN drops the sample in progress, and the beats after it are
+  // skipped until the next fe_first, since their place in a sample is unknown.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= '0;
       storing <= 1'b0;
+      waiting <= 1'b1;
       fill_buffer <= 1'b0;
-    end else begin
-      if (beat_valid && (beat_first || beat_count != 2'd0)) begin
-        beat_count <= beat_first ? 2'd1 : beat_count + 2'd1;
-      end
-      if (beat_valid && beat_first) begin
-        storing <= keep;
-        fill_buffer <= target;
-      end else if (completes || !run || starve) begin
-        storing <= 1'b0;
+    end else if (!run) begin
+      beat_count <= '0;
+      storing <= 1'b0;
+      waiting <= 1'b1;
+    end else if (beat_valid) begin
+      if (beat_first) begin
+        beat_count <= 2'd1;
+        storing <= any_free;
+        waiting <= 1'b0;
+        fill_buffer <= free_choice;
+      end else if (!waiting) begin
+        beat_count <= beat_count + 2'd1;
+        if (beat_count == 2'd3) begin
+          storing <= 1'b0;
+        end
       end
     end
   end
@@ -181,8 +200,8 @@ module mar_bank_assembly
       framing <= 1'b0;
     end else begin
       underrun <= starve;
-      overrun <= beat_valid && beat_first && run && !any_free;
-      framing <= beat_valid && run && (beat_first ? beat_count != 2'd0 : beat_count == 2'd0);
+      overrun <= taken && beat_first && !any_free;
+      framing <= stray || early_first;
     end
   end
 

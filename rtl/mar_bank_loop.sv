@@ -302,7 +302,7 @@ module mar_bank_loop
 
   // SYMBOL
   assign symbol_valid = stage_valid[6];
-  assign symbol_word = {2'b00, locked, stage_row[6], result_symbol_i, result_symbol_q};
+  assign symbol_word = {locked, 2'b00, stage_row[6], result_symbol_i, result_symbol_q};
 
   // LOOP FILTERS
   logic signed [31:0] carrier_integrator_next;

@@ -82,11 +82,13 @@ module mar_bank_register_port (
   end
 
   // READ DATA
+  // A write leaves the last read's data, which also keeps an answer discarded
+  // by a register port reset off the port.
   logic read_clk;
 
   mar_clock_gate u_read_gate (
     .clk(reg_clk),
-    .enable(finish),
+    .enable(finish && !held_write),
     .test_enable(test_enable),
     .gated_clk(read_clk)
   );

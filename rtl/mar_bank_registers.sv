@@ -104,7 +104,7 @@ module mar_bank_registers
   assign global_user = address[7:3];
   assign top_area = address < 12'h00b;
   assign state_area = address[11:8] == 4'h1 && global_user < 5'(USERS) && address[2:0] <= 3'd2;
-  assign user_area = address[11:9] == 3'b001;
+  assign user_area = address[11:9] == 3'b001 && address[3:0] <= 4'd5;
   assign weight_area = address[11:10] == 2'b10;
   assign partition = weight_area ? address[9:8] : address[8:7];
   assign local_user = weight_area ? address[7:5] : address[6:4];

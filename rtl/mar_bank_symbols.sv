@@ -8,7 +8,7 @@ module mar_bank_symbols (
   input  logic        sym_ready,
   output logic [31:0] sym_data,
   output logic        sym_valid,
-  output logic [8:0]  level,           // symbols held, delivered ones excluded
+  output logic [8:0]  level,           // symbols held, output entries included
   output logic        dropped,
   output logic        macro_enable,
   output logic        macro_write,

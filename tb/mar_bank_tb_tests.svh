@@ -643,8 +643,9 @@
       end
     join_none
 
-    wait (frames_sent >= 12);
-    reg_check(ADDRESS_STATUS, RUNNING | UNDERRUN, "design: sample assembly, underrun");
+    wait (frames_sent >= 26);
+    // each short sample waits through its underrun frames and is dropped by the next fe_first
+    reg_check(ADDRESS_STATUS, RUNNING | UNDERRUN | FRAMING, "design: sample assembly, underrun keeps the sample in assembly");
     reg_write(ADDRESS_STATUS, 32'h0000_010E);
     reg_check(ADDRESS_STATUS, RUNNING | UNDERRUN, "interface: STATUS is write-one-to-clear");
     wait (frames_sent >= 28);

@@ -1,0 +1,95 @@
+TESTS_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+# PATHS AND TOOLS
+TEST_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TEST_BUILD := $(TEST_PROJECT)/build
+TEST_THREADS ?= 3
+TEST_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+TEST_MODELS := $(TEST_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(TEST_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(TEST_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(TEST_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
+TEST_RTL_FILES := $(wildcard $(TEST_PROJECT)/rtl/*.sv)
+
+# The RTL files placed in folder $(1), package first. The names come from
+# rtl/, because a copy does not exist yet when the recipe is expanded.
+test_rtl = $(1)/mar_pkg.sv $(filter-out $(1)/mar_pkg.sv,$(patsubst $(TEST_PROJECT)/rtl/%,$(1)/%,$(sort $(TEST_RTL_FILES))))
+
+# The kit's SRAM models need FUNCTIONAL, and their timescale differs from the RTL's.
+TEST_VERILATOR = verilator --binary --timing --assert -DFUNCTIONAL --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  -j $(TEST_THREADS) --threads 1 -CFLAGS -O1
+
+# Run a bench binary, keep its log, and pass only on exit 0 with the pass line.
+# $(1) binary, $(2) log, $(3) pass line, $(4) wall-clock limit in seconds
+define test_run
+	@cd $(TEST_PROJECT) && timeout $(4) $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	  if [ $$status -ne 0 ] || ! grep -q '^$(3)' $(2); then echo "FAIL: $(notdir $(1)) exit $$status, see $(2)"; exit 1; fi
+endef
+
+.PHONY: tests test-latency test-latency-bad test-users test-users-bad
+
+tests: test-latency test-latency-bad test-users test-users-bad
+
+# LOOP LATENCY
+TEST_LATENCY := $(TEST_BUILD)/test_latency
+
+$(TEST_LATENCY)/obj/mar_latency_tb: $(TEST_RTL_FILES) $(TEST_PROJECT)/tests/mar_latency_tb.sv
+	@mkdir -p $(TEST_LATENCY)
+	@echo "verilator: latency bench, log in $(TEST_LATENCY)/build.log"
+	@cd $(TEST_PROJECT) && $(TEST_VERILATOR) --Mdir $(TEST_LATENCY)/obj --top-module mar_latency_tb -o mar_latency_tb \
+	  $(TEST_MODELS) $(call test_rtl,$(TEST_PROJECT)/rtl) tests/mar_latency_tb.sv > $(TEST_LATENCY)/build.log 2>&1 \
+	  || { tail -40 $(TEST_LATENCY)/build.log; echo "FAIL: latency bench does not build"; exit 1; }
+
+test-latency: $(TEST_LATENCY)/obj/mar_latency_tb
+	$(call test_run,$<,$(TEST_LATENCY)/run.log,LATENCY PASS,120)
+
+# The same run must fail with the bound without contention tightened to 10
+# cycles, one below the 11 that the design takes in its uncontended phase.
+test-latency-bad: $(TEST_LATENCY)/obj/mar_latency_tb
+	@cd $(TEST_PROJECT) && timeout 120 $< +quiet_limit=10 > $(TEST_LATENCY)/bad.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^LATENCY FAIL' $(TEST_LATENCY)/bad.log \
+	     && grep -q 'without contention, limit 10' $(TEST_LATENCY)/bad.log; then \
+	    echo "test-latency-bad: failed as expected with the bound at 10"; \
+	  else \
+	    cat $(TEST_LATENCY)/bad.log; echo "FAIL: the latency bench did not reject a bound of 10 cycles"; exit 1; \
+	  fi
+
+# USERS PER PARTITION
+# Each legal U is built from a copy of the RTL with the package constant
+# changed, so rtl/ itself is never touched.
+TEST_USERS := $(TEST_BUILD)/test_users
+TEST_USER_COUNTS := 3 4 5 6
+
+# Every U runs, and the target fails afterwards if any of them failed.
+test-users:
+	@failed=""; for count in $(TEST_USER_COUNTS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) test-users-u$$count || failed="$$failed $$count"; done; \
+	  if [ -n "$$failed" ]; then echo "FAIL: test-users at U =$$failed"; exit 1; fi; echo "test-users: U = $(TEST_USER_COUNTS) pass"
+
+# With every expected data bit inverted, the U = 4 run must fail on the symbol signs.
+test-users-bad: $(TEST_USERS)/u4/obj/mar_users_tb
+	@cd $(TEST_PROJECT) && timeout 60 $< +invert_expected > $(TEST_USERS)/bad.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^USERS FAIL' $(TEST_USERS)/bad.log && grep -q 'expected sign' $(TEST_USERS)/bad.log; then \
+	    echo "test-users-bad: failed as expected with inverted data bits"; \
+	  else \
+	    cat $(TEST_USERS)/bad.log; echo "FAIL: the users bench accepted inverted data bits"; exit 1; \
+	  fi
+
+$(TEST_USERS)/u%/obj/mar_users_tb: $(TEST_RTL_FILES) $(TEST_PROJECT)/tests/mar_users_tb.sv
+	@rm -rf $(TEST_USERS)/u$*/rtl
+	@mkdir -p $(TEST_USERS)/u$*/rtl
+	@cp $(TEST_RTL_FILES) $(TEST_USERS)/u$*/rtl/
+	@sed -i 's/\(localparam int USERS_PER_PARTITION = \)[0-9][0-9]*;/\1$*;/' $(TEST_USERS)/u$*/rtl/mar_pkg.sv
+	@grep -q 'localparam int USERS_PER_PARTITION = $*;' $(TEST_USERS)/u$*/rtl/mar_pkg.sv \
+	  || { echo "FAIL: USERS_PER_PARTITION not found in the copy of mar_pkg.sv"; exit 1; }
+	@echo "verilator: users bench at U = $*, log in $(TEST_USERS)/u$*/build.log"
+	@cd $(TEST_PROJECT) && $(TEST_VERILATOR) --Mdir $(TEST_USERS)/u$*/obj --top-module mar_users_tb -o mar_users_tb \
+	  $(TEST_MODELS) $(call test_rtl,$(TEST_USERS)/u$*/rtl) tests/mar_users_tb.sv > $(TEST_USERS)/u$*/build.log 2>&1 \
+	  || { tail -40 $(TEST_USERS)/u$*/build.log; echo "FAIL: users bench does not build at U = $*"; exit 1; }
+
+test-users-u%: $(TEST_USERS)/u%/obj/mar_users_tb
+	$(call test_run,$<,$(TEST_USERS)/u$*/run.log,USERS PASS,60)
+
+.DEFAULT_GOAL := $(TESTS_SAVED_GOAL)

@@ -1,0 +1,190 @@
+// Carrier wipe-off of the beamformed sample.
+module mar_desp_rotator
+  import mar_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset_n,
+  input  logic                          phase_ready,
+  input  logic [7:0]                    phase,                // carrier phase bits 31:24
+  input  logic                          sample_valid,
+  input  logic signed [SAMPLE_BITS-1:0] sample_i,
+  input  logic signed [SAMPLE_BITS-1:0] sample_q,
+  output logic                          rotated_valid,
+  output logic signed [SAMPLE_BITS-1:0] rotated_i,
+  output logic signed [SAMPLE_BITS-1:0] rotated_q
+);
+
+  localparam int SCALE_SHIFT = 8;
+  localparam int ROUNDING = 128;
+  localparam int PRODUCT_BITS = SAMPLE_BITS + SCALE_SHIFT;   // the sums fit, as |y| <= 2^20
+  localparam int PARTIAL_BITS = SAMPLE_BITS + 4;
+
+  logic [1:0] quadrant;
+  logic [5:0] index;
+  logic [7:0] sine_low;                                       // T[i]
+  logic [7:0] sine_high;                                      // T[63-i]
+  logic [7:0] cosine;                                         // magnitudes and signs
+  logic [7:0] sine;
+  logic       cosine_negative;
+  logic       sine_negative;
+  logic       cosine_product_negative;
+  logic       sine_product_negative;
+  logic [1:0][PARTIAL_BITS-1:0] i_cos;                        // partial magnitude products, high digit first
+  logic [1:0][PARTIAL_BITS-1:0] q_sin;
+  logic [1:0][PARTIAL_BITS-1:0] q_cos;
+  logic [1:0][PARTIAL_BITS-1:0] i_sin;
+  logic [PRODUCT_BITS-1:0] sum_constant_i;
+  logic [PRODUCT_BITS-1:0] sum_constant_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PRODUCT_BITS-1:0] sum_i;                             // bits below the scale shift round only
+  logic [PRODUCT_BITS-1:0] sum_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       product_valid;
+
+  // QUARTER-WAVE TABLE
+  // T[i] = round(255 * sin(2 * pi * (i + 0.5) / 256))
+  function automatic logic [7:0] quarter_sine(input logic [5:0] i);
+    case (i)
+      6'd0: quarter_sine = 8'd3;
+      6'd1: quarter_sine = 8'd9;
+      6'd2: quarter_sine = 8'd16;
+      6'd3: quarter_sine = 8'd22;
+      6'd4: quarter_sine = 8'd28;
+      6'd5: quarter_sine = 8'd34;
+      6'd6: quarter_sine = 8'd41;
+      6'd7: quarter_sine = 8'd47;
+      6'd8: quarter_sine = 8'd53;
+      6'd9: quarter_sine = 8'd59;
+      6'd10: quarter_sine = 8'd65;
+      6'd11: quarter_sine = 8'd71;
+      6'd12: quarter_sine = 8'd77;
+      6'd13: quarter_sine = 8'd83;
+      6'd14: quarter_sine = 8'd89;
+      6'd15: quarter_sine = 8'd95;
+      6'd16: quarter_sine = 8'd100;
+      6'd17: quarter_sine = 8'd106;
+      6'd18: quarter_sine = 8'd112;
+      6'd19: quarter_sine = 8'd117;
+      6'd20: quarter_sine = 8'd123;
+      6'd21: quarter_sine = 8'd128;
+      6'd22: quarter_sine = 8'd134;
+      6'd23: quarter_sine = 8'd139;
+      6'd24: quarter_sine = 8'd144;
+      6'd25: quarter_sine = 8'd149;
+      6'd26: quarter_sine = 8'd154;
+      6'd27: quarter_sine = 8'd159;
+      6'd28: quarter_sine = 8'd164;
+      6'd29: quarter_sine = 8'd169;
+      6'd30: quarter_sine = 8'd174;
+      6'd31: quarter_sine = 8'd178;
+      6'd32: quarter_sine = 8'd183;
+      6'd33: quarter_sine = 8'd187;
+      6'd34: quarter_sine = 8'd191;
+      6'd35: quarter_sine = 8'd195;
+      6'd36: quarter_sine = 8'd199;
+      6'd37: quarter_sine = 8'd203;
+      6'd38: quarter_sine = 8'd207;
+      6'd39: quarter_sine = 8'd210;
+      6'd40: quarter_sine = 8'd214;
+      6'd41: quarter_sine = 8'd217;
+      6'd42: quarter_sine = 8'd220;
+      6'd43: quarter_sine = 8'd223;
+      6'd44: quarter_sine = 8'd226;
+      6'd45: quarter_sine = 8'd229;
+      6'd46: quarter_sine = 8'd232;
+      6'd47: quarter_sine = 8'd234;
+      6'd48: quarter_sine = 8'd237;
+      6'd49: quarter_sine = 8'd239;
+      6'd50: quarter_sine = 8'd241;
+      6'd51: quarter_sine = 8'd243;
+      6'd52: quarter_sine = 8'd245;
+      6'd53: quarter_sine = 8'd247;
+      6'd54: quarter_sine = 8'd248;
+      6'd55: quarter_sine = 8'd249;
+      6'd56: quarter_sine = 8'd251;
+      6'd57: quarter_sine = 8'd252;
+      6'd58: quarter_sine = 8'd253;
+      6'd59: quarter_sine = 8'd253;
+      6'd60: quarter_sine = 8'd254;
+      6'd61: quarter_sine = 8'd255;
+      6'd62: quarter_sine = 8'd255;
+      6'd63: quarter_sine = 8'd255;
+    endcase
+  endfunction
+
+  assign quadrant = phase[7:6];
+  assign index = phase[5:0];
+  assign sine_low = quarter_sine(index);
+  assign sine_high = quarter_sine(~index);
+
+  always_ff @(posedge clk) begin
+    if (phase_ready) begin
+      cosine <= quadrant[0] ? sine_low : sine_high;
+      sine <= quadrant[0] ? sine_high : sine_low;
+      cosine_negative <= quadrant[0] ^ quadrant[1];
+      sine_negative <= quadrant[1];
+    end
+  end
+
+  // PRODUCTS
+  // Each product y * T is kept as two partial products, y * T[3:0] and
+  // y * T[7:4], to split the multiplier across the two stages. The signs
+  // are applied in the sums.
+  function automatic logic [PARTIAL_BITS-1:0] partial(input logic signed [SAMPLE_BITS-1:0] value, input logic [3:0] digit);
+    logic signed [PARTIAL_BITS-1:0] product;
+    product = value * signed'({1'b0, digit});
+    return product;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      i_cos <= {partial(sample_i, cosine[7:4]), partial(sample_i, cosine[3:0])};
+      q_sin <= {partial(sample_q, sine[7:4]), partial(sample_q, sine[3:0])};
+      q_cos <= {partial(sample_q, cosine[7:4]), partial(sample_q, cosine[3:0])};
+      i_sin <= {partial(sample_i, sine[7:4]), partial(sample_i, sine[3:0])};
+      cosine_product_negative <= cosine_negative;
+      sine_product_negative <= sine_negative;
+    end
+  end
+
+  // SUMS
+  // The signs move along with the products, as the next slot's phase may
+  // already be in at U = 6.
+  // rI = (yI*cos + yQ*sin + 128) >>> 8 and rQ = (yQ*cos - yI*sin + 128) >>> 8.
+  // A negative partial product is added inverted, with its one in the constant term.
+  function automatic logic [1:0][PRODUCT_BITS-1:0] signed_terms(input logic [1:0][PARTIAL_BITS-1:0] product, input logic negative);
+    signed_terms[1] = {(PRODUCT_BITS - 4)'(signed'(product[1])), 4'b0000} ^ {PRODUCT_BITS{negative}};
+    signed_terms[0] = PRODUCT_BITS'(signed'(product[0])) ^ {PRODUCT_BITS{negative}};
+  endfunction
+
+  assign sum_constant_i = PRODUCT_BITS'(ROUNDING) + PRODUCT_BITS'({cosine_product_negative, 1'b0}) + PRODUCT_BITS'({sine_product_negative, 1'b0});
+  assign sum_constant_q = PRODUCT_BITS'(ROUNDING) + PRODUCT_BITS'({cosine_product_negative, 1'b0}) + PRODUCT_BITS'({~sine_product_negative, 1'b0});
+
+  mar_desp_adder_tree #(.TERMS(5), .WIDTH(PRODUCT_BITS)) u_sum_i (
+    .term({signed_terms(i_cos, cosine_product_negative), signed_terms(q_sin, sine_product_negative), sum_constant_i}),
+    .sum(sum_i)
+  );
+
+  mar_desp_adder_tree #(.TERMS(5), .WIDTH(PRODUCT_BITS)) u_sum_q (
+    .term({signed_terms(q_cos, cosine_product_negative), signed_terms(i_sin, ~sine_product_negative), sum_constant_q}),
+    .sum(sum_q)
+  );
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      rotated_i <= sum_i[SCALE_SHIFT +: SAMPLE_BITS];
+      rotated_q <= sum_q[SCALE_SHIFT +: SAMPLE_BITS];
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      product_valid <= 1'b0;
+      rotated_valid <= 1'b0;
+    end else begin
+      product_valid <= sample_valid;
+      rotated_valid <= product_valid;
+    end
+  end
+
+endmodule
