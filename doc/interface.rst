@@ -229,8 +229,8 @@ Symbol link
 
 A symbol moves when ``sym_valid`` and ``sym_ready`` are both high. While
 ``sym_valid`` is high and ``sym_ready`` low, ``sym_data`` holds. Symbols leave
-in the order the loop takes the dumps: slot by slot, lowest partition first
-within a slot.
+in the order the loop takes the dumps: oldest first, and lowest partition
+first among dumps that arrived together.
 
 .. list-table::
    :header-rows: 1

@@ -317,9 +317,11 @@ Tracking loop
 -------------
 
 One loop pipeline serves all 4U users. A dump enters a per-partition queue of
-U entries. The loop takes one dump every two cycles, lowest partition number
-first, reads the user's loop word and lock word from the two 64x64 macros, and
-computes
+U entries. The loop takes one dump every two cycles, the oldest first and,
+among dumps that arrived in the same cycle, the lowest partition first. Age
+order keeps the contention bound below at U = 6, where a frame can bring more
+dumps than the loop takes in a slot. The loop reads the user's loop word and
+lock word from the two 64x64 macros, and computes
 
     carrier discriminator Dc = PI * PQ (Costas)
 
