@@ -428,7 +428,7 @@ module mar_bank
         direct <= '0;
         tracked <= '0;
       end else begin
-        direct <= {direct[7:1], dump_beat_valid[p] && dump_beat[p][63:61] == DUMP_KIND_FIRST && queue_take[p]};
+        direct <= {direct[7:1], dump_beat_valid[p] && dump_beat[p][63:61] == DUMP_KIND_FIRST && queue_take[p] && queue_first[p][50:48] == dump_beat[p][60:58]};
         tracked <= {tracked[0], track_enable[p * USERS_PER_PARTITION + 32'(user[5])]};
       end
     end

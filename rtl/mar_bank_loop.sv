@@ -53,21 +53,46 @@ module mar_bank_loop
   // ARBITRATION
   // A dump is never taken in the cycle after another, nor five cycles after
   // one, because that one's state write then uses the macro pins.
+  localparam int AGE_BITS = $clog2(3 * PARTITIONS * USERS_PER_PARTITION + 1);
+
   logic       issue_allowed;
   logic       issue;
   logic [1:0] winner;
   logic [50:0] winner_first;
   logic [2:0] winner_user;
   logic [4:0] winner_row;
+  logic [AGE_BITS-1:0]   head_age [PARTITIONS];
+  logic [PARTITIONS-1:0] oldest;
 
   assign issue_allowed = !stage_valid[2] && !stage_valid[6];
   assign issue = issue_allowed && |queue_ready;
+
+  // A queue shows its head age on the second fields whenever a dump can be
+  // issued, because it sends second beats only in the cycle after a take.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_age
+    assign head_age[p] = queue_second[p][AGE_BITS-1:0];
+  end
+
+  // oldest head, lowest partition among equal ages
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      oldest[p] = queue_ready[p];
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (q < p && queue_ready[q] && head_age[q] >= head_age[p]) begin
+          oldest[p] = 1'b0;
+        end
+        if (q > p && queue_ready[q] && head_age[q] > head_age[p]) begin
+          oldest[p] = 1'b0;
+        end
+      end
+    end
+  end
 
   always_comb begin
     winner = 2'd0;
     winner_first = queue_first[0];
     for (int p = PARTITIONS - 1; p >= 0; p--) begin
-      if (queue_ready[p]) begin
+      if (oldest[p]) begin
         winner = 2'(p);
         winner_first = queue_first[p];
       end
@@ -502,6 +527,13 @@ module mar_bank_loop
     register_access_free: assert ((state_grant && (issue || stage_valid[6])) !== 1'b1);
     state_read_pins: assert ((stage_valid[2] && read_pins_wrong) !== 1'b1);
     state_write_pins: assert ((stage_valid[7] && write_pins_wrong) !== 1'b1);
+    one_oldest: assert ((|queue_ready && !$onehot(oldest)) !== 1'b1);
+  end
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_age_check
+    always_ff @(posedge clk) begin
+      age_only_field: assert ((!stage_valid[2] && queue_ready[p] && queue_second[p][47:AGE_BITS] != '0) !== 1'b1);
+    end
   end
 
 endmodule
