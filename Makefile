@@ -11,7 +11,7 @@ all: ci
 
 # CI
 # The README's test command: bench, model, own tests, flow to placement and early sign-off.
-ci: bench model-check ci-flow early
+ci: bench model-check tests ci-flow early
 
 # FUNCTION
 bench:

@@ -30,7 +30,21 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "mar_despreader"
 lef = "build/mar_despreader/views/mar_despreader.lef"
 gds = "build/mar_despreader/final.gds"
-lib = { slow = "build/mar_despreader/views/mar_despreader_slow.lib", typical = "build/mar_despreader/views/mar_despreader_typical.lib", fast = "build/mar_despreader/views/mar_despreader_fast.lib" }
+lib = { slow = "build/mar_despreader/views/mar_despreader_slow.lib", typical = "build/mar_despreader/views/mar_despreader_typ.lib", fast = "build/mar_despreader/views/mar_despreader_fast.lib" }
+
+# SCAN PORT BUDGETS
+# Chain 4 is on reg_clk; the core chains take half the core period outside shift.
+[[timing.port]]
+name = ["scan_in[4]", "scan_out[4]"]
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
 
 # SCAN
 [[inserted]]

@@ -42,6 +42,18 @@ modes = ["func"]
 output_ns = [0.0, 3.3]
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20

@@ -1,0 +1,32 @@
+source $::env(PROJECT_DIR)/flow/libraries.tcl
+source $::env(PROJECT_DIR)/flow/checks.tcl
+read_db $::env(FLOW_IN)
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set corner $::env(FLOW_CORNERS)
+file mkdir $::env(FLOW_VIEWS)
+
+# TIMING VIEW
+# One corner in this session, so that the view gets that corner's own
+# clock-to-output. The SDC was read without driving cells, which the model
+# would otherwise count into every arc.
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner -library_name $::env(FLOW_DESIGN)_$corner \
+  -cell_name $::env(FLOW_DESIGN) $::env(FLOW_VIEWS)/$::env(FLOW_DESIGN)_$corner.lib
+
+# The model lists the supply ports as signal inputs, which the top's
+# netlist never connects, so they are taken out of the view.
+set path $::env(FLOW_VIEWS)/$::env(FLOW_DESIGN)_$corner.lib
+set file [open $path]
+set text [read $file]
+close $file
+regsub -all {\n\s*pin\("(VDD|VSS)"\) \{[^\}]*\}} $text {} text
+set file [open $path w]
+puts -nonewline $file $text
+close $file
+
+# ABSTRACT
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(FLOW_VIEWS)/$::env(FLOW_DESIGN).lef
+}
