@@ -115,10 +115,10 @@ Second reading
      - bench run ``saturation`` (long dump at full scale)
    * - R2-3
      - A register write to a phase word at slot cycle 2 of its own user is
-       overwritten by the write-back at cycle 3, and a register write to a
+       overwritten by the user's phase write-back, and a register write to a
        loop word between its read and write-back is lost.
      - high
-     - Register accesses to the NCO macro only in slot cycles 4 to 9, and
+     - Register accesses to the NCO macro only after the user's write-back (slot cycles 5 to 9), and
        register writes to a loop word held while that user's update is in
        flight.
      - bench run ``registers`` (phase and loop words written while running)

@@ -389,8 +389,10 @@ Unlisted addresses, and user numbers s >= U, read as zero and ignore writes.
      - ``CODE_PHASE``
      - phase word bits 31:0
 
-Setting ``ENABLE`` from 0 starts the user at its next slot, as the design
-specification describes. Clearing it stops the user: its slot then reads and
+Setting ``ENABLE`` from 0 loads the code generators from ``CODE_SEED`` as
+it stands when the write is performed and starts the user at the first slot
+that begins at least two cycles later. Other ``CONFIG`` changes take effect
+at the same point. Clearing it stops the user: its slot then reads and
 writes no NCO word, accumulates nothing and sends no dump. ``SET`` and the
 dump fields take effect at the user's next slot.
 
@@ -410,8 +412,9 @@ Where requests meet
        register write that waited with it stands until the next update.
        Otherwise the later write stands.
    * - register write of a phase word and the user's read-advance-write
-     - register accesses to the NCO macro use slot cycles 4 to 9 only, after
-       the write-back of cycle 3, so an acknowledged phase write is never
+     - register accesses to the NCO macro use slot cycles 5 to 9 only (or
+       any cycle of an empty frame), after the write-back of cycle 4, so an
+       acknowledged phase write is never
        overwritten by a write-back that was in flight.
    * - register access to the weights and the weight writer
      - a register access waits until the writer's update in progress has

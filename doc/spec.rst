@@ -99,10 +99,10 @@ a beat goes out every cycle (slot cycles 0 to 3). ``elem_valid`` marks each
 beat and ``elem_first`` marks beat 0 of slot 0, once a frame. The partition's
 frame cycle 0 is the cycle in which that beat stands in its input register.
 The partition re-aligns its frame counter at every ``elem_first``. Without
-one, the counter keeps running and the frame is empty: an empty frame reads
-and writes no NCO word, accumulates nothing and sends no dump, but the weight
-writer and register accesses go on in their usual cycles. Register accesses
-and weight updates therefore complete while frame timing is stopped.
+one, the partition is idle after frame cycle 39: it reads and writes no NCO
+word, accumulates nothing and sends no dump, an update in progress runs to its
+end one access at a time, and register accesses use any cycle. Register
+accesses and weight updates therefore complete while frame timing is stopped.
 
 Beamforming
 -----------
@@ -142,7 +142,9 @@ phase word in row 2s+1.
 
 In user s's slot the partition reads the rate word at slot cycle 0 and the
 phase word at cycle 1, advances both phases by one sample, and writes the
-phase word back whole at cycle 3. The sample of this slot uses the phases as
+phase word back whole at cycle 4. The macro output is registered at its pins,
+so the phase read at cycle 1 is available for the advance in cycle 3, and the
+write-back is three cycles after the read. The sample of this slot uses the phases as
 read:
 
     carrier' = carrier + sext32(carrier rate), modulo 2^32
@@ -150,8 +152,8 @@ read:
     code sum = code fraction + code rate (30 bits), carry = bit 29,
     code fraction' = bits 28:0
 
-A rate update from the loop is one whole-word write in a free NCO cycle (2 and
-4 to 9 at U = 4). The phase advance of the slot in which a rate is written uses
+A rate update from the loop is one whole-word write in a free NCO cycle (2, 3
+and 5 to 9 at U = 4). The phase advance of the slot in which a rate is written uses
 the old rate. The partition delivers every dump early enough that the updated
 rate is used from the user's next sample on (see Loop latency).
 
@@ -222,8 +224,8 @@ as 16). The accumulators, including that sample, are scaled by the user's
 and sent as two beats on ``dump_data``. The accumulators and chip count are
 then cleared. The first beat leaves the partition at a fixed cycle D after the
 start of the slot that processed the dump's last sample. D is at most 20 at
-every U (D = 19 at U = 3 and 4, D = 17 at U = 5 and 6). A partition sends at
-most one dump a slot.
+every U (D = 19 at U = 3 and 4, 18 at U = 5 and 17 at U = 6). A partition
+sends at most one dump a slot.
 
 Regressor snapshot
 ------------------
@@ -278,7 +280,11 @@ written. With the update starting in frame m,
 the user's sample of frame ``m + floor((j+1)/U) + 1`` is the first to see word
 j. A new command for a user whose previous command has not started replaces
 it. At U = 5 the writer owns slot cycles 6 and 7, and at U = 6 the four idle
-cycles at the end of the frame (36 to 39).
+cycles at the end of the frame (read at 36, write at 37, one group of three
+words a frame, cycles 38 and 39 left to register accesses). At U = 5 the
+first-frame rule above counts groups of three words, not single words.
+Register accesses to the weights use any cycle without a lane read while the
+writer is idle.
 
 Top pipeline
 ============
@@ -385,7 +391,9 @@ written into that partition's NCO macro.
      - state written back, rate update registered at the port cluster
    * - 9
      - rate update in the partition input register
-   * - 12 at most
+   * - 10
+     - rate word at the NCO macro pins
+   * - 11, 13 at most
      - rate word written, after at most two busy NCO cycles
 
 The weight-update command follows the rate update one cycle later on the same
@@ -396,28 +404,34 @@ bus.
 
    * - U
      - Slot cycles
+     - D
      - Without contention
      - With contention
    * - 3
      - 13
-     - 12
-     - 18 (four dumps in one slot, the last waits 6 cycles)
+     - 19
+     - 13
+     - 19 (four dumps in one slot, the last waits 6 cycles)
    * - 4
      - 10
-     - 12
-     - 18
+     - 19
+     - 11 (the update always arrives at the free slot cycle 8)
+     - 18 (measured: ranks 0 to 3 take 11, 15, 15 and 18)
    * - 5
      - 8
-     - 12
-     - 18 (four dumps take 8 cycles, exactly one slot)
+     - 18
+     - 13
+     - 18 (D chosen so that the fourth update misses the NCO reads)
    * - 6
      - 6
-     - 12
-     - 28 (the queue grows by 2 cycles a slot over six slots)
+     - 17
+     - 13
+     - 28 (the queue grows by 2 cycles a slot over six slots; 27 measured)
 
-At U = 3 to 5, D + 18 is below 40, so the new rate is always used from the
-user's next sample. At U = 6, when more than four dumps arrive within two
-slots, a rate can be used one sample later.
+Every bound is within the 16 cycles required without contention. At U = 3 to
+5, D plus the bound with contention is below 40, so the new rate is always
+used from the user's next sample. At U = 6, when more than four dumps arrive
+within two slots, a rate can be used one sample later.
 
 Clocks, resets and modes
 ========================

@@ -18,6 +18,7 @@ module mar_desp_rotator
   localparam int ROUNDING = 128;
   localparam int PRODUCT_BITS = SAMPLE_BITS + SCALE_SHIFT;   // the sums fit, as |y| <= 2^20
   localparam int PARTIAL_BITS = SAMPLE_BITS + 4;
+  localparam int LANE_READS = (WEIGHT_MACROS == 3) ? 6 : 8;    // the sample is complete LANE_READS + 5 cycles into the slot
 
   logic [1:0] quadrant;
   logic [5:0] index;
@@ -27,19 +28,30 @@ module mar_desp_rotator
   logic [7:0] sine;
   logic       cosine_negative;
   logic       sine_negative;
+
+  // operands of the second pair: yQ*cos and yI*sin
+  logic signed [SAMPLE_BITS-1:0] second_i;
+  logic signed [SAMPLE_BITS-1:0] second_q;
+  logic [7:0] second_cosine;
+  logic [7:0] second_sine;
+  logic       second_cosine_negative;
+  logic       second_sine_negative;
+
+  logic       first_pair;                                     // tokens: products of the pairs, then the sums
+  logic       second_pair;
+  logic       second_sum;
+  logic signed [SAMPLE_BITS-1:0] cosine_operand;
+  logic signed [SAMPLE_BITS-1:0] sine_operand;
+  logic [7:0] cosine_factor;
+  logic [7:0] sine_factor;
+  logic [1:0][PARTIAL_BITS-1:0] cosine_product;               // partial magnitude products, high digit first
+  logic [1:0][PARTIAL_BITS-1:0] sine_product;
   logic       cosine_product_negative;
   logic       sine_product_negative;
-  logic [1:0][PARTIAL_BITS-1:0] i_cos;                        // partial magnitude products, high digit first
-  logic [1:0][PARTIAL_BITS-1:0] q_sin;
-  logic [1:0][PARTIAL_BITS-1:0] q_cos;
-  logic [1:0][PARTIAL_BITS-1:0] i_sin;
-  logic [PRODUCT_BITS-1:0] sum_constant_i;
-  logic [PRODUCT_BITS-1:0] sum_constant_q;
+  logic [PRODUCT_BITS-1:0] sum_constant;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [PRODUCT_BITS-1:0] sum_i;                             // bits below the scale shift round only
-  logic [PRODUCT_BITS-1:0] sum_q;
+  logic [PRODUCT_BITS-1:0] sum;                               // bits below the scale shift round only
   /* verilator lint_on UNUSEDSIGNAL */
-  logic       product_valid;
 
   // QUARTER-WAVE TABLE
   // T[i] = round(255 * sin(2 * pi * (i + 0.5) / 256))
@@ -126,10 +138,40 @@ module mar_desp_rotator
     end
   end
 
+  // OPERANDS
+  // Two multipliers form yI*cos and yQ*sin in the first cycle, then yQ*cos
+  // and yI*sin. At U = 6 the sample and the phase of the next slot arrive in
+  // between, so the second pair's operands are held.
+  assign first_pair = sample_valid;
+
+  if (SLOT_CYCLES > LANE_READS) begin : gen_direct
+    assign second_i = sample_i;
+    assign second_q = sample_q;
+    assign second_cosine = cosine;
+    assign second_sine = sine;
+    assign second_cosine_negative = cosine_negative;
+    assign second_sine_negative = sine_negative;
+  end else begin : gen_held
+    always_ff @(posedge clk) begin
+      if (first_pair) begin
+        second_i <= sample_i;
+        second_q <= sample_q;
+        second_cosine <= cosine;
+        second_sine <= sine;
+        second_cosine_negative <= cosine_negative;
+        second_sine_negative <= sine_negative;
+      end
+    end
+  end
+
+  assign cosine_operand = second_pair ? second_q : sample_i;
+  assign sine_operand = second_pair ? second_i : sample_q;
+  assign cosine_factor = second_pair ? second_cosine : cosine;
+  assign sine_factor = second_pair ? second_sine : sine;
+
   // PRODUCTS
   // Each product y * T is kept as two partial products, y * T[3:0] and
-  // y * T[7:4], to split the multiplier across the two stages. The signs
-  // are applied in the sums.
+  // y * T[7:4], which splits the multiplier across two stages.
   function automatic logic [PARTIAL_BITS-1:0] partial(input logic signed [SAMPLE_BITS-1:0] value, input logic [3:0] digit);
     logic signed [PARTIAL_BITS-1:0] product;
     product = value * signed'({1'b0, digit});
@@ -137,19 +179,15 @@ module mar_desp_rotator
   endfunction
 
   always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      i_cos <= {partial(sample_i, cosine[7:4]), partial(sample_i, cosine[3:0])};
-      q_sin <= {partial(sample_q, sine[7:4]), partial(sample_q, sine[3:0])};
-      q_cos <= {partial(sample_q, cosine[7:4]), partial(sample_q, cosine[3:0])};
-      i_sin <= {partial(sample_i, sine[7:4]), partial(sample_i, sine[3:0])};
-      cosine_product_negative <= cosine_negative;
-      sine_product_negative <= sine_negative;
+    if (first_pair | second_pair) begin
+      cosine_product <= {partial(cosine_operand, cosine_factor[7:4]), partial(cosine_operand, cosine_factor[3:0])};
+      sine_product <= {partial(sine_operand, sine_factor[7:4]), partial(sine_operand, sine_factor[3:0])};
+      cosine_product_negative <= second_pair ? second_cosine_negative : cosine_negative;
+      sine_product_negative <= second_pair ? ~second_sine_negative : sine_negative;
     end
   end
 
   // SUMS
-  // The signs move along with the products, as the next slot's phase may
-  // already be in at U = 6.
   // rI = (yI*cos + yQ*sin + 128) >>> 8 and rQ = (yQ*cos - yI*sin + 128) >>> 8.
   // A negative partial product is added inverted, with its one in the constant term.
   function automatic logic [1:0][PRODUCT_BITS-1:0] signed_terms(input logic [1:0][PARTIAL_BITS-1:0] product, input logic negative);
@@ -157,33 +195,31 @@ module mar_desp_rotator
     signed_terms[0] = PRODUCT_BITS'(signed'(product[0])) ^ {PRODUCT_BITS{negative}};
   endfunction
 
-  assign sum_constant_i = PRODUCT_BITS'(ROUNDING) + PRODUCT_BITS'({cosine_product_negative, 1'b0}) + PRODUCT_BITS'({sine_product_negative, 1'b0});
-  assign sum_constant_q = PRODUCT_BITS'(ROUNDING) + PRODUCT_BITS'({cosine_product_negative, 1'b0}) + PRODUCT_BITS'({~sine_product_negative, 1'b0});
+  assign sum_constant = PRODUCT_BITS'(ROUNDING) + PRODUCT_BITS'({cosine_product_negative, 1'b0}) + PRODUCT_BITS'({sine_product_negative, 1'b0});
 
-  mar_desp_adder_tree #(.TERMS(5), .WIDTH(PRODUCT_BITS)) u_sum_i (
-    .term({signed_terms(i_cos, cosine_product_negative), signed_terms(q_sin, sine_product_negative), sum_constant_i}),
-    .sum(sum_i)
-  );
-
-  mar_desp_adder_tree #(.TERMS(5), .WIDTH(PRODUCT_BITS)) u_sum_q (
-    .term({signed_terms(q_cos, cosine_product_negative), signed_terms(i_sin, ~sine_product_negative), sum_constant_q}),
-    .sum(sum_q)
+  mar_desp_adder_tree #(.TERMS(5), .WIDTH(PRODUCT_BITS)) u_sum (
+    .term({signed_terms(cosine_product, cosine_product_negative), signed_terms(sine_product, sine_product_negative), sum_constant}),
+    .sum(sum)
   );
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      rotated_i <= sum_i[SCALE_SHIFT +: SAMPLE_BITS];
-      rotated_q <= sum_q[SCALE_SHIFT +: SAMPLE_BITS];
+    if (second_pair) begin
+      rotated_i <= sum[SCALE_SHIFT +: SAMPLE_BITS];
+    end
+    if (second_sum) begin
+      rotated_q <= sum[SCALE_SHIFT +: SAMPLE_BITS];
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      product_valid <= 1'b0;
+      second_pair <= 1'b0;
+      second_sum <= 1'b0;
       rotated_valid <= 1'b0;
     end else begin
-      product_valid <= sample_valid;
-      rotated_valid <= product_valid;
+      second_pair <= first_pair;
+      second_sum <= second_pair;
+      rotated_valid <= second_sum;
     end
   end
 

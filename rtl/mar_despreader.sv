@@ -21,7 +21,7 @@ module mar_despreader
 
   localparam int U = USERS_PER_PARTITION;
   localparam int M = WEIGHT_MACROS;
-  localparam int DUMP_OFFSET = (M == 3) ? 17 : 19;            // slot start to the first dump beat
+  localparam int DUMP_OFFSET = (U == 5) ? 18 : ((M == 3) ? 17 : 19);   // slot start to the first dump beat
 
   logic        reset_n;
   logic        test_enable;
