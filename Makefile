@@ -32,3 +32,13 @@ early-bank: synth-bank
 
 include mk/flow.mk
 include mk/tests.mk
+
+# LAYOUT PICTURES
+# Committed under runs/pictures, drawn from the placed databases.
+.PHONY: pictures
+pictures: runs/pictures/mar_despreader_placed.png runs/pictures/mar_bank_placed.png
+
+runs/pictures/%_placed.png: build/%/placed.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	mkdir -p build/pictures $(@D)
+	PICTURE_DB=$< PICTURE_BOXES=build/pictures/$*.boxes openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > build/pictures/$*.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd boxes=build/pictures/$*.boxes -rd out=$@ -rd width=460 -rd height=600
