@@ -1,0 +1,41 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow
+corner with 5% OCV and 0.22 ns setup uncertainty, with ideal clocks before
+the clock tree. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 2026-12-24 02:41, commit 12c05f7
+     - partition
+     - placement
+     - -0.50
+     - -42.4
+     - not judged (no tree)
+     - not run
+     - not run
+     - 484,173
+     - ``r01_trial_placement.rst``
+   * - 2026-12-24 02:41, commit 12c05f7
+     - top
+     - placement
+     - -1.22
+     - -94.3
+     - not judged (no tree)
+     - not run
+     - not run
+     - 528,649
+     - ``r01_trial_placement.rst``
