@@ -121,7 +121,7 @@ Second reading
      - Register accesses to the NCO macro only after the user's write-back (slot cycles 5 to 9), and
        register writes to a loop word held while that user's update is in
        flight.
-     - bench run ``registers`` (phase and loop words written while running)
+     - bench run ``register_race`` (phase and loop words written at every slot offset while their users run)
    * - R2-4
      - After an underrun the top and the partitions could disagree on whether
        a sample period passed, leaving codes half a chip behind.
@@ -130,7 +130,7 @@ Second reading
        so every NCO and code advances once. A sample still in assembly is
        kept for the next frame rather than discarded, so that a front end
        whose phase has slipped does not underrun in every frame.
-     - bench run ``frontend``
+     - bench run ``front_end``
    * - R2-5
      - An asynchronous core reset in mid-traffic changes macro pins inside
        their setup and hold window, so stored words can be corrupted while
@@ -138,7 +138,7 @@ Second reading
      - medium
      - A core reset disables every user and leaves macro contents undefined;
        software reloads them.
-     - bench run ``reset_core`` (users disabled after reset, reload before
+     - bench run ``core_reset`` (users disabled after reset, reload before
        enable)
    * - R2-6
      - A register port reset during a read can make the next read return the
@@ -147,4 +147,4 @@ Second reading
      - After a register port reset no request is taken until the core's
        access in flight has finished and its answer is discarded. Minimum
        reset lengths are specified.
-     - bench run ``reset_reg`` (a reset in each cycle of a transfer)
+     - bench run ``port_reset`` (a reset in each cycle of a transfer)

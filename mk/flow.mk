@@ -61,7 +61,7 @@ FLOW_$(1)_SYNTH_INPUTS = $$(FLOW_$(1)_RTL) $(FLOW_PROJECT)/flow/$($(1)_DESIGN).m
   $(FLOW_PROJECT)/flow/synthesis.mk $(FLOW_PROJECT)/constraints/$($(1)_DESIGN).sdc \
   $(call FLOW_BLOCK_LIBS,$(1),slow)
 
-build/$($(1)_DESIGN)/synth.inputs: flow-always
+build/$($(1)_DESIGN)/synth.inputs: flow-always | $(call FLOW_BLOCK_LIBS,$(1),slow) $(call FLOW_BLOCK_LEFS,$(1))
 	$$(call flow_inputs,$$@,$$(FLOW_$(1)_SYNTH_INPUTS),$(FLOW_RTL))
 
 build/$($(1)_DESIGN)/synth.v: build/$($(1)_DESIGN)/synth.inputs
@@ -79,7 +79,7 @@ endef
 # OPENROAD STAGES
 # $(1) level, $(2) stage, $(3) script, $(4) database read, $(5) further inputs
 define flow_stage
-build/$($(1)_DESIGN)/$(2).inputs: flow-always | $(4)
+build/$($(1)_DESIGN)/$(2).inputs: flow-always | $(4) $(call FLOW_BLOCK_LIBS,$(1),slow) $(call FLOW_BLOCK_LEFS,$(1))
 	$$(call flow_inputs,$$@,$(FLOW_PROJECT)/flow/$(3) $(FLOW_PROJECT)/flow/libraries.tcl \
 	  $(FLOW_PROJECT)/flow/checks.tcl $(FLOW_PROJECT)/constraints/$($(1)_DESIGN).sdc \
 	  $(4) $(5) $(call FLOW_BLOCK_LEFS,$(1)) $(call FLOW_BLOCK_LIBS,$(1),slow),$(call flow_env,$(1)))
