@@ -27,7 +27,7 @@ early: early-despreader early-bank
 early-despreader: place-despreader
 	$(SIGNOFF) signoff/mar_despreader.toml --early build/mar_despreader/placed.odb --out build/signoff/early_despreader
 
-early-bank: synth-bank
+early-bank: synth-bank abstract-despreader
 	$(SIGNOFF) signoff/mar_bank.toml --early build/mar_bank/synth.v --out build/signoff/early_bank
 
 include mk/flow.mk
