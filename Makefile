@@ -15,7 +15,7 @@ ci: bench model-check tests ci-flow early
 
 # FUNCTION
 bench:
-	$(SIGNOFF) signoff/mar_bank.toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) signoff/mar_bank.toml --only lock,design,bench,mutants --out build/signoff/bench
 
 model-check:
 	python3 model/test_model.py

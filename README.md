@@ -80,8 +80,8 @@ SG13G2 kit in `$PDK_ROOT`. The test command, which CI runs through
 
     make ci
 
-It runs the testbench through `signoff run signoff/mar_bank.toml --only
-lock,design,bench`, the model's self-checks and the check that the committed
+It runs the testbench and its mutants through `signoff run
+signoff/mar_bank.toml --only lock,design,bench,mutants`, the model's self-checks and the check that the committed
 cases are what the model generates, the own tests (`make tests`), the
 partition through placement with its checks and the floorplan check
 (`make ci-flow`), and `signoff run --early` on both levels. Other targets:
