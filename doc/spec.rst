@@ -44,6 +44,43 @@ All macros sit behind wrappers (``mar_sram_256x48``, ``mar_sram_64x64``,
 gates (``mar_clock_gate``, on ``sg13g2_slgcp_1``) and synchronizers
 (``mar_sync``, ``mar_reset_sync``) also sit behind wrappers.
 
+Sizing
+------
+
+We counted cells at the first synthesis of the partition for every legal U
+(Yosys ``synth`` to generic cells, macros and clock gates included, on the
+RTL of 2026-12-24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - U
+     - Users in the bank
+     - Generic cells
+     - Flip-flops
+   * - 3
+     - 12
+     - 19,554
+     - 3,277
+   * - 4
+     - 16
+     - 20,437
+     - 3,607
+   * - 5
+     - 20
+     - 26,631
+     - 4,373
+   * - 6
+     - 24
+     - 28,037
+     - 4,773
+
+Mapped to the kit's cells, U = 4 gives 27,862 cells (ORFS synthesis with the
+flow's settings), against the plan's 16,000. U = 3 comes nearest that
+estimate but serves only 12 users, below the 16 that the bank must track, so
+U stays at 4. The larger count comes mostly from the 33-bit correlators and
+the per-user state of four users, the lanes and the rotator.
+
 Number formats
 ==============
 
