@@ -172,6 +172,8 @@ module mar_bank
   assign scan_out = {1'b0, chain_se};
 
   // PORT CLUSTERS AND DUMP QUEUES
+  localparam int AGE_BITS = $clog2(3 * PARTITIONS * USERS_PER_PARTITION + 1);
+
   logic [PARTITIONS-1:0][63:0] dump_beat;
   logic [PARTITIONS-1:0]       dump_beat_valid;
   logic [PARTITIONS-1:0]       rate_valid;
@@ -180,8 +182,11 @@ module mar_bank
   logic [63:0]                 command_beat;
   logic [PARTITIONS-1:0]       register_valid;
   logic [63:0]                 register_beat;
-  logic [PARTITIONS-1:0]       queue_ready;
-  logic [PARTITIONS-1:0][50:0] queue_first;
+  logic [PARTITIONS-1:0]       queue_arrival;
+  logic [PARTITIONS-1:0][50:0] queue_arrival_fields;
+  logic [PARTITIONS-1:0]       queue_occupied;
+  logic [PARTITIONS-1:0][50:0] queue_head_fields;
+  logic [PARTITIONS-1:0][AGE_BITS-1:0] queue_head_age;
   logic [PARTITIONS-1:0][47:0] queue_second;
   logic [PARTITIONS-1:0]       queue_take;
 
@@ -204,15 +209,20 @@ module mar_bank
       .upd_valid(upd_valid[p])
     );
 
-    mar_bank_queue u_queue (
+    mar_bank_queue #(
+      .AGE_BITS(AGE_BITS)
+    ) u_queue (
       .clk(clk),
       .rst_n(core_rst_n),
       .test_enable(test_enable),
       .dump_beat(dump_beat[p]),
       .dump_beat_valid(dump_beat_valid[p]),
       .take(queue_take[p]),
-      .ready(queue_ready[p]),
-      .first_fields(queue_first[p]),
+      .arrival(queue_arrival[p]),
+      .arrival_fields(queue_arrival_fields[p]),
+      .occupied(queue_occupied[p]),
+      .head_fields(queue_head_fields[p]),
+      .head_age(queue_head_age[p]),
       .second_fields(queue_second[p])
     );
   end
@@ -239,12 +249,17 @@ module mar_bank
   logic        symbol_valid;
   logic [31:0] symbol_word;
 
-  mar_bank_loop u_loop (
+  mar_bank_loop #(
+    .AGE_BITS(AGE_BITS)
+  ) u_loop (
     .clk(clk),
     .rst_n(core_rst_n),
     .test_enable(test_enable),
-    .queue_ready(queue_ready),
-    .queue_first(queue_first),
+    .queue_arrival(queue_arrival),
+    .queue_arrival_fields(queue_arrival_fields),
+    .queue_occupied(queue_occupied),
+    .queue_head_fields(queue_head_fields),
+    .queue_head_age(queue_head_age),
     .queue_second(queue_second),
     .queue_take(queue_take),
     .kp_carrier(kp_carrier),
@@ -428,7 +443,7 @@ module mar_bank
         direct <= '0;
         tracked <= '0;
       end else begin
-        direct <= {direct[7:1], dump_beat_valid[p] && dump_beat[p][63:61] == DUMP_KIND_FIRST && queue_take[p] && queue_first[p][50:48] == dump_beat[p][60:58]};
+        direct <= {direct[7:1], dump_beat_valid[p] && dump_beat[p][63:61] == DUMP_KIND_FIRST && queue_take[p] && !queue_occupied[p]};
         tracked <= {tracked[0], track_enable[p * USERS_PER_PARTITION + 32'(user[5])]};
       end
     end

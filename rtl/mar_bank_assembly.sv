@@ -250,8 +250,16 @@ module mar_bank_assembly
     .gated_clk(broadcast_clk)
   );
 
+  // The beat is picked in each buffer first and the buffer last, so that the
+  // buffer select drives 64 inputs rather than 256.
+  logic [63:0] beat_choice [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_choice
+    assign beat_choice[b] = store[b][beat_index];
+  end
+
   always_ff @(posedge broadcast_clk) begin
-    elem_beat <= zero_frame ? '0 : store[shown_buffer][beat_index];
+    elem_beat <= zero_frame ? '0 : (shown_buffer ? beat_choice[1] : beat_choice[0]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,8 +5,10 @@ module mar_bank_discriminator (
   input  logic               product_enable,   // values valid
   input  logic               sum_enable,       // products valid
   input  logic [95:0]        values,           // PI, PQ, EI, EQ, LI, LQ
-  output logic signed [31:0] carrier,
-  output logic signed [32:0] code
+  output logic signed [15:0] carrier_high,     // Dc = carrier_high * 2^16 + carrier_low
+  output logic signed [19:0] carrier_low,
+  output logic signed [16:0] code_high,        // Dk = code_high * 2^16 + code_low
+  output logic signed [19:0] code_low
 );
 
   // Every 16-bit factor is split into a signed upper byte and an unsigned
@@ -58,8 +60,19 @@ module mar_bank_discriminator (
   end
 
   // PRODUCT SUMS
+  // Every term is cut at bit 16, and the lower and upper parts are summed
+  // apart. The lower sum keeps its carries in its upper four bits, so that
+  // the loop filter finishes the discriminator with one short addition.
   logic        sum_clk;
-  logic [30:0] square [4];                     // at most 2^30
+  logic [15:0] code_low_term [4][2];            // cross and lower byte product below bit 16
+  logic [16:0] code_high_term [4][2];           // upper byte squared and cross product above bit 16
+
+  for (genvar k = 0; k < 4; k++) begin : g_term
+    assign code_low_term[k][0] = {square_cross[k][6:0], 9'd0};
+    assign code_low_term[k][1] = square_low[k];
+    assign code_high_term[k][0] = 17'(square_high[k]);
+    assign code_high_term[k][1] = 17'($signed(square_cross[k][15:7]));
+  end
 
   mar_clock_gate u_sum_gate (
     .clk(clk),
@@ -69,16 +82,12 @@ module mar_bank_discriminator (
   );
 
   always_ff @(posedge sum_clk) begin
-    carrier <= (32'(carrier_high_high) <<< 16) + (32'(carrier_high_low) <<< 8)
-               + (32'(carrier_low_high) <<< 8) + 32'(carrier_low_low);
-    for (int k = 0; k < 4; k++) begin
-      square[k] <= 31'((32'(square_high[k]) << 16) + (32'(square_cross[k]) <<< 9) + 32'(square_low[k]));
-    end
+    carrier_low <= 20'(carrier_low_low) + 20'({carrier_high_low[7:0], 8'd0}) + 20'({carrier_low_high[7:0], 8'd0});
+    carrier_high <= carrier_high_high + 16'($signed(carrier_high_low[15:8])) + 16'($signed(carrier_low_high[15:8]));
+    code_low <= 20'(code_low_term[0][0]) + 20'(code_low_term[0][1]) + 20'(code_low_term[1][0]) + 20'(code_low_term[1][1])
+                - 20'(code_low_term[2][0]) - 20'(code_low_term[2][1]) - 20'(code_low_term[3][0]) - 20'(code_low_term[3][1]);
+    code_high <= code_high_term[0][0] + code_high_term[0][1] + code_high_term[1][0] + code_high_term[1][1]
+                 - code_high_term[2][0] - code_high_term[2][1] - code_high_term[3][0] - code_high_term[3][1];
   end
-
-  // CODE DISCRIMINATOR
-  // The difference of the power sums is left unregistered here and is
-  // registered by the loop filter after its gain shift.
-  assign code = 33'(square[0]) + 33'(square[1]) - 33'(square[2]) - 33'(square[3]);
 
 endmodule

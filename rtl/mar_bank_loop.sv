@@ -1,12 +1,17 @@
 // Shared carrier and code tracking loop with lock detector, decision error and symbol formation.
 module mar_bank_loop
   import mar_pkg::*;
-(
+#(
+  parameter int AGE_BITS = $clog2(3 * PARTITIONS * USERS_PER_PARTITION + 1)
+) (
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           test_enable,
-  input  logic [PARTITIONS-1:0]          queue_ready,
-  input  logic [PARTITIONS-1:0][50:0]    queue_first,
+  input  logic [PARTITIONS-1:0]          queue_arrival,
+  input  logic [PARTITIONS-1:0][50:0]    queue_arrival_fields,
+  input  logic [PARTITIONS-1:0]          queue_occupied,
+  input  logic [PARTITIONS-1:0][50:0]    queue_head_fields,
+  input  logic [PARTITIONS-1:0][AGE_BITS-1:0] queue_head_age,
   input  logic [PARTITIONS-1:0][47:0]    queue_second,
   output logic [PARTITIONS-1:0]          queue_take,
   input  logic [4:0]                     kp_carrier,
@@ -53,35 +58,50 @@ module mar_bank_loop
   // ARBITRATION
   // A dump is never taken in the cycle after another, nor five cycles after
   // one, because that one's state write then uses the macro pins.
-  localparam int AGE_BITS = $clog2(3 * PARTITIONS * USERS_PER_PARTITION + 1);
-
-  logic       issue_allowed;
-  logic       issue;
-  logic [1:0] winner;
-  logic [50:0] winner_first;
-  logic [2:0] winner_user;
-  logic [4:0] winner_row;
-  logic [AGE_BITS-1:0]   head_age [PARTITIONS];
+  logic                  issue_allowed;
+  logic                  issue;
+  logic [PARTITIONS-1:0] queue_ready;
   logic [PARTITIONS-1:0] oldest;
+  logic [1:0]            winner;
+  logic [50:0]           winner_first;
+  logic [2:0]            winner_user;
+  logic [4:0]            winner_row;
 
   assign issue_allowed = !stage_valid[2] && !stage_valid[6];
+  assign queue_ready = queue_occupied | queue_arrival;
   assign issue = issue_allowed && |queue_ready;
 
-  // A queue shows its head age on the second fields whenever a dump can be
-  // issued, because it sends second beats only in the cycle after a take.
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_age
-    assign head_age[p] = queue_second[p][AGE_BITS-1:0];
+  // HEAD ORDER
+  // The ages of every pair of queue heads are compared a cycle ahead. The
+  // result is exact whenever a dump can be issued, because no take happened
+  // in the cycle before, so heads changed only by arrival. An empty queue
+  // shows age zero, which orders an arrival of that cycle after every head
+  // already waiting.
+  logic [PARTITIONS-1:0][PARTITIONS-1:0] head_first;   // [q][p], q < p: head q goes before head p
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_first <= '0;
+    end else begin
+      for (int q = 0; q < PARTITIONS; q++) begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          head_first[q][p] <= q < p && queue_head_age[q] >= queue_head_age[p];
+        end
+      end
+    end
   end
 
-  // oldest head, lowest partition among equal ages
+  // OLDEST READY DUMP
+  // A dump that arrives in this cycle goes after every waiting head, and
+  // after the arrivals of lower partitions.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       oldest[p] = queue_ready[p];
       for (int q = 0; q < PARTITIONS; q++) begin
-        if (q < p && queue_ready[q] && head_age[q] >= head_age[p]) begin
+        if (q < p && queue_ready[q] && (!queue_occupied[p] || queue_occupied[q] && head_first[q][p])) begin
           oldest[p] = 1'b0;
         end
-        if (q > p && queue_ready[q] && head_age[q] > head_age[p]) begin
+        if (q > p && queue_occupied[q] && (!queue_occupied[p] || !head_first[p][q])) begin
           oldest[p] = 1'b0;
         end
       end
@@ -90,11 +110,11 @@ module mar_bank_loop
 
   always_comb begin
     winner = 2'd0;
-    winner_first = queue_first[0];
-    for (int p = PARTITIONS - 1; p >= 0; p--) begin
+    winner_first = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
       if (oldest[p]) begin
-        winner = 2'(p);
-        winner_first = queue_first[p];
+        winner = winner | 2'(p);
+        winner_first = winner_first | (queue_occupied[p] ? queue_head_fields[p] : queue_arrival_fields[p]);
       end
     end
   end
@@ -103,7 +123,7 @@ module mar_bank_loop
   assign winner_row = 5'(winner * USERS_PER_PARTITION) + 5'(winner_user);
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_take
-    assign queue_take[p] = issue && winner == 2'(p);
+    assign queue_take[p] = issue_allowed && oldest[p];
   end
 
   // TRACK ENABLES BY ROW
@@ -175,8 +195,10 @@ module mar_bank_loop
   end
 
   // DISCRIMINATORS
-  logic signed [31:0] carrier_discriminator;
-  logic signed [32:0] code_discriminator;
+  logic signed [15:0] carrier_high;
+  logic signed [19:0] carrier_low;
+  logic signed [16:0] code_high;
+  logic signed [19:0] code_low;
 
   mar_bank_discriminator u_discriminator (
     .clk(clk),
@@ -184,8 +206,10 @@ module mar_bank_loop
     .product_enable(stage_valid[3]),
     .sum_enable(stage_valid[4]),
     .values(values),
-    .carrier(carrier_discriminator),
-    .code(code_discriminator)
+    .carrier_high(carrier_high),
+    .carrier_low(carrier_low),
+    .code_high(code_high),
+    .code_low(code_low)
   );
 
   // PROMPT TERMS
@@ -343,7 +367,8 @@ module mar_bank_loop
     .test_enable(test_enable),
     .shift_enable(stage_valid[5]),
     .sum_enable(stage_valid[6]),
-    .discriminator(carrier_discriminator),
+    .discriminator_high(carrier_high),
+    .discriminator_low(carrier_low),
     .integrator(carrier_integrator),
     .integral_shift(ki_carrier),
     .proportional_shift(kp_carrier),
@@ -359,7 +384,8 @@ module mar_bank_loop
     .test_enable(test_enable),
     .shift_enable(stage_valid[5]),
     .sum_enable(stage_valid[6]),
-    .discriminator(code_discriminator),
+    .discriminator_high(code_high),
+    .discriminator_low(code_low),
     .integrator(code_integrator),
     .integral_shift(ki_code),
     .proportional_shift(kp_code),
@@ -530,9 +556,13 @@ module mar_bank_loop
     one_oldest: assert ((|queue_ready && !$onehot(oldest)) !== 1'b1);
   end
 
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_age_check
-    always_ff @(posedge clk) begin
-      age_only_field: assert ((!stage_valid[2] && queue_ready[p] && queue_second[p][47:AGE_BITS] != '0) !== 1'b1);
+  // The registered order must agree with the ages whenever it is used.
+  for (genvar q = 0; q < PARTITIONS; q++) begin : g_order_check
+    for (genvar p = q + 1; p < PARTITIONS; p++) begin : g_pair
+      always_ff @(posedge clk) begin
+        head_order_current: assert ((issue_allowed && queue_occupied[q] && queue_occupied[p]
+                                     && head_first[q][p] != (queue_head_age[q] >= queue_head_age[p])) !== 1'b1);
+      end
     end
   end
 

@@ -1,30 +1,31 @@
 // Dump queue of one partition in front of the shared tracking loop.
 module mar_bank_queue
   import mar_pkg::*;
-(
+#(
+  // A dump waits behind at most 4U - 1 others, taken at most three cycles
+  // apart, so its age stays below 12U and never reaches the largest count.
+  parameter int AGE_BITS = $clog2(3 * PARTITIONS * USERS_PER_PARTITION + 1)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic [63:0] dump_beat,
   input  logic        dump_beat_valid,
   input  logic        take,
-  output logic        ready,
-  output logic [50:0] first_fields,     // local user, PI, PQ, EI
-  output logic [47:0] second_fields     // EQ, LI, LQ the cycle after take, head age otherwise
+  output logic        arrival,          // first beat in the port cluster
+  output logic [50:0] arrival_fields,
+  output logic        occupied,
+  output logic [50:0] head_fields,      // local user, PI, PQ, EI
+  output logic [AGE_BITS-1:0] head_age,
+  output logic [47:0] second_fields     // EQ, LI, LQ the cycle after take
 );
 
   localparam int DEPTH = USERS_PER_PARTITION;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  // A dump waits behind at most 4U - 1 others, taken at most three cycles
-  // apart, so its age stays below 12U and never reaches the largest count.
-  localparam int AGE_BITS = $clog2(3 * PARTITIONS * DEPTH + 1);
-
   logic [2:0]  kind;
-  logic        arrival;
   logic        second_arrival;
-  logic [50:0] arrival_fields;
 
   assign kind = dump_beat[63:61];
   assign arrival = dump_beat_valid && kind == DUMP_KIND_FIRST;
@@ -44,14 +45,12 @@ module mar_bank_queue
   logic                    second_due;
   logic [DEPTH-1:0]        taken_slot;       // one-hot, entry taken in the last cycle
   logic                    taken_bypass;
-  logic                    age_shown;
   logic                    empty;
   logic                    bypass;
   logic                    pop;
   logic                    push;
 
-  assign empty = count == '0;
-  assign ready = !empty || arrival;
+  assign empty = !occupied;
   assign bypass = take && empty;
   assign pop = take && !empty;
   assign push = arrival && !bypass;
@@ -65,11 +64,14 @@ module mar_bank_queue
   // a register that reads zero while the queue is empty, so that the loop
   // compares ages straight from flops.
   logic [AGE_BITS-1:0] stamp_count;
-  logic [AGE_BITS-1:0] head_age;
   logic [AGE_BITS-1:0] next_age;
   logic [AGE_BITS-1:0] stamp_store [DEPTH];
+  logic                refill;             // the next entry becomes the head
+  logic                head_from_arrival;  // the arriving dump becomes the head
 
   assign next_age = stamp_count + 1'b1 - stamp_store[advance(read_pointer)];
+  assign refill = pop && count > COUNT_BITS'(1);
+  assign head_from_arrival = push && !refill && (empty || pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,9 +79,9 @@ module mar_bank_queue
       head_age <= '0;
     end else begin
       stamp_count <= stamp_count + 1'b1;
-      if (pop && count > COUNT_BITS'(1)) begin
+      if (refill) begin
         head_age <= next_age;
-      end else if (push && (empty || pop)) begin
+      end else if (head_from_arrival) begin
         head_age <= AGE_BITS'(1);
       end else if (empty || pop) begin
         head_age <= '0;
@@ -95,10 +97,10 @@ module mar_bank_queue
       write_pointer <= '0;
       count <= '0;
       second_target <= '0;
+      occupied <= 1'b0;
       second_due <= 1'b0;
       taken_slot <= '0;
       taken_bypass <= 1'b0;
-      age_shown <= 1'b0;
     end else begin
       if (pop) begin
         read_pointer <= advance(read_pointer);
@@ -112,8 +114,8 @@ module mar_bank_queue
         taken_slot[k] <= pop && read_pointer == POINTER_BITS'(k);
       end
       taken_bypass <= bypass;
-      age_shown <= !take;
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      occupied <= refill || push || occupied && !pop;
     end
   end
 
@@ -163,14 +165,28 @@ module mar_bank_queue
   end
 
   // HEAD
-  // The loop issues nothing in the cycle after a take, so the second fields
-  // carry the head age in every other cycle. They are an AND-OR of registered
-  // selects, which keeps the age short on its way into the arbitration.
-  assign first_fields = empty ? arrival_fields : first_store[read_pointer];
+  // The head's first fields are held in a register of their own, so that the
+  // loop selects among flops. Its data input depends only on the count, and
+  // the take reaches it only through the clock gate.
+  logic        head_clk;
+  logic [50:0] head_next;
 
+  assign head_next = (count > COUNT_BITS'(1)) ? first_store[advance(read_pointer)] : arrival_fields;
+
+  mar_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(refill || head_from_arrival),
+    .test_enable(test_enable),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_fields <= head_next;
+  end
+
+  // SECOND FIELDS
   always_comb begin
-    second_fields = {48{age_shown}} & 48'(head_age);
-    second_fields = second_fields | ({48{taken_bypass}} & dump_beat[47:0]);
+    second_fields = {48{taken_bypass}} & dump_beat[47:0];
     for (int k = 0; k < DEPTH; k++) begin
       second_fields = second_fields | ({48{taken_slot[k]}} & second_store[k]);
     end
@@ -180,6 +196,8 @@ module mar_bank_queue
   always_ff @(posedge clk) begin
     queue_never_overflows: assert ((push && !pop && count == COUNT_BITS'(DEPTH)) !== 1'b1);
     second_beat_follows: assert (((second_due || taken_bypass) && !second_arrival) !== 1'b1);
+    occupied_matches_count: assert ((occupied != (count != '0)) !== 1'b1);
+    head_matches_entry: assert ((occupied && head_fields != first_store[read_pointer]) !== 1'b1);
     head_age_matches_stamp: assert ((head_age != (empty ? '0 : stamp_count - stamp_store[read_pointer])) !== 1'b1);
     head_age_in_range: assert ((!empty && head_age == '1) !== 1'b1);
   end

@@ -262,8 +262,22 @@ module mar_bank_registers
   assign register_beat = write ? {UPDATE_KIND_WRITE, 3'd0, 10'd0, local_address, data}
                                : {UPDATE_KIND_READ, 3'd0, 10'd0, local_address, 16'd0, 12'd0, tag};
 
+  // The target partition is kept one-hot from the decode cycle on, so that
+  // the select of the four update buses starts at a flop.
+  logic [PARTITIONS-1:0] target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target <= '0;
+    end else if (access == DECODE) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        target[p] <= partition == 2'(p);
+      end
+    end
+  end
+
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_send
-    assign register_valid[p] = access == SEND && partition == 2'(p) && !loop_beat[p];
+    assign register_valid[p] = access == SEND && target[p] && !loop_beat[p];
   end
 
   // Bits 60:36 of an answer are zero or beyond the tag.
@@ -274,13 +288,11 @@ module mar_bank_registers
   logic answer_valid;
 
   always_comb begin
-    answer_beat = dump_beat[0];
-    answer_valid = dump_beat_valid[0];
-    for (int p = 1; p < PARTITIONS; p++) begin
-      if (partition == 2'(p)) begin
-        answer_beat = dump_beat[p];
-        answer_valid = dump_beat_valid[p];
-      end
+    answer_beat = '0;
+    answer_valid = 1'b0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      answer_beat = answer_beat | ({64{target[p]}} & dump_beat[p]);
+      answer_valid = answer_valid | (target[p] && dump_beat_valid[p]);
     end
   end
 

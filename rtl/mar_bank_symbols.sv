@@ -22,18 +22,24 @@ module mar_bank_symbols (
   localparam int OUTPUT_DEPTH = 3;
 
   // ACCEPTANCE
-  logic accept;
-  logic deliver;
+  // sym_ready arrives late in the cycle, so every register that depends on a
+  // delivery has both outcomes formed from flops and sym_ready picks one.
+  logic       accept;
+  logic       deliver;
+  logic [8:0] level_kept;
+  logic [8:0] level_delivered;
 
   assign accept = symbol_valid && level != 9'd256;
   assign deliver = sym_valid && sym_ready;
+  assign level_kept = level + 9'(accept);
+  assign level_delivered = level_kept - 9'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level <= '0;
       dropped <= 1'b0;
     end else begin
-      level <= level + 9'(accept) - 9'(deliver);
+      level <= deliver ? level_delivered : level_kept;
       dropped <= symbol_valid && !accept;
     end
   end
@@ -105,35 +111,43 @@ module mar_bank_symbols (
   end
 
   // OUTPUT ENTRIES
-  // Entry 0 drives the symbol port.
+  // Entry 0 drives the symbol port. A delivery shifts the entries down by one,
+  // and a word from the macro fills the first free entry after the shift.
   logic [31:0] entry [OUTPUT_DEPTH];
+  logic [31:0] entry_kept [OUTPUT_DEPTH];
+  logic [31:0] entry_shifted [OUTPUT_DEPTH];
   logic        push;
-  logic [1:0]  push_slot;
+  logic [1:0]  count_kept;
+  logic [1:0]  count_delivered;
 
   assign push = in_flight[2];
-  assign push_slot = output_count - 2'(deliver);
-
-  logic [1:0] output_next;
-
-  assign output_next = output_count + 2'(push) - 2'(deliver);
+  assign count_kept = output_count + 2'(push);
+  assign count_delivered = count_kept - 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_count <= '0;
       sym_valid <= 1'b0;
     end else begin
-      output_count <= output_next;
-      sym_valid <= output_next != 2'd0;
+      output_count <= deliver ? count_delivered : count_kept;
+      sym_valid <= deliver ? count_delivered != 2'd0 : count_kept != 2'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < OUTPUT_DEPTH; k++) begin
-      if (push && push_slot == 2'(k)) begin
-        entry[k] <= read_word;
-      end else if (deliver && k < OUTPUT_DEPTH - 1) begin
-        entry[k] <= entry[k+1];
-      end
+  for (genvar k = 0; k < OUTPUT_DEPTH; k++) begin : g_entry
+    logic [31:0] next_entry;
+
+    if (k < OUTPUT_DEPTH - 1) begin : g_shift
+      assign next_entry = entry[k+1];
+    end else begin : g_last
+      assign next_entry = entry[k];
+    end
+
+    assign entry_kept[k] = (push && output_count == 2'(k)) ? read_word : entry[k];
+    assign entry_shifted[k] = (push && output_count == 2'(k + 1)) ? read_word : next_entry;
+
+    always_ff @(posedge clk) begin
+      entry[k] <= deliver ? entry_shifted[k] : entry_kept[k];
     end
   end
 
