@@ -39,3 +39,13 @@ the clock tree. Area is the standard-cell area without macros.
      - not run
      - 528,649
      - ``r01_trial_placement.rst``
+   * - 2026-12-24 03:39, commit 6b75de5
+     - top
+     - placement
+     - -0.27
+     - -0.69
+     - -0.38 (no tree)
+     - not run
+     - not run
+     - see r02
+     - ``r02_top_timing.rst``
