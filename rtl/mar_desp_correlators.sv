@@ -19,6 +19,7 @@ module mar_desp_correlators
   output logic                                   bank_busy,
   // rotated sample
   input  logic                                   sample_ready,      // beamformed sample complete
+  input  logic                                   rotated_next,
   input  logic                                   rotated_valid,
   input  logic signed [SAMPLE_BITS-1:0]          rotated_i,
   input  logic signed [SAMPLE_BITS-1:0]          rotated_q,
@@ -57,6 +58,7 @@ module mar_desp_correlators
 
   // accumulators EI, EQ, PI, PQ, LI, LQ
   logic [U-1:0][5:0][A-1:0] accumulator;
+  logic [5:0][A-1:0]   taken;                                 // the recorded user's accumulators
   logic [5:0][A-1:0]   working;
   logic [5:0][A-1:0]   summed;
   logic [5:0][A-1:0]   accumulator_next;
@@ -64,10 +66,12 @@ module mar_desp_correlators
   logic [U-1:0]        accumulator_load;
   logic                dump_clock;
   logic                dump_load;
+  logic                sum_keep;                              // the sum goes back into the bank
 
   // sample record, then its copy for the correlation
   logic                early;
   logic                late;
+  logic [U-1:0]        record_select;                         // record_user, one-hot
   logic [2:0]          record_chips;                          // early, prompt, late
   logic [4:0]          record_shift;
   logic [2:0]          correlate_user;
@@ -128,6 +132,7 @@ module mar_desp_correlators
     if (!reset_n) begin
       record_valid <= 1'b0;
       record_user <= '0;
+      record_select <= U'(1);
       record_chips <= '0;
       record_dump <= 1'b0;
       record_shift <= '0;
@@ -135,6 +140,9 @@ module mar_desp_correlators
       record_valid <= phase_ready;
       if (phase_ready) begin
         record_user <= phase_user;
+        for (int u = 0; u < U; u++) begin
+          record_select[u] <= phase_user == 3'(u);
+        end
         record_chips <= {early, chip, late};
         record_dump <= code_carry & chips_complete;
         record_shift <= slot_shift;
@@ -173,19 +181,47 @@ module mar_desp_correlators
     .gated_clk(working_clock)
   );
 
+  // The banks are selected by a one-hot copy of the user, so that each
+  // select bit drives one AND term a bit instead of a tree of multiplexers.
+  always_comb begin
+    taken = '0;
+    for (int u = 0; u < U; u++) begin
+      if (record_select[u]) begin
+        taken = taken | accumulator[u];
+      end
+    end
+  end
+
+  // A chip of -1 is applied as acc - r = ~(~acc + r). The accumulator is
+  // inverted as it is taken out and the sum on the way back, so the chip sign
+  // never enters the carry chain.
   always_ff @(posedge working_clock) begin
-    working <= accumulator[record_user[INDEX_BITS-1:0]];
+    for (int c = 0; c < 3; c++) begin
+      working[2*c] <= taken[2*c] ^ {A{record_chips[2-c]}};
+      working[2*c+1] <= taken[2*c+1] ^ {A{record_chips[2-c]}};
+    end
   end
 
   for (genvar c = 0; c < 3; c++) begin : gen_chip
     logic negative;
 
     assign negative = correlate_chips[2-c];
-    assign summed[2*c] = negative ? working[2*c] - A'(rotated_i) : working[2*c] + A'(rotated_i);
-    assign summed[2*c+1] = negative ? working[2*c+1] - A'(rotated_q) : working[2*c+1] + A'(rotated_q);
+    assign summed[2*c] = (working[2*c] + A'(rotated_i)) ^ {A{negative}};
+    assign summed[2*c+1] = (working[2*c+1] + A'(rotated_q)) ^ {A{negative}};
   end
 
-  assign accumulator_next = (start_valid | correlate_dump) ? '0 : summed;
+  // A start clears a bank only in a cycle without a sum (see bank_busy), so
+  // the sum is kept exactly when it is not the last of a dump. That choice is
+  // registered a cycle ahead, as it fans out to every accumulator bit.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sum_keep <= 1'b0;
+    end else begin
+      sum_keep <= rotated_next & ~correlate_dump;
+    end
+  end
+
+  assign accumulator_next = sum_keep ? summed : '0;
 
   for (genvar u = 0; u < U; u++) begin : gen_accumulator
     assign accumulator_load[u] = (rotated_valid & (correlate_user == 3'(u))) | (start_valid & (start_user == 3'(u)));
@@ -227,6 +263,27 @@ module mar_desp_correlators
       dump_ready <= 1'b0;
     end else begin
       dump_ready <= dump_load;
+    end
+  end
+
+  // ASSERTIONS
+  // Checks start once the reset has been seen, so that an unknown start state is not judged.
+  logic checking;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // a user start never meets a sum, which the accumulator clear relies on
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (!(start_valid & rotated_valid));
+      assert (sum_keep == (rotated_valid & ~correlate_dump));
+      assert (record_select == U'(1) << record_user);
     end
   end
 

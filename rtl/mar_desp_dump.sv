@@ -21,6 +21,7 @@ module mar_desp_dump
   logic                dump_start;                            // values in, first beat to be shifted
   logic                shift_valid;
   logic                shift_second;
+  logic                shift_first;                           // first beat out, second group in
   logic [4:0]          shift_amount;
   logic [2:0][A-1:0]   selected;
   logic signed [A-1:0] shifted [3];
@@ -47,15 +48,18 @@ module mar_desp_dump
     if (!reset_n) begin
       shift_valid <= 1'b0;
       shift_second <= 1'b0;
+      shift_first <= 1'b0;
     end else begin
       shift_valid <= dump_start | (shift_valid & ~shift_second);
       shift_second <= shift_valid & ~shift_second;
+      shift_first <= dump_start;
     end
   end
 
   // SHIFT
   // The value is shifted by d - 1 here and the last bit is rounded off below.
-  assign selected = (shift_valid & ~shift_second) ? dump_value[2:0] : dump_value[5:3];
+  // The group select has a register of its own, as it fans out to 99 bits.
+  assign selected = shift_first ? dump_value[2:0] : dump_value[5:3];
   assign shift_amount = (dump_shift == 5'd0) ? 5'd0 : dump_shift - 5'd1;
 
   for (genvar v = 0; v < 3; v++) begin : gen_value
@@ -112,6 +116,25 @@ module mar_desp_dump
       end else if (answer_valid) begin
         dump_data <= answer_beat;
       end
+    end
+  end
+
+  // ASSERTIONS
+  // Checks start once the reset has been seen, so that an unknown start state is not judged.
+  logic checking;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // a dump starts only after the previous one has left
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (shift_first == (shift_valid & ~shift_second));
     end
   end
 

@@ -187,10 +187,12 @@ module mar_desp_lanes
   end
 
   // SAMPLE ACCUMULATION
+  // The first sum is chosen after the adder, which keeps the wide fanout of
+  // the first-read token off the carry chain.
   always_ff @(posedge clk) begin
     if (token[4]) begin
-      sample_i <= (token_first[4] ? '0 : sample_i) + SAMPLE_BITS'(lane_sum_i);
-      sample_q <= (token_first[4] ? '0 : sample_q) + SAMPLE_BITS'(lane_sum_q);
+      sample_i <= token_first[4] ? SAMPLE_BITS'(lane_sum_i) : sample_i + SAMPLE_BITS'(lane_sum_i);
+      sample_q <= token_first[4] ? SAMPLE_BITS'(lane_sum_q) : sample_q + SAMPLE_BITS'(lane_sum_q);
     end
   end
 

@@ -51,6 +51,7 @@ module mar_desp_nco
   logic        slot_read;
   logic        write_back;
   logic        free;
+  logic        rate_waiting;
   logic        rate_issue;
   logic        register_issue;
 
@@ -64,6 +65,9 @@ module mar_desp_nco
   // rate buffer
   logic [1:0]  rate_count;
   logic [1:0][RATE_ENTRY_BITS-1:0] rate_entry;
+  logic        rate_write_index;                              // entry for the next update
+  logic        rate_read_index;                               // oldest waiting entry
+  logic        rate_held;                                     // rate_count != 0, kept apart for the data selects
   logic [RATE_ENTRY_BITS-1:0] rate_incoming;
   logic [RATE_ENTRY_BITS-1:0] rate_source;
   logic        rate_pop;
@@ -83,14 +87,17 @@ module mar_desp_nco
   assign slot_read = slot_active & slot_enable & ((slot_cycle == 4'(RATE_READ_CYCLE)) | (slot_cycle == 4'(PHASE_READ_CYCLE)));
   assign write_back = phase_token[2];
   assign free = ~slot_read & ~write_back;
-  assign rate_issue = free & ((rate_count != 2'd0) | rate_valid);
+  assign rate_waiting = (rate_count != 2'd0) | rate_valid;
+  assign rate_issue = free & rate_waiting;
   assign register_issue = free & request_valid & ~rate_valid & (rate_count == 2'd0) & (~slot_active | (slot_cycle >= 4'(REGISTER_FIRST_CYCLE)));
   assign request_grant = register_issue;
 
   // RATE BUFFER
-  // Two entries hold updates that meet the busy cycles 0, 1 and 4.
+  // Two entries hold updates that meet the busy cycles 0, 1 and 4. Every
+  // update is written into the next entry, also one that issues at once, so
+  // that the entries load on the update alone and not on the slot timing.
   assign rate_incoming = {rate_user, rate_word};
-  assign rate_source = (rate_count != 2'd0) ? rate_entry[0] : rate_incoming;
+  assign rate_source = rate_held ? rate_entry[rate_read_index] : rate_incoming;
   assign rate_pop = rate_issue & (rate_count != 2'd0);
   assign rate_push = rate_valid & ~(rate_issue & (rate_count == 2'd0));
 
@@ -98,19 +105,18 @@ module mar_desp_nco
     if (!reset_n) begin
       rate_count <= '0;
       rate_entry <= '0;
+      rate_write_index <= 1'b0;
+      rate_read_index <= 1'b0;
+      rate_held <= 1'b0;
     end else begin
       rate_count <= rate_count + 2'(rate_push) - 2'(rate_pop);
-      if (rate_pop) begin
-        rate_entry[0] <= (rate_count == 2'd2) ? rate_entry[1] : rate_incoming;
-        if (rate_push) begin
-          rate_entry[1] <= rate_incoming;
-        end
-      end else if (rate_push) begin
-        if (rate_count == 2'd0) begin
-          rate_entry[0] <= rate_incoming;
-        end else begin
-          rate_entry[1] <= rate_incoming;
-        end
+      rate_held <= (rate_count + 2'(rate_push) - 2'(rate_pop)) != 2'd0;
+      if (rate_valid) begin
+        rate_entry[rate_write_index] <= rate_incoming;
+        rate_write_index <= ~rate_write_index;
+      end
+      if (rate_issue) begin
+        rate_read_index <= ~rate_read_index;
       end
     end
   end
@@ -120,6 +126,8 @@ module mar_desp_nco
   assign code_sum = {1'b0, nco_word[28:0]} + {1'b0, code_rate};
 
   // PORT
+  // The data word is chosen without the slot reads, which never write, to
+  // keep the slot timing off the 64 data selects.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       port_enable <= 1'b0;
@@ -135,17 +143,21 @@ module mar_desp_nco
       port_mask_low <= 1'b1;
       if (write_back) begin
         port_address <= {2'b00, phase_token_user[2], 1'b1};
-        port_data <= {carrier_next, 3'b000, code_sum[28:0]};
       end else if (slot_read) begin
         port_address <= {2'b00, slot_user, slot_cycle[0]};
       end else if (rate_issue) begin
         port_address <= {2'b00, rate_source[RATE_ENTRY_BITS-1 -: 3], 1'b0};
-        port_data <= {3'b000, rate_source[2*RATE_BITS-1 -: RATE_BITS], 3'b000, rate_source[RATE_BITS-1:0]};
       end else if (register_issue) begin
         port_address <= request_row;
-        port_data <= {request_data, request_data};
         port_mask_high <= request_high;
         port_mask_low <= ~request_high;
+      end
+      if (write_back) begin
+        port_data <= {carrier_next, 3'b000, code_sum[28:0]};
+      end else if (rate_waiting) begin
+        port_data <= {3'b000, rate_source[2*RATE_BITS-1 -: RATE_BITS], 3'b000, rate_source[RATE_BITS-1:0]};
+      end else begin
+        port_data <= {request_data, request_data};
       end
     end
   end
@@ -273,6 +285,8 @@ module mar_desp_nco
       end
       // a rate update waits at most two busy cycles
       assert (!(rate_push & (rate_count == 2'd2) & ~rate_pop));
+      assert ((rate_count == 2'd1) == (rate_write_index != rate_read_index));
+      assert (rate_held == (rate_count != 2'd0));
       if (rate_count != 2'd0) begin
         assert (rate_wait[0] <= 2'd2);
       end

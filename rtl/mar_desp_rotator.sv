@@ -9,6 +9,7 @@ module mar_desp_rotator
   input  logic                          sample_valid,
   input  logic signed [SAMPLE_BITS-1:0] sample_i,
   input  logic signed [SAMPLE_BITS-1:0] sample_q,
+  output logic                          rotated_next,         // rotated_valid in the next cycle
   output logic                          rotated_valid,
   output logic signed [SAMPLE_BITS-1:0] rotated_i,
   output logic signed [SAMPLE_BITS-1:0] rotated_q
@@ -29,25 +30,23 @@ module mar_desp_rotator
   logic       cosine_negative;
   logic       sine_negative;
 
-  // operands of the second pair: yQ*cos and yI*sin
+  // operands of the second pair: yI*sin and yQ*cos
   logic signed [SAMPLE_BITS-1:0] second_i;
   logic signed [SAMPLE_BITS-1:0] second_q;
-  logic [7:0] second_cosine;
-  logic [7:0] second_sine;
-  logic       second_cosine_negative;
-  logic       second_sine_negative;
 
   logic       first_pair;                                     // tokens: products of the pairs, then the sums
   logic       second_pair;
   logic       second_sum;
-  logic signed [SAMPLE_BITS-1:0] cosine_operand;
-  logic signed [SAMPLE_BITS-1:0] sine_operand;
-  logic [7:0] cosine_factor;
-  logic [7:0] sine_factor;
-  logic [1:0][PARTIAL_BITS-1:0] cosine_product;               // partial magnitude products, high digit first
-  logic [1:0][PARTIAL_BITS-1:0] sine_product;
-  logic       cosine_product_negative;
-  logic       sine_product_negative;
+  logic signed [SAMPLE_BITS-1:0] in_phase_operand;            // yI, then yI again
+  logic signed [SAMPLE_BITS-1:0] quadrature_operand;          // yQ, then yQ again
+  logic [7:0] in_phase_factor;                                // cos, then sin
+  logic [7:0] quadrature_factor;                              // sin, then cos
+  logic       in_phase_negative;
+  logic       quadrature_negative;
+  logic [1:0][PARTIAL_BITS-1:0] in_phase_product;             // partial products, high digit first, inverted when negative
+  logic [1:0][PARTIAL_BITS-1:0] quadrature_product;
+  logic       in_phase_product_negative;
+  logic       quadrature_product_negative;
   logic [PRODUCT_BITS-1:0] sum_constant;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [PRODUCT_BITS-1:0] sum;                               // bits below the scale shift round only
@@ -139,66 +138,72 @@ module mar_desp_rotator
   end
 
   // OPERANDS
-  // Two multipliers form yI*cos and yQ*sin in the first cycle, then yQ*cos
-  // and yI*sin. At U = 6 the sample and the phase of the next slot arrive in
-  // between, so the second pair's operands are held.
+  // One multiplier takes yI and the other yQ. They form yI*cos and yQ*sin in
+  // the first cycle, then yI*sin and yQ*cos. At U = 6 the sample and the
+  // phase of the next slot arrive in between, so the second pair's operands
+  // are held.
   assign first_pair = sample_valid;
 
   if (SLOT_CYCLES > LANE_READS) begin : gen_direct
     assign second_i = sample_i;
     assign second_q = sample_q;
-    assign second_cosine = cosine;
-    assign second_sine = sine;
-    assign second_cosine_negative = cosine_negative;
-    assign second_sine_negative = sine_negative;
   end else begin : gen_held
     always_ff @(posedge clk) begin
       if (first_pair) begin
         second_i <= sample_i;
         second_q <= sample_q;
-        second_cosine <= cosine;
-        second_sine <= sine;
-        second_cosine_negative <= cosine_negative;
-        second_sine_negative <= sine_negative;
       end
     end
   end
 
-  assign cosine_operand = second_pair ? second_q : sample_i;
-  assign sine_operand = second_pair ? second_i : sample_q;
-  assign cosine_factor = second_pair ? second_cosine : cosine;
-  assign sine_factor = second_pair ? second_sine : sine;
+  assign in_phase_operand = second_pair ? second_i : sample_i;
+  assign quadrature_operand = second_pair ? second_q : sample_q;
+
+  // The factors are registered ahead of the multipliers: those of the first
+  // pair in every cycle without a sample, those of the second pair with it.
+  // No phase arrives in the cycle before a sample, so the first pair still
+  // sees the phase of its own slot.
+  always_ff @(posedge clk) begin
+    in_phase_factor <= first_pair ? sine : cosine;
+    quadrature_factor <= first_pair ? cosine : sine;
+    in_phase_negative <= first_pair ? ~sine_negative : cosine_negative;
+    quadrature_negative <= first_pair ? cosine_negative : sine_negative;
+  end
 
   // PRODUCTS
   // Each product y * T is kept as two partial products, y * T[3:0] and
-  // y * T[7:4], which splits the multiplier across two stages.
-  function automatic logic [PARTIAL_BITS-1:0] partial(input logic signed [SAMPLE_BITS-1:0] value, input logic [3:0] digit);
-    logic signed [PARTIAL_BITS-1:0] product;
-    product = value * signed'({1'b0, digit});
-    return product;
+  // y * T[7:4], which splits the multiplier across two stages. A negative
+  // product is stored inverted, so that its sign has a small fanout in the sums.
+  function automatic logic [1:0][PARTIAL_BITS-1:0] partials(input logic signed [SAMPLE_BITS-1:0] value, input logic [7:0] factor, input logic negative);
+    logic signed [PARTIAL_BITS-1:0] high;
+    logic signed [PARTIAL_BITS-1:0] low;
+    high = value * signed'({1'b0, factor[7:4]});
+    low = value * signed'({1'b0, factor[3:0]});
+    return {high, low} ^ {(2 * PARTIAL_BITS){negative}};
   endfunction
 
   always_ff @(posedge clk) begin
     if (first_pair | second_pair) begin
-      cosine_product <= {partial(cosine_operand, cosine_factor[7:4]), partial(cosine_operand, cosine_factor[3:0])};
-      sine_product <= {partial(sine_operand, sine_factor[7:4]), partial(sine_operand, sine_factor[3:0])};
-      cosine_product_negative <= second_pair ? second_cosine_negative : cosine_negative;
-      sine_product_negative <= second_pair ? ~second_sine_negative : sine_negative;
+      in_phase_product <= partials(in_phase_operand, in_phase_factor, in_phase_negative);
+      quadrature_product <= partials(quadrature_operand, quadrature_factor, quadrature_negative);
+      in_phase_product_negative <= in_phase_negative;
+      quadrature_product_negative <= quadrature_negative;
     end
   end
 
   // SUMS
   // rI = (yI*cos + yQ*sin + 128) >>> 8 and rQ = (yQ*cos - yI*sin + 128) >>> 8.
-  // A negative partial product is added inverted, with its one in the constant term.
+  // An inverted partial product is one short of its negative, and that one
+  // is in the constant term. The bits below the high digit are then ones.
   function automatic logic [1:0][PRODUCT_BITS-1:0] signed_terms(input logic [1:0][PARTIAL_BITS-1:0] product, input logic negative);
-    signed_terms[1] = {(PRODUCT_BITS - 4)'(signed'(product[1])), 4'b0000} ^ {PRODUCT_BITS{negative}};
-    signed_terms[0] = PRODUCT_BITS'(signed'(product[0])) ^ {PRODUCT_BITS{negative}};
+    signed_terms[1] = {(PRODUCT_BITS - 4)'(signed'(product[1])), {4{negative}}};
+    signed_terms[0] = PRODUCT_BITS'(signed'(product[0]));
   endfunction
 
-  assign sum_constant = PRODUCT_BITS'(ROUNDING) + PRODUCT_BITS'({cosine_product_negative, 1'b0}) + PRODUCT_BITS'({sine_product_negative, 1'b0});
+  assign sum_constant = PRODUCT_BITS'(ROUNDING) + PRODUCT_BITS'({in_phase_product_negative, 1'b0}) + PRODUCT_BITS'({quadrature_product_negative, 1'b0});
 
   mar_desp_adder_tree #(.TERMS(5), .WIDTH(PRODUCT_BITS)) u_sum (
-    .term({signed_terms(cosine_product, cosine_product_negative), signed_terms(sine_product, sine_product_negative), sum_constant}),
+    .term({signed_terms(in_phase_product, in_phase_product_negative), signed_terms(quadrature_product, quadrature_product_negative), sum_constant}),
     .sum(sum)
   );
 
@@ -211,6 +216,8 @@ module mar_desp_rotator
     end
   end
 
+  assign rotated_next = second_sum;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       second_pair <= 1'b0;
@@ -220,6 +227,28 @@ module mar_desp_rotator
       second_pair <= first_pair;
       second_sum <= second_pair;
       rotated_valid <= second_sum;
+    end
+  end
+
+  // ASSERTIONS
+  // Checks start once the reset has been seen, so that an unknown start state is not judged.
+  logic checking;
+  logic phase_last;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b0;
+      phase_last <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+      phase_last <= phase_ready;
+    end
+  end
+
+  // the first pair's factors were registered before a new phase could replace them
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (!(first_pair & phase_last));
     end
   end
 

@@ -36,8 +36,10 @@ module mar_desp_sequencer
   assign slot_end = slot_cycle == 4'(SLOT_CYCLES - 1);
 
   // NEXT SLOT CONTEXT
+  // A frame start never loads the context, so the next user is taken from
+  // the counters alone and the input register stays off the user select.
   assign context_load = ~slot_active | slot_end;
-  assign context_user = (slot_active & (slot != 3'(LAST_SLOT))) ? slot + 3'd1 : 3'd0;
+  assign context_user = (running & (slot_count < 3'(LAST_SLOT))) ? slot_count + 3'd1 : 3'd0;
 
   // COUNTERS
   always_ff @(posedge clk or negedge reset_n) begin
@@ -56,6 +58,24 @@ module mar_desp_sequencer
         slot_count <= slot;
         cycle_count <= slot_cycle + 4'd1;
       end
+    end
+  end
+
+  // ASSERTIONS
+  // Checks start once the reset has been seen, so that an unknown start state is not judged.
+  logic checking;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (!(context_load & frame_start));
     end
   end
 

@@ -192,24 +192,19 @@ module mar_desp_update
   end
 
   // ANSWER
+  // The read data is chosen by the target, which holds until the answer. The
+  // beat follows the request while no answer waits, so the done flags only
+  // set the valid bit. The top sends a request only after the previous answer
+  // has arrived, so a request never completes while an answer waits.
+  assign done = (pending & (target == TARGET_NONE)) | users_done | nco_done | weights_done;
+
   always_comb begin
-    done = 1'b0;
-    read_data = '0;
-    if (pending & (target == TARGET_NONE)) begin
-      done = 1'b1;
-    end
-    if (users_done) begin
-      done = 1'b1;
-      read_data = users_read_data;
-    end
-    if (nco_done) begin
-      done = 1'b1;
-      read_data = nco_read_data;
-    end
-    if (weights_done) begin
-      done = 1'b1;
-      read_data = weights_read_data;
-    end
+    case (target)
+      TARGET_USERS: read_data = users_read_data;
+      TARGET_NCO: read_data = nco_read_data;
+      TARGET_WEIGHTS: read_data = weights_read_data;
+      default: read_data = '0;
+    endcase
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -219,10 +214,31 @@ module mar_desp_update
     end else begin
       if (done) begin
         answer_valid <= 1'b1;
-        answer_beat <= {DUMP_KIND_READ, 13'd0, request_write ? 16'd0 : request_data[15:0], request_write ? 32'd0 : read_data};
       end else if (answer_taken) begin
         answer_valid <= 1'b0;
       end
+      if (~answer_valid) begin
+        answer_beat <= {DUMP_KIND_READ, 13'd0, request_write ? 16'd0 : request_data[15:0], request_write ? 32'd0 : read_data};
+      end
+    end
+  end
+
+  // ASSERTIONS
+  // Checks start once the reset has been seen, so that an unknown start state is not judged.
+  logic checking;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // no request completes while its predecessor's answer waits
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (!(done & answer_valid));
     end
   end
 

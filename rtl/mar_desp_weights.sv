@@ -13,8 +13,9 @@ module mar_desp_weights
   input  logic [1:0]                         slot_first_macro,
   // weight writer
   input  logic                               writer_busy,
+  input  logic                               writer_claim,
   input  logic [WEIGHT_MACROS-1:0]           writer_access,
-  input  logic                               writer_write,
+  input  logic [WEIGHT_MACROS-1:0]           writer_write,
   input  logic [WEIGHT_MACROS-1:0][7:0]      writer_row,
   input  logic                               writer_data_load,
   input  logic [WEIGHT_MACROS-1:0][47:0]     writer_data,
@@ -42,6 +43,7 @@ module mar_desp_weights
   logic [M-1:0]     lane_exists;
   logic [M-1:0][7:0] lane_row;
   logic             register_issue;
+  logic [M-1:0]     register_offer;                          // a register access unless a lane reads
   logic [M-1:0]     register_access;
   logic [2:0]       register_token;
   logic [1:0]       register_macro;
@@ -56,14 +58,19 @@ module mar_desp_weights
   assign request_grant = register_issue;
 
   // Macro m holds word M*c + ((m - first macro) mod M) of the set in row
-  // first row + c, or one row on when m comes before the first macro.
+  // first row + c, or one row on when m comes before the first macro. Data
+  // and masks take a register write already when a lane read holds it back,
+  // since a read ignores them and an idle writer holds no data in the port.
+  // The address follows the writer whenever it could access, which a waiting
+  // register access rules out.
   for (genvar m = 0; m < M; m++) begin : gen_lane
     logic [1:0] offset;
 
     assign offset = (2'(m) >= slot_first_macro) ? 2'(m) - slot_first_macro : 2'(m + M) - slot_first_macro;
     assign lane_exists[m] = (6'(M) * 6'(slot_cycle) + 6'(offset)) < 6'(WORDS);
     assign lane_row[m] = slot_row + 8'(slot_cycle) + 8'(2'(m) < slot_first_macro);
-    assign register_access[m] = register_issue & (request_macro == 2'(m));
+    assign register_offer[m] = request_valid & ~writer_busy & (request_macro == 2'(m));
+    assign register_access[m] = register_offer[m] & ~lane_read;
   end
 
   // PORTS
@@ -78,7 +85,7 @@ module mar_desp_weights
     logic        read_issue;
     logic        word_clock;
 
-    assign read_issue = (lane_read & lane_exists[m]) | (writer_access[m] & ~writer_write) | (register_access[m] & ~request_write);
+    assign read_issue = (lane_read & lane_exists[m]) | (writer_access[m] & ~writer_write[m]) | (register_access[m] & ~request_write);
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
@@ -90,19 +97,19 @@ module mar_desp_weights
         port_mask_low <= 1'b0;
       end else begin
         port_enable <= (lane_read & lane_exists[m]) | writer_access[m] | register_access[m];
-        port_write <= (writer_access[m] & writer_write) | (register_access[m] & request_write);
-        port_mask_high <= ~register_access[m] | request_high;
-        port_mask_low <= ~register_access[m] | ~request_high;
+        port_write <= writer_write[m] | (register_access[m] & request_write);
+        port_mask_high <= ~register_offer[m] | request_high;
+        port_mask_low <= ~register_offer[m] | ~request_high;
         if (lane_read) begin
           port_address <= lane_row[m];
-        end else if (writer_access[m]) begin
+        end else if (writer_claim) begin
           port_address <= writer_row[m];
-        end else if (register_access[m]) begin
+        end else begin
           port_address <= request_row;
         end
         if (writer_data_load) begin
           port_data <= writer_data[m];
-        end else if (register_access[m] & request_write) begin
+        end else if (register_offer[m] & request_write) begin
           port_data <= {2{request_data[27:16], request_data[11:0]}};
         end
       end
@@ -182,6 +189,9 @@ module mar_desp_weights
       assert (!(lane_read & (|writer_access)));
       assert (!(register_issue & (lane_read | (|writer_access))));
       assert (!(writer_data_load & register_issue & request_write));
+      // the address choice: writer accesses are claimed, register accesses never
+      assert (!((|writer_access) & ~writer_claim));
+      assert (!(register_issue & writer_claim));
     end
   end
 

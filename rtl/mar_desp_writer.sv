@@ -26,8 +26,9 @@ module mar_desp_writer
   // weight macros
   input  logic [WEIGHT_MACROS-1:0][47:0]                weight_word,     // registered at the macro pins
   output logic                                          busy,
+  output logic                                          claim,           // any access of this cycle is the writer's
   output logic [WEIGHT_MACROS-1:0]                      access,
-  output logic                                          write,
+  output logic [WEIGHT_MACROS-1:0]                      write,           // the access of a macro is a write
   output logic [WEIGHT_MACROS-1:0][7:0]                 row,
   output logic                                          data_load,
   output logic [WEIGHT_MACROS-1:0][47:0]                data
@@ -59,11 +60,14 @@ module mar_desp_writer
   logic [7:0]        candidate_row;
   logic [1:0]        candidate_first_macro;
   logic              offered;
+  logic              start_ready;                             // a start if this is a window
+  logic              continue_ready;                          // a further read if this is a window
   logic              start;
 
   // update in progress
   logic [INDEX_BITS-1:0] user;
-  logic [3:0]        step;
+  logic signed [W:0] power;                                   // 2^mu, held for the update
+  logic signed [W:0] power_negated;
   logic [1:0]        error;
   logic [7:0]        first_row;
   logic [1:0]        first_macro;
@@ -73,18 +77,14 @@ module mar_desp_writer
   logic              write_due;
   logic [2:0]        write_group;
   logic [M-1:0]      write_exists;
-  logic [2:0]        access_group;
-  logic [7:0]        access_row;
-  logic [1:0]        access_first_macro;
   logic [M-1:0]      read_exists;
 
   // read tokens
   logic [2:0]        token;
   logic [2:0]        token_group;
   logic [M-1:0]      token_exists;
-  logic [M-1:0][7:0] step_code;                               // per half: real nonzero, real negative, imaginary nonzero, imaginary negative
+  logic [M-1:0][1:0][1:0][W:0] addend;                        // per macro and half, real then imaginary: 0 or +-2^mu
   logic [63:0]       regressor;
-  logic signed [W:0] power;
 
   // WINDOWS
   if (FRAME_WINDOW) begin : gen_frame_window
@@ -128,6 +128,9 @@ module mar_desp_writer
   // the weights waits and the candidate has a command. Without ADAPT the command is dropped.
   assign offered = window_read & ~busy & pending[candidate_index] & ~register_waiting;
   assign start = offered & user_adapt[candidate_index];
+  assign start_ready = ~busy & pending[candidate_index] & ~register_waiting & user_adapt[candidate_index];
+  assign continue_ready = busy & (read_group < 4'(READS));
+  assign claim = busy | start_ready;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -149,19 +152,22 @@ module mar_desp_writer
 
   // SEQUENCE
   // Without frame timing an update in progress goes on one access at a time,
-  // so that a register access behind it is not held up.
+  // so that a register access behind it is not held up. The update's context
+  // follows the candidate while the writer is idle and holds from the start,
+  // which keeps the start decision off its registers.
   assign idle_read = ~frame_active & busy & ~write_due & (token == '0) & (read_group < 4'(READS));
   assign idle_write = ~frame_active & write_due;
   assign group_write = window_write | idle_write;
-  assign group_read = (window_read & (start | (busy & (read_group < 4'(READS))))) | idle_read;
+  assign group_read = (window_read & (start_ready | continue_ready)) | idle_read;
   assign read_issue = group_read;
-  assign issue_group = start ? 3'd0 : read_group[2:0];
+  assign issue_group = busy ? read_group[2:0] : 3'd0;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       busy <= 1'b0;
       user <= '0;
-      step <= '0;
+      power <= '0;
+      power_negated <= '0;
       error <= '0;
       first_row <= '0;
       first_macro <= '0;
@@ -172,13 +178,16 @@ module mar_desp_writer
     end else begin
       if (start) begin
         busy <= 1'b1;
+      end else if (group_write & write_due & (write_group == 3'(READS - 1))) begin
+        busy <= 1'b0;
+      end
+      if (~busy) begin
         user <= candidate_index;
-        step <= pending_step[candidate_index];
+        power <= (W + 1)'(1) <<< pending_step[candidate_index];
+        power_negated <= -((W + 1)'(1) <<< pending_step[candidate_index]);
         error <= pending_error[candidate_index];
         first_row <= candidate_row;
         first_macro <= candidate_first_macro;
-      end else if (group_write & write_due & (write_group == 3'(READS - 1))) begin
-        busy <= 1'b0;
       end
       if (read_issue) begin
         read_group <= 4'(issue_group) + 4'd1;
@@ -195,19 +204,28 @@ module mar_desp_writer
 
   // MACRO ACCESS
   // Macro m holds word M*g + ((m - first macro) mod M) of group g, in row
-  // first row + g, or one row on when m comes before the first macro.
-  assign access_group = group_write ? write_group : issue_group;
-  assign access_row = start ? candidate_row : first_row;
-  assign access_first_macro = start ? candidate_first_macro : first_macro;
-  assign write = group_write;
-
+  // first row + g, or one row on when m comes before the first macro. Rows
+  // and word checks are formed for the start, the next read and the write
+  // side by side. A read of an idle writer can only be a start, so the busy
+  // bit chooses among them. Group 0 has a word in every macro. The window
+  // decodes come late from the slot timing, so each access is formed from
+  // registered state first.
   for (genvar m = 0; m < M; m++) begin : gen_macro
     logic [1:0] offset;
+    logic       next_exists;
+    logic [7:0] start_row;
+    logic [7:0] next_row;
+    logic [7:0] write_row;
 
-    assign offset = (2'(m) >= access_first_macro) ? 2'(m) - access_first_macro : 2'(m + M) - access_first_macro;
-    assign read_exists[m] = (5'(M) * 5'(access_group) + 5'(offset)) < 5'(WORDS);
-    assign row[m] = access_row + 8'(access_group) + 8'(2'(m) < access_first_macro);
-    assign access[m] = (read_issue & read_exists[m]) | (group_write & write_due & write_exists[m]);
+    assign offset = (2'(m) >= first_macro) ? 2'(m) - first_macro : 2'(m + M) - first_macro;
+    assign next_exists = (5'(M) * 5'(read_group[2:0]) + 5'(offset)) < 5'(WORDS);
+    assign read_exists[m] = ~busy | next_exists;
+    assign start_row = candidate_row + 8'(2'(m) < candidate_first_macro);
+    assign next_row = first_row + 8'(read_group[2:0]) + 8'(2'(m) < first_macro);
+    assign write_row = first_row + 8'(write_group) + 8'(2'(m) < first_macro);
+    assign row[m] = group_write ? write_row : (busy ? next_row : start_row);
+    assign write[m] = group_write & write_due & write_exists[m];
+    assign access[m] = (window_read & (start_ready | (continue_ready & next_exists))) | (idle_read & next_exists) | write[m];
   end
 
   // READ TOKENS
@@ -225,17 +243,36 @@ module mar_desp_writer
     end
   end
 
-  // STEP CODES
+  // STEP ADDENDS
   // sgn(e) * conj(r) has real part sI*a + sQ*b and imaginary part sQ*a - sI*b,
-  // each in {-2, 0, 2}, coded as nonzero and negative.
-  assign regressor = snapshot[user];
+  // each in {-2, 0, 2}, so each weight field steps by 0 or +-2^mu. The user's
+  // snapshot and the word numbers are taken in the cycle after the read and
+  // the addends are formed in the next, which keeps the user select apart
+  // from the element select. They are due a cycle later.
+  function automatic logic [W:0] step_addend(input logic nonzero, input logic negative, input logic [W:0] up, input logic [W:0] down);
+    if (!nonzero) begin
+      return '0;
+    end
+    return negative ? down : up;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (token[0]) begin
+      regressor <= snapshot[user];
+    end
+  end
 
   for (genvar m = 0; m < M; m++) begin : gen_code
     logic [1:0] offset;
     logic [3:0] word;
 
     assign offset = (2'(m) >= first_macro) ? 2'(m) - first_macro : 2'(m + M) - first_macro;
-    assign word = 4'(5'(M) * 5'(token_group) + 5'(offset));
+
+    always_ff @(posedge clk) begin
+      if (token[0]) begin
+        word <= 4'(5'(M) * 5'(token_group) + 5'(offset));
+      end
+    end
 
     for (genvar h = 0; h < 2; h++) begin : gen_half
       logic [4:0] element;
@@ -255,22 +292,18 @@ module mar_desp_writer
       assign imaginary_second = ~(error[0] ^ b_negative);
 
       always_ff @(posedge clk) begin
-        if (token[0]) begin
-          step_code[m][4*h +: 4] <= {real_first == real_second, real_first, imaginary_first == imaginary_second, imaginary_first};
+        if (token[1]) begin
+          addend[m][h][1] <= step_addend(real_first == real_second, real_first, power, power_negated);
+          addend[m][h][0] <= step_addend(imaginary_first == imaginary_second, imaginary_first, power, power_negated);
         end
       end
     end
   end
 
   // WEIGHT STEP
-  assign power = (W + 1)'(1) <<< step;
-
-  function automatic logic [W-1:0] stepped(input logic [W-1:0] weight, input logic nonzero, input logic negative, input logic signed [W:0] amount);
+  function automatic logic [W-1:0] stepped(input logic [W-1:0] weight, input logic [W:0] step);
     logic signed [W:0] sum;
-    sum = {weight[W-1], weight};
-    if (nonzero) begin
-      sum = negative ? sum - amount : sum + amount;
-    end
+    sum = {weight[W-1], weight} + step;
     if (sum[W] != sum[W-1]) begin
       return sum[W] ? {1'b1, {(W - 1){1'b0}}} : {1'b0, {(W - 1){1'b1}}};
     end
@@ -281,8 +314,8 @@ module mar_desp_writer
 
   for (genvar m = 0; m < M; m++) begin : gen_data
     for (genvar h = 0; h < 2; h++) begin : gen_half
-      assign data[m][24*h+12 +: 12] = stepped(weight_word[m][24*h+12 +: 12], step_code[m][4*h+3], step_code[m][4*h+2], power);
-      assign data[m][24*h +: 12] = stepped(weight_word[m][24*h +: 12], step_code[m][4*h+1], step_code[m][4*h], power);
+      assign data[m][24*h+12 +: 12] = stepped(weight_word[m][24*h+12 +: 12], addend[m][h][1]);
+      assign data[m][24*h +: 12] = stepped(weight_word[m][24*h +: 12], addend[m][h][0]);
     end
   end
 

@@ -100,8 +100,9 @@ module mar_despreader
   // weights
   logic [M-1:0][47:0] weight_word;
   logic        writer_busy;
+  logic        writer_claim;
   logic [M-1:0] writer_access;
-  logic        writer_write;
+  logic [M-1:0] writer_write;
   logic [M-1:0][7:0] writer_row;
   logic        writer_data_load;
   logic [M-1:0][47:0] writer_data;
@@ -111,6 +112,7 @@ module mar_despreader
   logic        sample_valid;
   logic signed [SAMPLE_BITS-1:0] sample_i;
   logic signed [SAMPLE_BITS-1:0] sample_q;
+  logic        rotated_next;
   logic        rotated_valid;
   logic signed [SAMPLE_BITS-1:0] rotated_i;
   logic signed [SAMPLE_BITS-1:0] rotated_q;
@@ -272,6 +274,7 @@ module mar_despreader
     .slot_row(slot_row),
     .slot_first_macro(slot_first_macro),
     .writer_busy(writer_busy),
+    .writer_claim(writer_claim),
     .writer_access(writer_access),
     .writer_write(writer_write),
     .writer_row(writer_row),
@@ -310,6 +313,7 @@ module mar_despreader
     .register_waiting(request_weights),
     .weight_word(weight_word),
     .busy(writer_busy),
+    .claim(writer_claim),
     .access(writer_access),
     .write(writer_write),
     .row(writer_row),
@@ -341,6 +345,7 @@ module mar_despreader
     .sample_valid(sample_valid),
     .sample_i(sample_i),
     .sample_q(sample_q),
+    .rotated_next(rotated_next),
     .rotated_valid(rotated_valid),
     .rotated_i(rotated_i),
     .rotated_q(rotated_q)
@@ -361,6 +366,7 @@ module mar_despreader
     .start_seed(start_seed),
     .bank_busy(bank_busy),
     .sample_ready(sample_valid),
+    .rotated_next(rotated_next),
     .rotated_valid(rotated_valid),
     .rotated_i(rotated_i),
     .rotated_q(rotated_q),
