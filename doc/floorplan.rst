@@ -5,8 +5,9 @@ Floorplan and scan
 The bank is four placed copies of the hardened partition ``mar_despreader``
 around a vertical spine that holds the top's own logic. Every figure below is
 computed by the flow's floorplan stages from the synthesised netlist, so it
-moves with the RTL. The numbers quoted are those of the run of
-2026-12-24 on the RTL of that day.
+moves with the RTL. The partition's numbers are those of its run of
+2026-12-24 03:38. The top's are those of its run of 03:39, which read the
+partition views of the run before (910.08 um by 1360.80 um).
 
 Partition outline
 =================
@@ -22,23 +23,23 @@ the core area, and the specification's target is 52%.
    * - Item
      - Value
    * - standard cells after scan
-     - 431,820 um2
+     - 450,040 um2
    * - two 256x48 and one 64x64 macros
      - 192,189 um2
    * - core area at 52%
-     - 1,200,000 um2
+     - 1,235,000 um2
    * - core, 1 wide by 1.5 high
-     - 894.72 um by 1345.68 um
+     - 907.68 um by 1364.58 um
    * - margin to the die, each side
      - 7.68 um across, 7.56 um along
    * - partition outline
-     - 910.08 um by 1360.80 um
+     - 923.04 um by 1379.70 um
 
 The core width is rounded up to the 0.48 um site and its height to the
 3.78 um row. The long side lies north to south, on the spine, which is east
 in the partition's own frame. The planned outline of about 810 um by 1215 um
-assumed 16,000 cells of 20 um2. Synthesis gave 27,862 cells, of which 3,549
-are flip-flops, so the outline is about 11% wider and taller.
+assumed 16,000 cells of 20 um2. Synthesis gave 28,613 cells, of which 3,757
+are flip-flops, so the outline is about 14% wider and taller.
 
 Macros
 ------
@@ -117,7 +118,7 @@ Top outline
    * - Item
      - Value
    * - partition outline
-     - 910.08 um by 1360.80 um
+     - 923.04 um by 1379.70 um
    * - channel between north and south partitions
      - 40 um, rounded up to the row grid (41.58 um)
    * - top cells after scan
