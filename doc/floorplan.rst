@@ -6,8 +6,8 @@ The bank is four placed copies of the hardened partition ``mar_despreader``
 around a vertical spine that holds the top's own logic. Every figure below is
 computed by the flow's floorplan stages from the synthesised netlist, so it
 moves with the RTL. The partition's numbers are those of its run of
-2026-12-24 03:38. The top's are those of its run of 03:39, which read the
-partition views of the run before (910.08 um by 1360.80 um).
+2026-12-24 03:38. The top's are those of its run on the views of that
+partition run.
 
 Partition outline
 =================
@@ -122,22 +122,22 @@ Top outline
    * - channel between north and south partitions
      - 40 um, rounded up to the row grid (41.58 um)
    * - top cells after scan
-     - 453,598 um2
+     - 467,763 um2
    * - two 64x64 and one 256x32 macros
      - 150,467 um2
    * - spine width
-     - 394.08 um
+     - 398.40 um
    * - die
-     - 2214.72 um by 2763.18 um
+     - 2244.48 um by 2800.98 um
 
 The die height is two partitions plus the channel. The spine width is the
 larger of 330 um and the width at which the spine and the two channels hold
 the top's cells and macros at 52%:
 
-  spine = ((453,598 + 150,467) / 0.52 - 2 x 910.08 x 40) / 2763.18 = 394.1 um
+  spine = ((467,763 + 150,467) / 0.52 - 2 x 923.04 x 40) / 2800.98 = 398.1 um
 
 The top also came out at twice its planned cell count, so the die is about
-2.21 mm by 2.76 mm against the planned 2.0 mm by 2.5 mm.
+2.24 mm by 2.80 mm against the planned 2.0 mm by 2.5 mm.
 
 West instances (``u_desp_nw``, ``u_desp_sw``) are R0, east instances
 (``u_desp_ne``, ``u_desp_se``) MY. The loop state macros stand R90 against the
