@@ -49,3 +49,13 @@ the clock tree. Area is the standard-cell area without macros.
      - not run
      - see r02
      - ``r02_top_timing.rst``
+   * - 2026-12-24 03:38, commit f5ec821
+     - partition
+     - placement
+     - -0.01
+     - -0.01
+     - -0.62 (no tree)
+     - not run
+     - not run
+     - 512,114
+     - ``r03_partition_timing.rst``

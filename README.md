@@ -26,18 +26,20 @@ routing, GDS and the full `signoff run` are the next work.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 135 MHz (7.407 ns) | placed, slow corner: partition WNS -0.50 ns, top -1.22 ns | flow trial placement, commit 12c05f7 (02:41) |
-| Trial timing goal | WNS no worse than -0.37 ns at placement | not met yet at either level | as above |
-| Cycles per sample | at most 40 | 40 | `signoff --only lock,design,bench`, commit e3959bf |
+| Core clock | 135 MHz (7.407 ns) | placed, slow corner, ideal clocks: partition WNS -0.01 ns, top -0.27 ns | `make place-despreader`, `make place-bank`, commit f5ec821 |
+| Trial timing goal | WNS no worse than -0.37 ns at placement | met at both levels | as above |
+| Cycles per sample | at most 40 | 40 | `signoff --only lock,design,bench`, commit 6b75de5 |
 | Users tracked | at least 16 | 16 | as above |
-| Bench runs | all pass | 11 of 11 (15 of 15 items) | as above |
+| Bench runs | all pass | 11 of 11 | as above |
 | Coverage | 90% of lines and branches | pass | `signoff --only coverage`, commit e3959bf |
-| Loop latency without contention | at most 16 cycles | 11 (U = 4) | `make test-latency`, commit e3959bf |
-| Loop latency with four dumps | bound of the specification, 18 | 18 | as above |
-| Partition cells | 32,000 planned by the limits | 27,862 synthesized, 32,876 placed | flow trial, commit 12c05f7 |
-| Top cells of its own | 24,000 planned by the limits | 23,530 synthesized | as above |
-| Partition outline | 1.5:1, 52% utilization | 910.08 x 1360.80 um, 51.8% at floorplan | as above |
-| Top die | about 2.0 x 2.5 mm in the plan | 2214.72 x 2763.18 um | as above |
+| Mutants | 26 of 30, 14 of 20 in control | pass, 8 survivors listed | `signoff --only mutants`, commit e3959bf |
+| Loop latency without contention | at most 16 cycles | 11 (U = 4) | `make test-latency`, commit f5ec821 |
+| Loop latency behind three dumps | the specification's bound, 18 | 18 | as above |
+| Legal U | 3 to 6 work | short runs pass at U = 3, 4, 5, 6 | `make test-users`, commit f5ec821 |
+| Partition cells | 32,000 planned by the limits | 28,613 synthesized, 33,794 placed | as above |
+| Top cells of its own | 24,000 planned by the limits | 23,530 synthesized (run 12c05f7) | flow trial |
+| Partition outline | 1.5:1, 52% utilization | 923.04 x 1379.70 um, 51.5% at placement start | commit f5ec821 |
+| Top die | about 2.0 x 2.5 mm in the plan | 2244.48 x 2800.98 um | as above |
 | Setup and hold at both corners, routed | no negative slack | not run | |
 | Static IR drop | 1.5% per level | not run | |
 | DRC, LVS | clean | not run | |
@@ -46,15 +48,19 @@ Figures come from the commits named in the table; the trial placement is an
 estimate with ideal clocks and no routing.
 
 Open items:
-- Trial timing at placement misses the -0.37 ns goal at both levels. The
-  worst partition paths run from the rotator into the 33-bit correlator adds,
-  and the worst top paths from the dump queue heads into the loop input and
-  from the code discriminator's squares into the loop filter.
+- The trial timing goal is met at placement with ideal clocks, but with less
+  margin than the run-to-run spread of placement and repair (about 0.3 to
+  0.4 ns); the worst top path is the code integrator into the loop macro's
+  write register (r02), the worst partition path a lane product on a long
+  wire.
 - The die is larger than the plan's 2.0 x 2.5 mm, because both levels have
   about twice the planned cells. The outline becomes a limit at RTL freeze.
+  The flow inserts one tie cell for every unused reset pin of a scan flop
+  (about 3,600 in the partition and 5,200 in the top), which could be shared
+  up to the fanout limit.
 - Clock trees, routing, GDS, the partition abstract from a routed database,
   flat timing and the full sign-off have not run.
-- Mutant survivors are listed in `runs/` and wait for better tests.
+- Mutant survivors are listed in the mutants report and wait for better tests.
 
 ## Layout of the repository
 
