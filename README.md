@@ -37,7 +37,7 @@ routing, GDS and the full `signoff run` are the next work.
 | Loop latency behind three dumps | the specification's bound, 18 | 18 | as above |
 | Legal U | 3 to 6 work | short runs pass at U = 3, 4, 5, 6 | `make test-users`, commit f5ec821 |
 | Partition cells | 32,000 planned by the limits | 28,613 synthesized, 33,794 placed | as above |
-| Top cells of its own | 24,000 planned by the limits | 23,530 synthesized (run 12c05f7) | flow trial |
+| Top cells of its own | 24,000 planned by the limits | 24,396 synthesized, the four partitions and three macros included | commit f5ec821 |
 | Partition outline | 1.5:1, 52% utilization | 923.04 x 1379.70 um, 51.5% at placement start | commit f5ec821 |
 | Top die | about 2.0 x 2.5 mm in the plan | 2244.48 x 2800.98 um | as above |
 | Setup and hold at both corners, routed | no negative slack | not run | |
