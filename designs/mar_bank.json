@@ -81,7 +81,8 @@
       "+test=both_resets +seed=3",
       "+test=symbol_overflow",
       "+test=front_end",
-      "+test=registers"
+      "+test=registers",
+      "+test=register_race +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -306,6 +306,7 @@ module mar_bank_tb;
   logic [31:0] received_symbols [$];
   longint received_cycles [$];
   int received_count [USERS];
+  longint last_symbol_cycle [USERS];
   logic [31:0] last_symbol [USERS];
   int expected_next = 0;
   bit order_reported = 1'b0;
@@ -319,6 +320,7 @@ module mar_bank_tb;
     for (int user = 0; user < USERS; user++) begin
       received_count[user] = 0;
       last_symbol[user] = '0;
+      last_symbol_cycle[user] = 0;
     end
     expected_next = 0;
     order_reported = 1'b0;
@@ -415,6 +417,7 @@ module mar_bank_tb;
     end
     received_count[user]++;
     last_symbol[user] = symbol;
+    last_symbol_cycle[user] = cycle;
     if (check_mode != CHECK_CASE)
       return;
 
@@ -805,7 +808,7 @@ module mar_bank_tb;
     case (test_name)
       "workload": watchdog_ns = 1.5e6;
       "adapt", "saturation", "corners": watchdog_ns = 1.5e6;
-      "registers": watchdog_ns = 1.5e6;
+      "registers", "register_race": watchdog_ns = 1.5e6;
       default: watchdog_ns = 1.0e6;
     endcase
     power_on_reset();
@@ -821,6 +824,7 @@ module mar_bank_tb;
       "symbol_overflow": test_symbol_overflow();
       "front_end": test_front_end();
       "registers": test_registers();
+      "register_race": test_register_race();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

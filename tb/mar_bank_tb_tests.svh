@@ -511,6 +511,18 @@
   endtask
 
   // SYMBOL BUFFER OVERFLOW
+  localparam logic [11:0] OTHER_TOP_ADDRESS [8] = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_REFERENCE, ADDRESS_WEIGHT_SET,
+                                                    ADDRESS_SYMBOL_LEVEL, 12'h00B, 12'h01A, 12'h20A};
+
+  // the value each of them already holds, or one that is ignored
+  function automatic logic [31:0] other_top_data(input logic [11:0] address);
+    if (address == ADDRESS_STATUS)
+      return '0;
+    if (address == ADDRESS_REFERENCE || address == ADDRESS_WEIGHT_SET)
+      return shadow_value(address);
+    return '1;
+  endfunction
+
   // The decoder holds sym_ready low while the workload runs, so the buffer
   // keeps the first 256 symbols and drops the rest. Once it drains, the
   // next symbol kept is the one after the dropped ones.
@@ -545,6 +557,17 @@
     reg_read(ADDRESS_SYMBOLS_DROPPED, value);
     if (value == 0)
       error("SYMBOLS_DROPPED is zero with the buffer full for many dumps (design: tracking loop)");
+
+    // writes to other top addresses leave the count rising
+    for (int index = 0; index < 8; index++) begin
+      logic [31:0] after;
+      reg_write(OTHER_TOP_ADDRESS[index], other_top_data(OTHER_TOP_ADDRESS[index]));
+      reg_read(ADDRESS_SYMBOLS_DROPPED, after);
+      if (after < value)
+        error($sformatf("SYMBOLS_DROPPED fell from %0d to %0d after a write to %03h (interface: register map, only a write to SYMBOLS_DROPPED clears it)",
+                        value, after, OTHER_TOP_ADDRESS[index]));
+      value = after;
+    end
     if (received_symbols.size() != 0)
       error("symbols taken while sym_ready was low");
     ready_percent = 70;
@@ -824,4 +847,451 @@
           reg_check(weight_address(user, element),
                     weight_read_value(weight_part(user, element, 0, 0), weight_part(user, element, 0, 1)), map);
     end
+  endtask
+
+  // REGISTER RACE
+  // Every sample is zero, so every dump has zero discriminators, the loop
+  // writes back unchanged integrators and users with zero rates write back
+  // unchanged phase words. A register write to either word must stand
+  // wherever it lands. Two shorter parts come first and check weight
+  // updates exactly. With zero samples the error is (+, +) and the regressor
+  // of every element is c_P * (1 + j) * j^-k, so one update moves each
+  // weight by 2^mu * c_P in the part that the quadrant k selects.
+  localparam int ROLE_PLAIN = 0;                      // dumps, ADAPT clear
+  localparam int ROLE_LONG = 1;                       // dumps every 24 chips, ADAPT set
+  localparam int ROLE_SHORT = 2;                      // dumps every 16 chips, ADAPT set
+  localparam int ROLE_IDLE = 3;                       // ADAPT set, zero code rate
+  localparam int QUADRANT_SET = 3;
+  localparam int QUADRANT_MU = 4;
+  localparam int QUADRANT_FRAMES = 188;               // between the dumps of frames 176 and 192
+  localparam int CHECKED = 8;                         // one element of every weight word
+  localparam logic [31:0] FAST_CODE = 32'h1FFF_FFFF;  // a chip every sample after the first
+  localparam logic [USERS-1:0] TRACKING_USERS = 16'h0F0F;
+  localparam int RACE_LOOP_FRAMES = 420;
+  localparam int RATE_FRAMES = 72;
+  // A request at these cycles after the slot's first beat, or this far
+  // ahead of a due symbol, reaches the core close to the hazard.
+  localparam int PHASE_AIM = 18;
+  localparam int LOOP_AIM = 8;
+
+  // Nearest quadrants 0 to 3, with phase[29] rounding up and wrapping
+  // (E000_0000 is k = 0).
+  localparam logic [31:0] QUADRANT_PHASE [USERS] = '{
+    32'h1000_0000, 32'h8000_0000, 32'hA000_0000, 32'h9000_0000,
+    32'h4000_0000, 32'h6000_0000, 32'hC000_0000, 32'h3FFF_FFFF,
+    32'hE000_0000, 32'h9000_0000, 32'h1000_0000, 32'h5000_0000,
+    32'h4000_1234, 32'h2000_0000, 32'h7000_0000, 32'h1000_0000};
+
+  localparam int STOPPED_USERS [4] = '{1, 6, 11, 12};
+
+  localparam logic [31:0] FINAL_CARRIER [8] = '{32'h0FFF_FFFF, 32'h1000_0000, 32'hF000_0000, 32'hEFFF_FFFF,
+                                               32'h8000_0000, 32'h7FFF_FFFF, 32'h0000_1234, 32'hFFFF_FFFE};
+  localparam logic [31:0] FINAL_CODE [8] = '{32'h1000_0000, 32'h1FFF_FFFF, 32'h2000_0000, 32'h7FFF_FFFF,
+                                            32'h1000_3039, 32'h1555_5555, 32'h1800_0000, 32'hFFFF_FFFB};
+
+  int expected_weight [USERS][CHECKED][2];
+  logic [31:0] known_loop [USERS][3];
+  logic [31:0] known_phase [USERS][2];
+  bit race_stop = 1'b0;
+
+  // Partition 1 has four short adapters. In the others the roles rotate
+  // with the partition, so that each local user meets each role.
+  function automatic int quadrant_role(input int user);
+    int partition;
+    partition = user / LOCAL_USERS;
+    if (partition == 1)
+      return ROLE_SHORT;
+    return (user % LOCAL_USERS - partition + 2 * LOCAL_USERS) % LOCAL_USERS;
+  endfunction
+
+  function automatic int role_chips(input int role);
+    return (role == ROLE_PLAIN || role == ROLE_LONG) ? 24 : 16;
+  endfunction
+
+  function automatic int race_chips(input int user);
+    return 16 + user % LOCAL_USERS + 4 * (user / 8);
+  endfunction
+
+  function automatic int gold_chip(input logic [9:0] seed, input int index);
+    logic [9:0] g1;
+    logic [9:0] g2;
+    g1 = 10'h3FF;
+    g2 = seed;
+    for (int step = 0; step < index; step++) begin
+      g1 = {g1[8:0], g1[2] ^ g1[9]};
+      g2 = {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]};
+    end
+    return (g1[9] ^ g2[9]) ? -1 : 1;
+  endfunction
+
+  function automatic int nearest_quadrant(input logic [31:0] phase);
+    return (int'(phase[31:30]) + int'(phase[29])) % 4;
+  endfunction
+
+  // prompt chips of the first dumps, each taken at chip N*(n+1)-1
+  function automatic int prompt_sum(input int user, input int chips, input int dumps);
+    int sum;
+    sum = 0;
+    for (int n = 0; n < dumps; n++)
+      sum += gold_chip(own_seed(user), chips * (n + 1) - 1);
+    return sum;
+  endfunction
+
+  function automatic int checked_element(input int index);
+    return 4 * index + index % 4;
+  endfunction
+
+  function automatic int start_weight(input int user, input int index, input int part);
+    return 31 * ((user * 53 + index * 29 + part * 17) % 61 - 30);
+  endfunction
+
+  function automatic void step_expected(input int user, input int chip_sum);
+    int amount;
+    amount = chip_sum * (1 << QUADRANT_MU);
+    for (int index = 0; index < CHECKED; index++)
+      case (nearest_quadrant(QUADRANT_PHASE[user]))
+        0: expected_weight[user][index][0] += amount;
+        1: expected_weight[user][index][1] += amount;
+        2: expected_weight[user][index][0] -= amount;
+        default: expected_weight[user][index][1] -= amount;
+      endcase
+  endfunction
+
+  task automatic check_weights(input int user, input string section);
+    for (int index = 0; index < CHECKED; index++)
+      reg_check(weight_address(user, checked_element(index)),
+                weight_read_value(expected_weight[user][index][0], expected_weight[user][index][1]), section);
+  endtask
+
+  function automatic logic [31:0] carrier_rate_of(input logic [31:0] integrator);
+    longint value;
+    value = longint'($signed(integrator));
+    if (value > (longint'(1) << 28) - 1)
+      value = (longint'(1) << 28) - 1;
+    if (value < -(longint'(1) << 28))
+      value = -(longint'(1) << 28);
+    return 32'(value) & 32'h1FFF_FFFF;
+  endfunction
+
+  function automatic logic [31:0] code_rate_of(input logic [31:0] integrator);
+    longint value;
+    value = longint'($signed(integrator));
+    if (value < 0)
+      value = 0;
+    if (value > (longint'(1) << 29) - 1)
+      value = (longint'(1) << 29) - 1;
+    return 32'(value);
+  endfunction
+
+  // Zero samples give the symbol {locked, user, 0, 0}. With LOCK_THRESHOLD
+  // at zero the n-th symbol of a user is locked from n = 8 on.
+  function automatic void check_zero_symbols(input logic [USERS-1:0] dumping, input bit lock_known);
+    int ordinal [USERS];
+    for (int user = 0; user < USERS; user++)
+      ordinal[user] = 0;
+    foreach (received_symbols[index]) begin
+      logic [31:0] symbol;
+      logic [31:0] expected;
+      int user;
+      symbol = received_symbols[index];
+      user = int'(symbol[28:24]);
+      if (user >= USERS || !dumping[user]) begin
+        error($sformatf("symbol %08h from a user that never dumps (design: dump)", symbol));
+        continue;
+      end
+      ordinal[user]++;
+      expected = (32'(ordinal[user] >= 8) << LOCK_BIT) | (32'(user) << 24);
+      if (!lock_known)
+        expected[LOCK_BIT] = symbol[LOCK_BIT];
+      if (symbol !== expected)
+        error($sformatf("symbol %0d of user %0d: expected %08h, seen %08h, since every sample is zero (design: tracking loop)",
+                        ordinal[user], user, expected, symbol));
+    end
+  endfunction
+
+  task automatic start_zero_frames();
+    clear_received();
+    check_mode = CHECK_LOG;
+    symbols_allowed = 1'b1;
+    ready_percent = 100;
+    frames_sent = 0;
+    race_stop = 1'b0;
+    reg_write(ADDRESS_CONTROL, 32'h1);
+    fork
+      begin
+        drivers_running++;
+        while (!race_stop)
+          send_period('0, PATTERN_NORMAL);
+        drivers_running--;
+      end
+    join_none
+  endtask
+
+  task automatic stop_zero_frames();
+    stop_run();
+    race_stop = 1'b1;
+    wait (drivers_running == 0);
+    repeat (200)
+      @(posedge clk);
+  endtask
+
+  // QUADRANTS AND PENDING COMMANDS
+  // Short and long adapters of one partition dump together only in some
+  // frames, a plain user's dropped command comes before a long adapter's,
+  // and an idle adapter never gets a command of its own.
+  task automatic quadrant_updates();
+    logic [USERS-1:0] dumping;
+    reg_write(ADDRESS_WEIGHT_SET, QUADRANT_SET);
+    for (int user = 0; user < USERS; user++)
+      for (int index = 0; index < CHECKED; index++) begin
+        expected_weight[user][index][0] = start_weight(user, index, 0);
+        expected_weight[user][index][1] = start_weight(user, index, 1);
+        reg_write(weight_address(user, checked_element(index)),
+                  weight_word(expected_weight[user][index][0], expected_weight[user][index][1]));
+      end
+    own_setup(16'hFFFF, FAST_CODE, '0, '0, 32'd1000, QUADRANT_MU);
+    dumping = '0;
+    for (int user = 0; user < USERS; user++) begin
+      int role;
+      role = quadrant_role(user);
+      reg_write(user_address(user, CARRIER_PHASE), QUADRANT_PHASE[user]);
+      if (role == ROLE_IDLE)
+        reg_write(user_address(user, CODE_RATE), '0);
+      else
+        dumping[user] = 1'b1;
+      own_enable(16'(1) << user, config_word(1'b1, role != ROLE_PLAIN, QUADRANT_SET, 0, role_chips(role)));
+    end
+
+    start_zero_frames();
+    wait (frames_sent >= QUADRANT_FRAMES);
+    stop_zero_frames();
+
+    check_zero_symbols(dumping, 1'b1);
+    for (int user = 0; user < USERS; user++) begin
+      int role;
+      int dumps;
+      role = quadrant_role(user);
+      dumps = (role == ROLE_IDLE) ? 0 : (QUADRANT_FRAMES - 1) / role_chips(role);
+      if (received_count[user] != dumps)
+        error($sformatf("user %0d: %0d dumps in %0d frames, expected %0d (design: dump)", user, received_count[user],
+                        QUADRANT_FRAMES, dumps));
+      if (role == ROLE_LONG || role == ROLE_SHORT)
+        step_expected(user, prompt_sum(user, role_chips(role), dumps));
+      check_weights(user, $sformatf("design: regressor snapshot and weight writer, user %0d of role %0d with quadrant %0d",
+                                    user, role, nearest_quadrant(QUADRANT_PHASE[user])));
+    end
+  endtask
+
+  // UPDATE ACROSS A STOP
+  // The frames stop in the middle of one update in every partition. It must
+  // run to its end, and weight accesses must then complete.
+  task automatic stopped_update();
+    logic [USERS-1:0] dumping;
+    for (int user = 0; user < USERS; user++)
+      reg_write(user_address(user, CONFIG), '0);
+    dumping = '0;
+    for (int index = 0; index < 4; index++) begin
+      int user;
+      user = STOPPED_USERS[index];
+      dumping[user] = 1'b1;
+      reg_write(loop_address(user, 2), '0);
+      reg_write(user_address(user, CODE_RATE), FAST_CODE);
+      reg_write(user_address(user, CODE_PHASE), '0);
+      own_enable(16'(1) << user, config_word(1'b1, 1'b1, QUADRANT_SET, 0, 16));
+    end
+
+    // the dump is in frame 16 and its update runs from frame 17 to 19
+    start_zero_frames();
+    wait (frames_sent >= 18);
+    stop_zero_frames();
+
+    check_zero_symbols(dumping, 1'b1);
+    for (int index = 0; index < 4; index++) begin
+      if (received_count[STOPPED_USERS[index]] != 1)
+        error($sformatf("user %0d: %0d dumps in 18 frames, expected 1 (design: dump)", STOPPED_USERS[index],
+                        received_count[STOPPED_USERS[index]]));
+      step_expected(STOPPED_USERS[index], gold_chip(own_seed(STOPPED_USERS[index]), 15));
+    end
+    for (int user = 0; user < USERS; user++)
+      check_weights(user, "design: frame schedule, an update in progress runs to its end without frames");
+    for (int user = 0; user < USERS; user++) begin
+      logic [31:0] data;
+      data = weight_word(start_weight(user, 5, 1), -start_weight(user, 3, 0));
+      reg_write(weight_address(user, 1), data);
+      reg_check(weight_address(user, 1), weight_read_value(start_weight(user, 5, 1), -start_weight(user, 3, 0)),
+                "design: frame schedule, register accesses complete without frames");
+    end
+  endtask
+
+  // RACE
+  // the tracking user whose next symbol is due first, at least 110 cycles on
+  function automatic int next_tracking_dump(output longint due);
+    int chosen;
+    chosen = -1;
+    due = 0;
+    for (int user = 0; user < USERS; user++)
+      if (TRACKING_USERS[user] && received_count[user] > 0) begin
+        longint next;
+        next = last_symbol_cycle[user];
+        while (next < cycle + 110)
+          next += 40 * race_chips(user);
+        if (chosen < 0 || next < due) begin
+          chosen = user;
+          due = next;
+        end
+      end
+    return chosen;
+  endfunction
+
+  task automatic race_words();
+    int phase_writes;
+    int loop_writes;
+    int aimed;
+    string phase_section;
+    string loop_section;
+    phase_section = "interface: where requests meet, register write of a phase word and the read-advance-write";
+    loop_section = "interface: where requests meet, register access to the loop macros and the loop";
+
+    for (int user = 0; user < USERS; user++)
+      reg_write(user_address(user, CONFIG), '0);
+    reg_write(ADDRESS_LOOP_GAINS, 32'h0A06_0905);
+    reg_write(ADDRESS_LOCK_THRESHOLD, 32'd100);
+    reg_write(ADDRESS_TRACK_ENABLE, 32'(TRACKING_USERS));
+    for (int user = 0; user < USERS; user++) begin
+      reg_write(user_address(user, CARRIER_RATE), '0);
+      if (TRACKING_USERS[user]) begin
+        known_loop[user][0] = $urandom;
+        known_loop[user][1] = FAST_CODE + $urandom_range(32'h3FFF_FFFF);
+        known_loop[user][2] = 32'd15;
+        for (int r = 0; r < 3; r++)
+          reg_write(loop_address(user, r), known_loop[user][r]);
+        reg_write(user_address(user, CODE_RATE), FAST_CODE);
+        reg_write(user_address(user, CARRIER_PHASE), '0);
+        reg_write(user_address(user, CODE_PHASE), '0);
+        own_enable(16'(1) << user, config_word(1'b1, 1'b0, 0, 0, race_chips(user)));
+      end else begin
+        known_phase[user][0] = $urandom;
+        known_phase[user][1] = $urandom & 32'h1FFF_FFFF;
+        reg_write(user_address(user, CODE_RATE), '0);
+        reg_write(user_address(user, CARRIER_PHASE), known_phase[user][0]);
+        reg_write(user_address(user, CODE_PHASE), known_phase[user][1]);
+        own_enable(16'(1) << user, config_word(1'b1, 1'b0, 0, 0, 16));
+      end
+    end
+
+    start_zero_frames();
+    phase_writes = 0;
+    loop_writes = 0;
+    aimed = 0;
+    while (frames_sent < RACE_LOOP_FRAMES) begin
+      int user;
+      longint due;
+      user = next_tracking_dump(due);
+      if (user < 0 || $urandom_range(1) == 0) begin
+        // PHASE WORD, at every offset from the user's slot and most often near its cycles 1 to 4
+        longint offset;
+        longint aim;
+        int r;
+        logic [31:0] data;
+        do
+          user = $urandom_range(USERS - 1);
+        while (TRACKING_USERS[user]);
+        offset = (phase_writes % 2 == 0) ? longint'($urandom_range(39)) : longint'(PHASE_AIM + $urandom_range(16));
+        aim = last_beat_cycle + 10 * (user % LOCAL_USERS) + offset;
+        while (aim < cycle + 2)
+          aim += 40;
+        wait (cycle >= aim);
+        r = $urandom_range(1);
+        data = (r == 0) ? $urandom : ($urandom & 32'h1FFF_FFFF);
+        reg_write(user_address(user, CARRIER_PHASE + r), data);
+        known_phase[user][r] = data;
+        reg_check(user_address(user, CARRIER_PHASE + r), data, phase_section);
+        phase_writes++;
+      end else begin
+        // LOOP WORD, at many leads to the user's next symbol and most often near its state read
+        int r;
+        int symbols_before;
+        int dumps;
+        longint start;
+        logic [31:0] data;
+        logic [31:0] value;
+        r = $urandom_range(2);
+        if (r == 0) begin
+          data = $urandom;
+        end else if (r == 1) begin
+          data = FAST_CODE + $urandom_range(32'h3FFF_FFFF);
+        end else begin
+          // the new count has the other parity, so a lost write shows
+          reg_read(loop_address(user, 2), value);
+          data = value[0] ? 32'(10 + 2 * $urandom_range(2)) : 32'(9 + 2 * $urandom_range(3));
+        end
+        start = due - ((loop_writes % 2 == 0) ? longint'($urandom_range(80)) : longint'(LOOP_AIM + $urandom_range(16)));
+        wait (cycle >= start);
+        start = cycle;
+        if (due - start >= LOOP_AIM && due - start <= LOOP_AIM + 16)
+          aimed++;
+        symbols_before = received_count[user];
+        reg_write(loop_address(user, r), data);
+        reg_read(loop_address(user, r), value);
+        repeat (20)
+          @(posedge clk);
+        dumps = received_count[user] - symbols_before;
+        if (r < 2 && value !== data)
+          error($sformatf("user %0d loop word %0d: wrote %08h %0d cycles before a symbol was due, read back %08h (%s)",
+                          user, r, data, due - start, value, loop_section));
+        if (r == 2 && !(value <= data && (data - value) % 2 == 0 && (data - value) / 2 <= dumps))
+          error($sformatf("user %0d lock count: wrote %0d %0d cycles before a symbol was due, read back %0d after %0d dumps, expected max(L - 2n, 0) (%s; design: tracking loop)",
+                          user, data, due - start, value, dumps, loop_section));
+        if (r < 2)
+          known_loop[user][r] = data;
+        loop_writes++;
+      end
+    end
+
+    // RATES FROM THE INTEGRATORS
+    // With zero discriminators the next dump sets the carrier rate to
+    // sat29(Ic) and the code rate to clamp(Ik, 0, 2^29-1). Code rates of at
+    // least 2^28 keep the users dumping, and one user gets rate 0.
+    begin
+      int index;
+      int written;
+      index = 0;
+      for (int user = 0; user < USERS; user++)
+        if (TRACKING_USERS[user]) begin
+          known_loop[user][0] = FINAL_CARRIER[index];
+          known_loop[user][1] = FINAL_CODE[index];
+          reg_write(loop_address(user, 0), known_loop[user][0]);
+          reg_write(loop_address(user, 1), known_loop[user][1]);
+          index++;
+        end
+      written = frames_sent;
+      wait (frames_sent >= written + RATE_FRAMES);
+      for (int user = 0; user < USERS; user++)
+        if (TRACKING_USERS[user]) begin
+          reg_check(loop_address(user, 0), known_loop[user][0], loop_section);
+          reg_check(loop_address(user, 1), known_loop[user][1], loop_section);
+          reg_check(user_address(user, CARRIER_RATE), carrier_rate_of(known_loop[user][0]),
+                    "design: tracking loop, carrier rate = sat29(Ic') with a zero discriminator");
+          reg_check(user_address(user, CODE_RATE), code_rate_of(known_loop[user][1]),
+                    "design: tracking loop, code rate = clamp(Ik', 0, 2^29-1) with a zero discriminator");
+        end else begin
+          reg_check(user_address(user, CARRIER_PHASE), known_phase[user][0], phase_section);
+          reg_check(user_address(user, CODE_PHASE), known_phase[user][1], phase_section);
+        end
+    end
+    stop_zero_frames();
+
+    check_zero_symbols(TRACKING_USERS, 1'b0);
+    for (int user = 0; user < USERS; user++)
+      if (TRACKING_USERS[user] && received_count[user] < RACE_LOOP_FRAMES / race_chips(user) - 1)
+        error($sformatf("user %0d: %0d dumps in over %0d frames (design: dump)", user, received_count[user],
+                        RACE_LOOP_FRAMES));
+    note($sformatf("%0d phase word and %0d loop word writes, %0d of these 8 to 24 cycles before a due symbol, %0d symbols",
+                   phase_writes, loop_writes, aimed, received_symbols.size()));
+  endtask
+
+  task automatic test_register_race();
+    quadrant_updates();
+    stopped_update();
+    race_words();
   endtask
