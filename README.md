@@ -30,9 +30,9 @@ routing, GDS and the full `signoff run` are the next work.
 | Trial timing goal | WNS no worse than -0.37 ns at placement | met at both levels | as above |
 | Cycles per sample | at most 40 | 40 | `signoff --only lock,design,bench`, commit 6b75de5 |
 | Users tracked | at least 16 | 16 | as above |
-| Bench runs | all pass | 11 of 11 | as above |
+| Bench runs | all pass | 12 of 12, 14.7 s | `signoff --only lock,design,bench`, commit c0e4a92 |
 | Coverage | 90% of lines and branches | pass | `signoff --only coverage`, commit e3959bf |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 8 survivors listed | `signoff --only mutants`, commit e3959bf |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 caught | `signoff --only mutants`, commit c0e4a92 |
 | Loop latency without contention | at most 16 cycles | 11 (U = 4) | `make test-latency`, commit f5ec821 |
 | Loop latency behind three dumps | the specification's bound, 18 | 18 | as above |
 | Legal U | 3 to 6 work | short runs pass at U = 3, 4, 5, 6 | `make test-users`, commit f5ec821 |
@@ -60,7 +60,13 @@ Open items:
   up to the fanout limit.
 - Clock trees, routing, GDS, the partition abstract from a routed database,
   flat timing and the full sign-off have not run.
-- Mutant survivors are listed in the mutants report and wait for better tests.
+- One mutant survives: a dump queue's second beat written into entry 0 when
+  it is not due (`mar_bank_queue.sv`). That entry is empty then and is
+  written again before it is read, so we see no port behaviour that it
+  changes; signoff did not prove it. A second one, the snapshot's quadrant
+  register loaded on the inverted condition (`mar_desp_snapshot.sv`), was
+  not drawn in the last run and is not observable at U = 4 by the same
+  reasoning. Both stay listed until a proof or a test settles them.
 
 ## Layout of the repository
 
