@@ -316,7 +316,8 @@ dropped then. Each word uses the snapshot as it stands when the word is
 written. With the update starting in frame m,
 the user's sample of frame ``m + floor((j+1)/U) + 1`` is the first to see word
 j. A new command for a user whose previous command has not started replaces
-it. At U = 5 the writer owns slot cycles 6 and 7, and at U = 6 the four idle
+it. A command that waits keeps waiting while frame timing is stopped and
+starts by the same rule once frames run again. At U = 5 the writer owns slot cycles 6 and 7, and at U = 6 the four idle
 cycles at the end of the frame (read at 36, write at 37, one group of three
 words a frame, cycles 38 and 39 left to register accesses). At U = 5 the
 first-frame rule above counts groups of three words, not single words.
@@ -353,7 +354,9 @@ oldest complete sample for broadcast and frees the buffer of the last frame.
 Beats are taken only while ``RUN`` is set, and no status bit is raised
 while it is clear. The remaining beats of a sample dropped by overrun or
 framing are skipped without a further status bit. Clearing ``RUN`` drops the partial
-sample, lets the frame in progress finish and starts no new one. Neither an
+sample and any complete sample that waits, lets the frame in progress finish
+and starts no new one. Setting it again therefore starts from an empty
+buffer. Neither an
 underrun nor clearing ``RUN`` sets ``FRAMING``.
 
 Tracking loop
