@@ -163,7 +163,8 @@ check-floorplan-bad: build/mar_despreader/placed.odb
 	if FLOORPLAN_CASE=$(FLOW_PROJECT)/tests/cases/floorplan_bad.tcl $(FLOW_CHECK) \
 	  > build/mar_despreader/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a broken floorplan"; exit 1; fi
-	grep "^FAIL\|faults" build/mar_despreader/check_floorplan_bad.log
+	@echo "check_floorplan fails the broken floorplan as it must: $$(grep -c '^FAIL' build/mar_despreader/check_floorplan_bad.log) faults"
+	@grep -q "^FAIL" build/mar_despreader/check_floorplan_bad.log
 
 # The partition through placement, with its checks: constraints that match
 # nothing, unconstrained endpoints, macro legality, supply connections.
