@@ -11,6 +11,7 @@ TEST_MODELS := $(TEST_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(TEST_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 TEST_RTL_FILES := $(wildcard $(TEST_PROJECT)/rtl/*.sv)
+TEST_HARNESS := $(TEST_PROJECT)/tests/mar_harness.svh
 
 # The RTL files placed in folder $(1), package first. The names come from
 # rtl/, because a copy does not exist yet when the recipe is expanded.
@@ -19,7 +20,7 @@ test_rtl = $(1)/mar_pkg.sv $(filter-out $(1)/mar_pkg.sv,$(patsubst $(TEST_PROJEC
 # The kit's SRAM models need FUNCTIONAL, and their timescale differs from the RTL's.
 TEST_VERILATOR = verilator --binary --timing --assert -DFUNCTIONAL --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  -j $(TEST_THREADS) --threads 1 -CFLAGS -O1
+  -Itests -j $(TEST_THREADS) --threads 1 -CFLAGS -O1
 
 # Run a bench binary, keep its log, and pass only on exit 0 with the pass line.
 # $(1) binary, $(2) log, $(3) pass line, $(4) wall-clock limit in seconds
@@ -35,7 +36,7 @@ tests: test-latency test-latency-bad test-users test-users-bad
 # LOOP LATENCY
 TEST_LATENCY := $(TEST_BUILD)/test_latency
 
-$(TEST_LATENCY)/obj/mar_latency_tb: $(TEST_RTL_FILES) $(TEST_PROJECT)/tests/mar_latency_tb.sv
+$(TEST_LATENCY)/obj/mar_latency_tb: $(TEST_RTL_FILES) $(TEST_HARNESS) $(TEST_PROJECT)/tests/mar_latency_tb.sv
 	@mkdir -p $(TEST_LATENCY)
 	@echo "verilator: latency bench, log in $(TEST_LATENCY)/build.log"
 	@cd $(TEST_PROJECT) && $(TEST_VERILATOR) --Mdir $(TEST_LATENCY)/obj --top-module mar_latency_tb -o mar_latency_tb \
@@ -77,7 +78,7 @@ test-users-bad: $(TEST_USERS)/u4/obj/mar_users_tb
 	    cat $(TEST_USERS)/bad.log; echo "FAIL: the users bench accepted inverted data bits"; exit 1; \
 	  fi
 
-$(TEST_USERS)/u%/obj/mar_users_tb: $(TEST_RTL_FILES) $(TEST_PROJECT)/tests/mar_users_tb.sv
+$(TEST_USERS)/u%/obj/mar_users_tb: $(TEST_RTL_FILES) $(TEST_HARNESS) $(TEST_PROJECT)/tests/mar_users_tb.sv
 	@rm -rf $(TEST_USERS)/u$*/rtl
 	@mkdir -p $(TEST_USERS)/u$*/rtl
 	@cp $(TEST_RTL_FILES) $(TEST_USERS)/u$*/rtl/

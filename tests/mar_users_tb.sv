@@ -56,87 +56,12 @@ module mar_users_tb;
     return 32'hB5C3_96E1 ^ (32'h9E37_79B9 * 32'(user + 1));
   endfunction
 
-  // DESIGN
-  logic clk = 1'b0;
-  logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
-  logic [63:0] fe_beat = '0;
-  logic fe_valid = 1'b0;
-  logic fe_first = 1'b0;
-  logic [31:0] sym_data;
-  logic sym_valid;
-  logic reg_req = 1'b0;
-  logic reg_we = 1'b0;
-  logic [11:0] reg_addr = '0;
-  logic [31:0] reg_wdata = '0;
-  logic reg_ack;
-  logic [31:0] reg_rdata;
-  logic [4:0] scan_out;
+  // HARNESS
+  localparam string BENCH_NAME = "USERS";
+  localparam string BENCH_TAG = $sformatf(" U=%0d", U);
+  localparam string BENCH_TITLE = "users";
 
-  mar_bank dut (
-    .clk(clk),
-    .reg_clk(reg_clk),
-    .rst_n(rst_n),
-    .reg_rst_n(reg_rst_n),
-    .fe_beat(fe_beat),
-    .fe_valid(fe_valid),
-    .fe_first(fe_first),
-    .sym_data(sym_data),
-    .sym_valid(sym_valid),
-    .sym_ready(1'b1),
-    .reg_req(reg_req),
-    .reg_we(reg_we),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
-    .scan_in(5'b0),
-    .scan_out(scan_out),
-    .scan_en(1'b0),
-    .test_mode(1'b0)
-  );
-
-  // CLOCKS
-  always #3.7035 clk = ~clk;
-
-  initial begin
-    #13.3;
-    forever #20.0 reg_clk = ~reg_clk;
-  end
-
-  longint cycle = 0;
-
-  always @(posedge clk)
-    cycle <= cycle + 1;
-
-  // VERDICT
-  int error_count = 0;
-  string first_error = "";
-
-  function automatic void error(input string message);
-    error_count++;
-    if (first_error == "")
-      first_error = message;
-    if (error_count <= 20)
-      $display("error: U=%0d cycle %0d (%0.1f ns): %s", U, cycle, $realtime, message);
-  endfunction
-
-  function automatic void finish_run();
-    if (error_count == 0) begin
-      $display("USERS PASS U=%0d", U);
-      $finish;
-    end else begin
-      $display("USERS FAIL U=%0d: %0d errors, first: %s", U, error_count, first_error);
-      $fatal(1, "users test failed");
-    end
-  endfunction
-
-  initial begin
-    #3.0e6;
-    error("time-out: no verdict after 3 ms of simulated time");
-    finish_run();
-  end
+  `include "mar_harness.svh"
 
   // SIGNAL
   localparam int MAX_CHIPS = SAMPLES / 2;
@@ -206,42 +131,7 @@ module mar_users_tb;
     end
   endtask
 
-  // REGISTER PORT
-  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] value);
-    int waited;
-    value = '0;
-    @(negedge reg_clk);
-    reg_we = write;
-    reg_addr = address;
-    reg_wdata = data;
-    reg_req = 1'b1;
-    waited = 0;
-    do begin
-      @(posedge reg_clk);
-      waited++;
-      if (waited > 500) begin
-        error($sformatf("register access to %03h: no reg_ack within 500 reg_clk cycles", address));
-        finish_run();
-        return;
-      end
-    end while (!reg_ack);
-    value = reg_rdata;
-    @(negedge reg_clk);
-    reg_req = 1'b0;
-    do
-      @(posedge reg_clk);
-    while (reg_ack);
-  endtask
-
-  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    transfer(1'b1, address, data, unused);
-  endtask
-
-  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
-    transfer(1'b0, address, '0, value);
-  endtask
-
+  // SETUP
   function automatic logic [11:0] user_address(input int user, input int r);
     return 12'h200 + 12'(128 * (user / U) + 16 * (user % U) + r);
   endfunction
@@ -284,16 +174,6 @@ module mar_users_tb;
       reg_write(user_address(user, 0), 32'h1 | (32'(set_of(user)) << 4) | (32'(SHIFT) << 8) | (32'(chips_of(user)) << 16));
     end
     reg_write(12'h001, 32'h1);
-  endtask
-
-  // FRONT END
-  task automatic send_sample(input logic [255:0] sample);
-    for (int step = 0; step < 40; step++) begin
-      @(negedge clk);
-      fe_valid = (step % 10 == 0);
-      fe_first = (step == 0);
-      fe_beat = (step % 10 == 0) ? sample[64 * (step / 10) +: 64] : '0;
-    end
   endtask
 
   // BROADCAST
@@ -356,21 +236,6 @@ module mar_users_tb;
       end
     end
   end
-
-  // PROBES
-  logic [3:0]      nco_enable;
-  logic [3:0]      nco_write;
-  logic [3:0][5:0] nco_address;
-
-  `define NCO_PROBE(p, partition) \
-    assign nco_enable[p] = dut.partition.u_nco.u_nco.u_macro.A_MEN; \
-    assign nco_write[p] = dut.partition.u_nco.u_nco.u_macro.A_WEN; \
-    assign nco_address[p] = dut.partition.u_nco.u_nco.u_macro.A_ADDR;
-
-  `NCO_PROBE(0, u_desp_nw)
-  `NCO_PROBE(1, u_desp_sw)
-  `NCO_PROBE(2, u_desp_ne)
-  `NCO_PROBE(3, u_desp_se)
 
   // DUMPS
   // Event edges as in the loop latency test: a dump beat seen in cycle n
@@ -627,23 +492,13 @@ module mar_users_tb;
     make_codes();
     make_samples();
 
-    #200.0;
-    reg_rst_n = 1'b1;
-    #17.0;
-    rst_n = 1'b1;
-    repeat (8)
-      @(posedge reg_clk);
+    release_reset();
 
     setup();
     monitors_on = 1'b1;
     for (int n = 0; n < SAMPLES; n++)
       send_sample(sample_memory[n]);
-    @(negedge clk);
-    fe_valid = 1'b0;
-    fe_first = 1'b0;
-    reg_write(12'h001, 32'h0);
-    repeat (400)
-      @(posedge clk);
+    stop_run();
 
     check_results();
     finish_run();
