@@ -32,6 +32,7 @@ early-bank: synth-bank abstract-despreader
 
 include mk/flow.mk
 include mk/tests.mk
+include mk/backend.mk
 
 # LAYOUT PICTURES
 # Committed under runs/pictures, drawn from the placed databases.

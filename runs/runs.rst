@@ -59,3 +59,13 @@ the clock tree. Area is the standard-cell area without macros.
      - not run
      - 512,114
      - ``r03_partition_timing.rst``
+   * - 2026-12-24 04:50, placed database of 03:07
+     - partition
+     - detailed route, extraction
+     - +0.18
+     - 0
+     - +0.04 (fast)
+     - 0
+     - 0 (router)
+     - 728,221 with macros
+     - ``r04_partition_route.rst``

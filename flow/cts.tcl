@@ -1,0 +1,146 @@
+source $::env(PROJECT_DIR)/flow/libraries.tcl
+source $::env(PROJECT_DIR)/flow/checks.tcl
+read_db $::env(FLOW_IN)
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/routing.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+file mkdir $::env(FLOW_REPORTS)
+set stem $::env(FLOW_REPORTS)/$::env(FLOW_DESIGN)_cts
+set block [ord::get_db_block]
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds for clock nets too, so leaf clusters take
+# at most eight sinks and the trunk is buffered every 100 um. The clock gates
+# and SRAMs form their own tree, clustered within 150 um so that its long
+# wires get buffers. No non-default rule, because repair_timing on a tree
+# that has one stops with ODB-0445.
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 150 \
+  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+report_cts -out_file $stem.tree.rpt
+detailed_placement
+
+# PORT BUDGETS AFTER THE TREE
+# The SDC measures the mean clock arrival once the tree exists, so it is
+# read again before any repair.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# CLOCK REPORT
+# Late arrivals and slews are the worst over the loaded corners, which is the
+# slow one.
+set arrivals {}
+set report [open $stem.clock.rpt w]
+foreach pin [sta::all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    puts $report [format "macro clock %-60s %.3f ns" [get_full_name $pin] $arrival]
+  } else {
+    lappend arrivals $arrival
+  }
+}
+set arrivals [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts $report [format "registers %d, insertion %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+  [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
+  [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+
+set sink_slew 0
+set tree_slew 0
+set fanout 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![string match {sg13g2_buf_*} [$master getName]] && ![string match {sg13g2_inv_*} [$master getName]]} {
+      set sink_slew [expr {max($sink_slew, $slew)}]
+    } else {
+      set tree_slew [expr {max($tree_slew, $slew)}]
+    }
+  }
+  set fanout [expr {max($fanout, $loads)}]
+}
+puts $report [format "clock slew, slow corner: sink pins %.3f ns, tree buffers %.3f ns" $sink_slew $tree_slew]
+puts $report "largest clock fanout $fanout"
+close $report
+report_clock_skew -scenes slow > $stem.skew.rpt
+report_clock_skew -scenes fast >> $stem.skew.rpt
+report_clock_latency -clocks clk -scenes slow >> $stem.skew.rpt
+report_worst_slack -max > $stem.pre_repair.rpt
+report_tns -max >> $stem.pre_repair.rpt
+report_worst_slack -min >> $stem.pre_repair.rpt
+report_tns -min >> $stem.pre_repair.rpt
+
+# SETUP REPAIR
+# Setup reads worse at global route than after the tree, so the repair
+# aims above zero.
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp -repair_tns 100 -verbose
+
+# HOLD REPAIR
+# Both corners are loaded, so hold is repaired where it binds: at the fast
+# corner for the logic, at the slow one for the SRAM inputs.
+repair_timing -hold -hold_margin 0.05 -repair_tns 100 -verbose
+
+# SRAM INPUT HOLD
+# The macros hold their inputs for up to 1.08 ns at the slow corner, and
+# extracted wires made these paths up to 0.15 ns faster than the placement
+# estimate. Every input with less than 0.2 ns of hold slack gets a delay cell
+# of its own, which its 5 ns of setup slack easily absorbs.
+set sram_hold_margin 0.2
+set delayed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pin [get_pins [$iterm getName]]
+    if {[get_property $pin slack_min] < $sram_hold_margin} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list [get_full_name $pin]] \
+        -buffer_name sram_hold_$delayed -net_name sram_hold_net_$delayed
+      incr delayed
+    }
+  }
+}
+puts "SRAM input hold: $delayed delay cells added"
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# POST-TREE TIMING
+estimate_parasitics -placement
+report_worst_slack -max > $stem.rpt
+report_tns -max >> $stem.rpt
+report_worst_slack -min >> $stem.rpt
+report_tns -min >> $stem.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end >> $stem.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end >> $stem.rpt
+report_checks -path_delay min -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end >> $stem.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3 > ${stem}_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${stem}_electrical.rpt
+report_design_area
+
+# CHECKS
+check_constraints
+check_macros
+check_grid
+write_db $::env(FLOW_OUT)
