@@ -21,8 +21,10 @@ under TopMetal2 straps (red). The placed partition is in
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints and
-the flow through placement exist at full size for both levels. Clock trees,
-routing, GDS and the full `signoff run` are the next work.
+the flow through placement exist at full size for both levels. The partition
+has been taken once through clock tree, routing and extraction; the top's
+tree and routing, GDS of both levels and the full `signoff run` are the next
+work.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,7 +42,8 @@ routing, GDS and the full `signoff run` are the next work.
 | Top cells of its own | 24,000 planned by the limits | 24,396 synthesized, the four partitions and three macros included | commit f5ec821 |
 | Partition outline | 1.5:1, 52% utilization | 923.04 x 1379.70 um, 51.5% at placement start | commit f5ec821 |
 | Top die | about 2.0 x 2.5 mm in the plan | 2244.48 x 2800.98 um | as above |
-| Setup and hold at both corners, routed | no negative slack | not run | |
+| Setup and hold, routed | no negative slack | partition, flow's own extraction: setup +0.18 ns slow, hold +0.04 ns fast; top not run | record r04, placed database of 03:07 |
+| Router violations | none | partition 0 after detailed route | as above |
 | Static IR drop | 1.5% per level | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -58,8 +61,9 @@ Open items:
   The flow inserts one tie cell for every unused reset pin of a scan flop
   (about 3,600 in the partition and 5,200 in the top), which could be shared
   up to the fanout limit.
-- Clock trees, routing, GDS, the partition abstract from a routed database,
-  flat timing and the full sign-off have not run.
+- The top's clock tree and routing, DRC and LVS of either GDS, the
+  partition abstract from a routed database, flat timing and the full
+  sign-off have not run.
 - One mutant survives: a dump queue's second beat written into entry 0 when
   it is not due (`mar_bank_queue.sv`). That entry is empty then and is
   written again before it is read, so we see no port behaviour that it
