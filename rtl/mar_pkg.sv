@@ -5,14 +5,10 @@ package mar_pkg;
   localparam int USERS_PER_PARTITION = 4;                              // legal 3 to 6
   localparam int PARTITIONS = 4;
   localparam int USERS = PARTITIONS * USERS_PER_PARTITION;
-  localparam int USER_BITS = 5;                                        // global user number
-  localparam int LOCAL_USER_BITS = 3;                                  // partition-local user number
-  localparam int ELEMENTS = 32;
   localparam int FRAME_CYCLES = 40;
   localparam int SLOT_CYCLES = FRAME_CYCLES / USERS_PER_PARTITION;
   localparam int WEIGHT_MACROS = (USERS_PER_PARTITION > 4) ? 3 : 2;
   localparam int LANES = 2 * WEIGHT_MACROS;
-  localparam int WEIGHT_SETS = 8;
 
   // NUMBER FORMATS
   localparam int ELEMENT_BITS = 4;
@@ -21,7 +17,6 @@ package mar_pkg;
   localparam int ACCUMULATOR_BITS = 33;
   localparam int DUMP_BITS = 16;
   localparam int RATE_BITS = 29;
-  localparam int SYMBOL_PART_BITS = 12;
 
   // DUMP BUS KINDS
   localparam logic [2:0] DUMP_KIND_FIRST = 3'd1;
