@@ -84,6 +84,15 @@ First review
      - Hold buffers on every macro input, room left beside each pin edge.
      - hold at both corners in sign-off timing
 
+The model shows a weakness that the DR-2 fix leaves. Sign-sign updates with
+a snapshot quantized to the nearest quadrant restore the prompt power (the
+``adapt`` case reaches 0.90 to 1.16 of the optimum) mostly by letting the
+weights grow until the prompt reaches ``REFERENCE``. The beam shape improves
+little: the array efficiency rises from about 0.70 to 0.80, and about 0.81 is
+the most such updates can reach even without noise. With the workload's 16
+equal users the per-element signal is too weak and the weights only
+random-walk. We list this as open rather than as covered.
+
 Second reading
 ==============
 
