@@ -64,3 +64,34 @@ Open
   sign-off's minimum-RC corner was not reproduced.
 - Not run: the make targets on the placed partition of r03, sign-off, KLayout
   DRC and LVS, shift-mode timing, and timing views from the routed database.
+
+Second pass with the make targets
+=================================
+
+``make final-despreader`` (12 threads, 04:55 to 05:10) then ran the same
+stages on the placed partition of r03 (RTL of commit f5ec821) in the
+project's own build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - registers on the tree
+     - 3,757, insertion 1.572 to 1.928 ns (mean 1.846 ns)
+   * - SRAM clock pins
+     - 2.012 ns (NCO), 1.943 and 1.897 ns (weights)
+   * - clock slew, slow corner
+     - sink pins 0.112 ns, tree buffers 0.211 ns, fanout at most 8
+   * - global route
+     - overflow 0 on every layer, Metal2 at 60% of its resource
+   * - detailed route
+     - 0 violations
+   * - final, extracted by the flow
+     - setup +0.18 ns (slow), hold +0.03 ns (fast), TNS 0
+   * - GDS
+     - written, with the SRAM layouts merged
+
+Sign-off's timing and layout groups were started on this database at 05:17;
+their result is in ``r05_partition_signoff_groups.rst`` if it finished in
+time, and otherwise they were not run to the end.

@@ -69,3 +69,13 @@ the clock tree. Area is the standard-cell area without macros.
      - 0 (router)
      - 728,221 with macros
      - ``r04_partition_route.rst``
+   * - 2026-12-24 05:10, commit f5ec821
+     - partition
+     - GDS (``make final-despreader``)
+     - +0.18
+     - 0
+     - +0.03 (fast)
+     - 0
+     - 0 (router)
+     - not read
+     - ``r04_partition_route.rst``
