@@ -42,7 +42,7 @@ work.
 | Top cells of its own | 24,000 planned by the limits | 24,396 synthesized, the four partitions and three macros included | commit f5ec821 |
 | Partition outline | 1.5:1, 52% utilization | 923.04 x 1379.70 um, 51.5% at placement start | commit f5ec821 |
 | Top die | about 2.0 x 2.5 mm in the plan | 2244.48 x 2800.98 um | as above |
-| Setup and hold, routed | no negative slack | partition, flow's own extraction: setup +0.18 ns slow, hold +0.04 ns fast; top not run | record r04, placed database of 03:07 |
+| Setup and hold, routed | no negative slack | partition, flow's own extraction: setup +0.18 ns slow, hold +0.03 ns fast; top not run | `make final-despreader`, commit f5ec821 (r04) |
 | Router violations | none | partition 0 after detailed route | as above |
 | Static IR drop | 1.5% per level | not run | |
 | DRC, LVS | clean | not run | |
