@@ -79,3 +79,13 @@ the clock tree. Area is the standard-cell area without macros.
      - 0 (router)
      - not read
      - ``r04_partition_route.rst``
+   * - 2026-12-24 05:25, commit f5ec821
+     - partition
+     - sign-off timing and layout groups
+     - -0.222
+     - -0.396
+     - +0.026
+     - 0
+     - 0 (router checker)
+     - 544,100
+     - ``r05_partition_signoff_groups.rst``

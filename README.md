@@ -44,6 +44,8 @@ work.
 | Top die | about 2.0 x 2.5 mm in the plan | 2244.48 x 2800.98 um | as above |
 | Setup and hold, routed | no negative slack | partition, flow's own extraction: setup +0.18 ns slow, hold +0.03 ns fast; top not run | `make final-despreader`, commit f5ec821 (r04) |
 | Router violations | none | partition 0 after detailed route | as above |
+| Sign-off timing, routed partition | no negative slack, every mode and corner | setup -0.222 ns in func at slow (2 endpoints), hold +0.026 ns; clocks, electrical, sdc, constrained, exceptions pass | `signoff --only timing`, commit f5ec821 (r05) |
+| Sign-off layout groups, routed partition | pass | placement, macros, grid, routing, antenna pass | `signoff --only placement,macros,grid,routing,antenna` (r05) |
 | Static IR drop | 1.5% per level | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -61,6 +63,10 @@ Open items:
   The flow inserts one tie cell for every unused reset pin of a scan flop
   (about 3,600 in the partition and 5,200 in the top), which could be shared
   up to the fanout limit.
+- The routed partition misses setup at sign-off's slow corner by 0.222 ns on
+  two endpoints (weight port enable behind a weak cell on a long wire); the
+  flow repairs at nominal RC, sign-off times at 1.12 times the capacitance
+  (r05).
 - The top's clock tree and routing, DRC and LVS of either GDS, the
   partition abstract from a routed database, flat timing and the full
   sign-off have not run.
