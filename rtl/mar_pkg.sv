@@ -5,6 +5,7 @@ package mar_pkg;
   localparam int USERS_PER_PARTITION = 4;                              // legal 3 to 6
   localparam int PARTITIONS = 4;
   localparam int USERS = PARTITIONS * USERS_PER_PARTITION;
+  localparam int ELEMENTS = 32;
   localparam int FRAME_CYCLES = 40;
   localparam int SLOT_CYCLES = FRAME_CYCLES / USERS_PER_PARTITION;
   localparam int WEIGHT_MACROS = (USERS_PER_PARTITION > 4) ? 3 : 2;
