@@ -110,9 +110,15 @@ set spine_x1 $east_x
 set loop_length [expr {[[[lindex $loop_macros 0] getMaster] getWidth] / double($dbu)}]
 set loop_width [expr {[[[lindex $loop_macros 0] getMaster] getHeight] / double($dbu)}]
 set loop_y [expr {round(($die_height - $loop_length) / 2.0 / $row_height) * $row_height}]
+# A loop macro leaves a corridor of 30 um to the partition beside it. Its
+# supply via stacks take half of Metal5 over it and TopMetal1 carries its
+# grid, so vertical wires along the spine's edge and the channel's buses,
+# which cross the macro, need that room (run record r10).
+set loop_gap 30.0
 set west_x [expr {ceil(($spine_x0 + $halo) / $site_width) * $site_width}]
-set east_loop_x [expr {floor(($spine_x1 - $halo - $loop_width) / $site_width) * $site_width}]
-place_fixed [lindex $loop_macros 0] R90 $west_x $loop_y
+set west_loop_x [expr {ceil(($spine_x0 + $loop_gap) / $site_width) * $site_width}]
+set east_loop_x [expr {floor(($spine_x1 - $loop_gap - $loop_width) / $site_width) * $site_width}]
+place_fixed [lindex $loop_macros 0] R90 $west_loop_x $loop_y
 place_fixed [lindex $loop_macros 1] R270 $east_loop_x $loop_y
 place_fixed [lindex $symbol_macro 0] R90 $west_x 0
 
