@@ -52,3 +52,52 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# POWER
+# The bank is fed at both ends of its TopMetal2 straps on the die edge, where
+# the terminal ASIC's grid meets it (Architecture, Power and clock). The
+# points below are generated from the grid stage by
+#   POWER_DB=build/mar_bank/grid.odb openroad -exit scripts/power_sources.tcl
+[power]
+# VDD: 76 feed points, 0 TopMetal2 pieces inside the die
+sources.VDD = [["TopMetal2", 1.00, 51.40], ["TopMetal2", 1.00, 127.00], ["TopMetal2", 1.00, 202.60], ["TopMetal2", 1.00, 278.20], ["TopMetal2", 1.00, 353.80], ["TopMetal2", 1.00, 429.40], ["TopMetal2", 1.00, 505.00], ["TopMetal2", 1.00, 580.60], ["TopMetal2", 1.00, 656.20], ["TopMetal2", 1.00, 731.80], ["TopMetal2", 1.00, 807.40], ["TopMetal2", 1.00, 883.00], ["TopMetal2", 1.00, 958.60], ["TopMetal2", 1.00, 1034.20], ["TopMetal2", 1.00, 1109.80], ["TopMetal2", 1.00, 1185.40], ["TopMetal2", 1.00, 1261.00], ["TopMetal2", 1.00, 1336.60], ["TopMetal2", 1.00, 1388.60], ["TopMetal2", 1.00, 1412.20], ["TopMetal2", 1.00, 1487.80], ["TopMetal2", 1.00, 1563.40], ["TopMetal2", 1.00, 1639.00], ["TopMetal2", 1.00, 1714.60], ["TopMetal2", 1.00, 1790.20], ["TopMetal2", 1.00, 1865.80], ["TopMetal2", 1.00, 1941.40], ["TopMetal2", 1.00, 2017.00], ["TopMetal2", 1.00, 2092.60], ["TopMetal2", 1.00, 2168.20], ["TopMetal2", 1.00, 2243.80], ["TopMetal2", 1.00, 2319.40], ["TopMetal2", 1.00, 2395.00], ["TopMetal2", 1.00, 2470.60], ["TopMetal2", 1.00, 2546.20], ["TopMetal2", 1.00, 2621.80], ["TopMetal2", 1.00, 2697.40], ["TopMetal2", 1.00, 2773.00], ["TopMetal2", 2371.64, 51.40], ["TopMetal2", 2371.64, 127.00], ["TopMetal2", 2371.64, 202.60], ["TopMetal2", 2371.64, 278.20], ["TopMetal2", 2371.64, 353.80], ["TopMetal2", 2371.64, 429.40], ["TopMetal2", 2371.64, 505.00], ["TopMetal2", 2371.64, 580.60], ["TopMetal2", 2371.64, 656.20], ["TopMetal2", 2371.64, 731.80], ["TopMetal2", 2371.64, 807.40], ["TopMetal2", 2371.64, 883.00], ["TopMetal2", 2371.64, 958.60], ["TopMetal2", 2371.64, 1034.20], ["TopMetal2", 2371.64, 1109.80], ["TopMetal2", 2371.64, 1185.40], ["TopMetal2", 2371.64, 1261.00], ["TopMetal2", 2371.64, 1336.60], ["TopMetal2", 2371.64, 1388.60], ["TopMetal2", 2371.64, 1412.20], ["TopMetal2", 2371.64, 1487.80], ["TopMetal2", 2371.64, 1563.40], ["TopMetal2", 2371.64, 1639.00], ["TopMetal2", 2371.64, 1714.60], ["TopMetal2", 2371.64, 1790.20], ["TopMetal2", 2371.64, 1865.80], ["TopMetal2", 2371.64, 1941.40], ["TopMetal2", 2371.64, 2017.00], ["TopMetal2", 2371.64, 2092.60], ["TopMetal2", 2371.64, 2168.20], ["TopMetal2", 2371.64, 2243.80], ["TopMetal2", 2371.64, 2319.40], ["TopMetal2", 2371.64, 2395.00], ["TopMetal2", 2371.64, 2470.60], ["TopMetal2", 2371.64, 2546.20], ["TopMetal2", 2371.64, 2621.80], ["TopMetal2", 2371.64, 2697.40], ["TopMetal2", 2371.64, 2773.00]]
+# VSS: 76 feed points, 0 TopMetal2 pieces inside the die
+sources.VSS = [["TopMetal2", 1.00, 13.60], ["TopMetal2", 1.00, 89.20], ["TopMetal2", 1.00, 164.80], ["TopMetal2", 1.00, 240.40], ["TopMetal2", 1.00, 316.00], ["TopMetal2", 1.00, 391.60], ["TopMetal2", 1.00, 467.20], ["TopMetal2", 1.00, 542.80], ["TopMetal2", 1.00, 618.40], ["TopMetal2", 1.00, 694.00], ["TopMetal2", 1.00, 769.60], ["TopMetal2", 1.00, 845.20], ["TopMetal2", 1.00, 920.80], ["TopMetal2", 1.00, 996.40], ["TopMetal2", 1.00, 1072.00], ["TopMetal2", 1.00, 1147.60], ["TopMetal2", 1.00, 1223.20], ["TopMetal2", 1.00, 1298.80], ["TopMetal2", 1.00, 1374.40], ["TopMetal2", 1.00, 1402.00], ["TopMetal2", 1.00, 1450.00], ["TopMetal2", 1.00, 1525.60], ["TopMetal2", 1.00, 1601.20], ["TopMetal2", 1.00, 1676.80], ["TopMetal2", 1.00, 1752.40], ["TopMetal2", 1.00, 1828.00], ["TopMetal2", 1.00, 1903.60], ["TopMetal2", 1.00, 1979.20], ["TopMetal2", 1.00, 2054.80], ["TopMetal2", 1.00, 2130.40], ["TopMetal2", 1.00, 2206.00], ["TopMetal2", 1.00, 2281.60], ["TopMetal2", 1.00, 2357.20], ["TopMetal2", 1.00, 2432.80], ["TopMetal2", 1.00, 2508.40], ["TopMetal2", 1.00, 2584.00], ["TopMetal2", 1.00, 2659.60], ["TopMetal2", 1.00, 2735.20], ["TopMetal2", 2371.64, 13.60], ["TopMetal2", 2371.64, 89.20], ["TopMetal2", 2371.64, 164.80], ["TopMetal2", 2371.64, 240.40], ["TopMetal2", 2371.64, 316.00], ["TopMetal2", 2371.64, 391.60], ["TopMetal2", 2371.64, 467.20], ["TopMetal2", 2371.64, 542.80], ["TopMetal2", 2371.64, 618.40], ["TopMetal2", 2371.64, 694.00], ["TopMetal2", 2371.64, 769.60], ["TopMetal2", 2371.64, 845.20], ["TopMetal2", 2371.64, 920.80], ["TopMetal2", 2371.64, 996.40], ["TopMetal2", 2371.64, 1072.00], ["TopMetal2", 2371.64, 1147.60], ["TopMetal2", 2371.64, 1223.20], ["TopMetal2", 2371.64, 1298.80], ["TopMetal2", 2371.64, 1374.40], ["TopMetal2", 2371.64, 1402.00], ["TopMetal2", 2371.64, 1450.00], ["TopMetal2", 2371.64, 1525.60], ["TopMetal2", 2371.64, 1601.20], ["TopMetal2", 2371.64, 1676.80], ["TopMetal2", 2371.64, 1752.40], ["TopMetal2", 2371.64, 1828.00], ["TopMetal2", 2371.64, 1903.60], ["TopMetal2", 2371.64, 1979.20], ["TopMetal2", 2371.64, 2054.80], ["TopMetal2", 2371.64, 2130.40], ["TopMetal2", 2371.64, 2206.00], ["TopMetal2", 2371.64, 2281.60], ["TopMetal2", 2371.64, 2357.20], ["TopMetal2", 2371.64, 2432.80], ["TopMetal2", 2371.64, 2508.40], ["TopMetal2", 2371.64, 2584.00], ["TopMetal2", 2371.64, 2659.60], ["TopMetal2", 2371.64, 2735.20]]
+
+# CROSSINGS
+# The register port's request is synchronised into clk, and the core's
+# acknowledge and busy flags into reg_clk, each by a two-stage synchroniser
+# (Architecture, Clocks, resets and modes).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_registers.core_ack", "u_registers.core_busy"]
+reason = "register port handshake between reg_clk and clk: request into clk, acknowledge and busy into reg_clk"
+
+# The write flag, address and data are held in reg_clk while a request is
+# pending and are taken in clk only after the synchronised request; the
+# answer is held in clk until the synchronised acknowledge takes it into
+# reg_clk.
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_write", "u_register_port.held_address", "u_register_port.held_data"]
+reason = "register write held in reg_clk while the request is pending, taken in clk after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.answer"]
+reason = "read answer held in clk until the synchronised acknowledge takes it into reg_clk"
+
+# Each reset is asserted asynchronously and released through a two-stage
+# synchroniser in its own domain; with test_mode = 1 it is driven straight
+# from its pin, so only the functional mode is listed.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, released through the top's synchronisers in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register port reset, released through its synchroniser in reg_clk"
