@@ -148,10 +148,13 @@ the planned 2.0 mm by 2.5 mm. This is the outline reported at RTL freeze
 (``make floorplan-bank``, floorplan log of the freeze build).
 
 West instances (``u_desp_nw``, ``u_desp_sw``) are R0, east instances
-(``u_desp_ne``, ``u_desp_se``) MY. The loop state macros stand R90 against the
-spine's west edge and R270 against its east edge, centred on the die, so that
+(``u_desp_ne``, ``u_desp_se``) MY. The loop state macros stand R90 at the
+spine's west edge and R270 at its east edge, centred on the die, so that
 their pins face the centre line. Their 784.48 um lie inside the band of about
-1,050 um between the pin zones. The symbol buffer stands R90 at the spine's south end,
+1,050 um between the pin zones. Each stands 30 um from the partitions beside
+it: over a macro, its supply via stacks take about 40% of Metal5 and its grid
+takes TopMetal1, so the channel buses that cross it and the vertical wires
+along the spine's edge need that corridor (run record r10). The symbol buffer stands R90 at the spine's south end,
 against its west edge. Each SRAM has the same 10 um halo and half-density band
 as in the partition.
 
@@ -192,16 +195,24 @@ sees only the top's own sinks, because the four partition pins are taken off
 the net before it runs. A ``sg13g2_buf_16`` at the port then feeds two
 branches:
 
-- The partition trunk, a ``sg13g2_buf_16`` in the middle of the spine and a
-  ``sg13g2_buf_8`` at the height of each pin pair, so that the north pair and
-  the south pair see the same wire.
+- The partition trunk: ``sg13g2_buf_16`` repeaters at least every 300 um from
+  the port to the middle of the spine, where it splits north and south. Each
+  branch has the same repeaters and ends at the height of its pin pair in a
+  ``sg13g2_buf_16`` that drives one ``sg13g2_buf_8`` beside each partition
+  pin, so all four pins see the same wire.
 - The top's own tree.
+
+The tree builder leaves some leaf nets whose sinks lie far from their buffer,
+because the registers behind one clock gate are spread along the spine. Every
+clock net of the top's tree whose load slew at the slow corner exceeds 0.18 ns
+then gets a ``sg13g2_buf_8`` 250 um from its driver towards the loads farther
+than that, until no such net is left (run record r11).
 
 Delay cells are added at the root of whichever branch is early until the
 partitions' registers (pin arrival plus the view's insertion delay) and the
 top's registers have the same mean arrival at the slow corner within 50 ps.
-The top's own tree is the deeper one, because its clock gates fan out along
-the 2.8 mm spine, so the delay cells go ahead of the partition trunk.
+Each stands beside the cell that it drives, so that the long wire from the
+port stays on the port buffer.
 
 Scan plan
 =========
@@ -228,6 +239,10 @@ Routing layers
 ==============
 
 Signals may use Metal1 up to TopMetal1 in the partition and up to TopMetal2 at
-the top, as the specification's limits allow. Metal1 carries the rails and cell pins, so its
-global routing capacity is derated by 80%, Metal2 by 65%, Metal3 by 50% and the
-layers above by 15%.
+the top, as the specification's limits allow. Metal1 carries the rails and
+cell pins, so its global routing capacity is derated by 80% at both levels. In
+the partition Metal2 is derated by 65%, Metal3 by 50% and the layers above by
+15%, which keeps its detailed routing fast. The top's spine carries every bus
+between the partitions, the loop and the ports, and the partitions leave it
+nothing below TopMetal2, so the top derates Metal2 by 40%, Metal3 by 30% and
+the layers above by 10% (run record r10).

@@ -33,14 +33,145 @@ proc place_buffer {name master x y input output} {
   return $inst
 }
 
+# LONG CLOCK NETS
+# The top's tree spans the whole spine. The tree builder left leaf nets whose
+# sinks lie up to 1,000 um from their buffer, and the reg_clk port 1,000 um
+# from its root, with clock-pin slews up to 0.51 ns at the slow corner (run
+# record r11). Every clock net whose worst load slew at the slow corner
+# exceeds the limit gets a buffer one reach from its driver, towards the
+# loads that lie farther than that, which it then drives. Rounds repeat
+# until no such net is left, so a long wire gets a repeater every reach.
+# Nets over the limit with all loads near are only reported.
+proc net_driver_location {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  return {}
+}
+
+proc repair_long_clock_nets {slew_limit reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set report {}
+  set near {}
+  for {set round 1} {$round <= 8} {incr round} {
+    # slews are read from the timing graph, which the new buffers leave stale
+    estimate_parasitics -placement
+    sta::find_delays
+    set over {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [string match clock_trunk* [$net getName]]
+          || [string match clock_entry* [$net getName]]
+          || [string match clock_pin_* [$net getName]]} {
+        continue
+      }
+      set loads {}
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} {
+          continue
+        }
+        set box [$iterm getBBox]
+        lappend loads [list [get_full_name $pin] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst > $slew_limit && [llength $loads]} {
+        lappend over [list $net $loads $worst]
+      }
+    }
+    set long 0
+    foreach item $over {
+      lassign $item net loads worst
+      lassign [net_driver_location $net] dx dy
+      set beyond 0
+      foreach load $loads {
+        if {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy) > $reach} {
+          set beyond 1
+        }
+      }
+      if {$beyond} {
+        if {![dict exists $near [$net getName]]} {
+          incr long
+        }
+      } else {
+        dict set near [$net getName] [format "%.3f ns at %s" $worst [lindex $loads 0 0]]
+      }
+    }
+    lappend report [format "long clock nets, round %d: %d nets over %.2f ns, %d with loads beyond %.0f um" \
+      $round [llength $over] $slew_limit $long $reach]
+    if {!$long} {
+      break
+    }
+    foreach item $over {
+      lassign $item net loads worst
+      if {[dict exists $near [$net getName]]} {
+        continue
+      }
+      set driver [net_driver_location $net]
+      if {![llength $driver]} {
+        continue
+      }
+      lassign $driver dx dy
+      set far {}
+      foreach load $loads {
+        if {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy) > $reach} {
+          lappend far $load
+        }
+      }
+      if {![llength $far]} {
+        continue
+      }
+      # a repeater one reach from the driver, towards the far loads
+      set group $far
+      set fx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+      set fy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+      set share [expr {min(1.0, $reach / max(1.0, abs($fx - $dx) + abs($fy - $dy)))}]
+      set location [list [expr {$dx + ($fx - $dx) * $share}] [expr {$dy + ($fy - $dy) * $share}]]
+      if {abs([lindex $location 0] - $dx) + abs([lindex $location 1] - $dy) < 10.0} {
+        # no progress towards the loads: left to the report
+        dict set near [$net getName] [format "%.3f ns at %s, no progress" $worst [lindex $far 0 0]]
+        continue
+      }
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 \
+        -load_pins [lmap load $group {lindex $load 0}] -location $location \
+        -buffer_name clock_repeater -net_name clock_repeater_net]]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      puts [format "clock repeater %s on %s: slew %.3f ns, %d of %d loads, driver %.1f %.1f, at %.1f %.1f" \
+        [$buffer getName] [$net getName] $worst [llength $group] [llength $loads] $dx $dy {*}$location]
+      incr added
+    }
+  }
+  lappend report "long clock nets: $added buffers added"
+  dict for {name text} $near {
+    lappend report "clock net over the slew limit with all loads near: $name, $text"
+  }
+  return $report
+}
+
 # PARTITION TRUNK
-# A buffer at the clock port feeds two branches. The trunk runs from it to
-# the middle of the spine and splits there towards the pin pairs of the
-# north and south partitions, so all four pins see the same wire. Each
-# partition's registers are clocked a view's insertion delay
-# (max_clock_tree_path) after its pin. Delay cells go in at the root of
-# whichever branch is early until the partitions' registers and the level's
-# own have the same mean arrival at the slow corner.
+# A buffer at the clock port feeds the level's tree and the trunk. The trunk
+# runs from it to the middle of the spine, with a repeater at least every
+# 300 um, and splits there towards the pin pairs of the north and south
+# partitions. Both branches are alike and end in one buf_8 beside each pin,
+# so all four pins see the same wire. Each partition's registers are clocked
+# a view's insertion delay (max_clock_tree_path) after its pin. Long clock
+# nets of the level's own tree are repaired next, and then delay cells go in
+# at the root of whichever branch is early until the partitions' registers
+# and the level's own have the same mean arrival at the slow corner.
 proc build_partition_trunk {partition_pins} {
   set block [ord::get_db_block]
   set trunk_report {}
@@ -68,18 +199,63 @@ proc build_partition_trunk {partition_pins} {
   set south_y [tcl::mathfunc::min {*}$ys]
   set north_y [tcl::mathfunc::max {*}$ys]
   set middle_y [expr {($south_y + $north_y) / 2.0}]
+  set xs {}
+  foreach iterm $partition_pins {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+  set spine_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
   set trunk_net [odb::dbNet_create $block clock_trunk_net]
-  set south_net [odb::dbNet_create $block clock_trunk_south]
-  set north_net [odb::dbNet_create $block clock_trunk_north]
-  foreach net [list $trunk_net $south_net $north_net] {
-    $net setSigType CLOCK
+  $trunk_net setSigType CLOCK
+  # The feed from the port buffer to the middle of the spine has a repeater
+  # at least every 300 um too.
+  set feed_length [expr {abs($port_y - $middle_y) + abs($port_x - $spine_x)}]
+  set feeds [expr {int(ceil($feed_length / 300.0)) - 1}]
+  set net $entry_net
+  set trunk_input [list clock_trunk/A]
+  for {set feed 1} {$feed <= $feeds} {incr feed} {
+    set next [odb::dbNet_create $block clock_trunk_feed_$feed]
+    $next setSigType CLOCK
+    set share [expr {$feed / double($feeds + 1)}]
+    place_buffer clock_trunk_feed_$feed sg13g2_buf_16 [expr {$port_x + ($spine_x - $port_x) * $share}] \
+      [expr {$port_y + ($middle_y - $port_y) * $share}] $net $next
+    if {$feed == 1} {
+      set trunk_input [list clock_trunk_feed_1/A]
+    }
+    set net $next
   }
-  place_buffer clock_trunk sg13g2_buf_16 $port_x $middle_y $entry_net $trunk_net
-  place_buffer clock_trunk_s sg13g2_buf_8 $port_x $south_y $trunk_net $south_net
-  place_buffer clock_trunk_n sg13g2_buf_8 $port_x $north_y $trunk_net $north_net
-  foreach iterm $partition_pins y $ys {
-    $iterm connect [expr {$y < $middle_y ? $south_net : $north_net}]
+  place_buffer clock_trunk sg13g2_buf_16 $spine_x $middle_y $net $trunk_net
+
+  # Each branch runs from the middle of the spine to its pin pair with a
+  # repeater at least every 300 um, both branches alike, and ends in a
+  # buf_16 that drives one buf_8 beside each partition pin.
+  set hops [expr {int(ceil(($north_y - $middle_y) / 300.0))}]
+  foreach side {south north} end_y [list $south_y $north_y] {
+    set net $trunk_net
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      set next [odb::dbNet_create $block clock_trunk_${side}_$hop]
+      $next setSigType CLOCK
+      set y [expr {$middle_y + ($end_y - $middle_y) * $hop / double($hops)}]
+      place_buffer clock_trunk_${side}_$hop sg13g2_buf_16 $spine_x $y $net $next
+      set net $next
+    }
+    foreach iterm $partition_pins x $xs y $ys {
+      if {($y < $middle_y) != ($side eq "south")} {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      set pin_net [odb::dbNet_create $block clock_pin_$name]
+      $pin_net setSigType CLOCK
+      set inward [expr {$x < $spine_x ? 15.0 : -15.0}]
+      place_buffer clock_pin_$name sg13g2_buf_8 [expr {$x + $inward}] $y $net $pin_net
+      $iterm connect $pin_net
+    }
   }
+  lappend trunk_report "partition trunk: $hops repeaters a branch, spine centre x = [format %.1f $spine_x] um"
+
+  detailed_placement
+  lappend trunk_report {*}[repair_long_clock_nets 0.18 250.0]
+  detailed_placement
 
   set view [open $::env(FLOW_VIEWS)/[lindex $::env(FLOW_BLOCKS) 0]_slow.lib]
   set text [read $view]
@@ -103,7 +279,6 @@ proc build_partition_trunk {partition_pins} {
   # root of the level's own tree when its registers are early, ahead of the
   # trunk when they are late
   set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-  set trunk_input [list clock_trunk/A]
   set delays 0
   while {$delays < 16} {
     estimate_parasitics -placement
@@ -113,9 +288,13 @@ proc build_partition_trunk {partition_pins} {
       break
     }
     set sign [expr {$gap > 0 ? 1 : -1}]
+    # the delay cell stands beside the cell that it drives, so that the
+    # long wire from the port stays on the port buffer
+    set targets [expr {$sign > 0 ? $tree_roots : $trunk_input}]
+    set target [[sta::sta_to_db_inst [[get_pins [lindex $targets 0]] instance]] getBBox]
     set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $delay_masters 0] \
-      -load_pins [expr {$sign > 0 ? $tree_roots : $trunk_input}] \
-      -location [list $port_x [expr {($sign > 0 ? $port_y : $middle_y) - 10.0 * ($delays + 1)}]] \
+      -load_pins $targets \
+      -location [list [expr {[$target xMin] / double($dbu)}] [expr {[$target yMax] / double($dbu) + 5.0}]] \
       -buffer_name clock_delay -net_name clock_delay_net]]
     if {$sign > 0} {
       set tree_roots [list [$cell getName]/A]
