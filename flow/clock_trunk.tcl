@@ -214,7 +214,7 @@ proc build_partition_trunk {partition_pins} {
   set net $entry_net
   set trunk_input [list clock_trunk/A]
   for {set feed 1} {$feed <= $feeds} {incr feed} {
-    set next [odb::dbNet_create $block clock_trunk_feed_$feed]
+    set next [odb::dbNet_create $block clock_trunk_feed_${feed}_net]
     $next setSigType CLOCK
     set share [expr {$feed / double($feeds + 1)}]
     place_buffer clock_trunk_feed_$feed sg13g2_buf_16 [expr {$port_x + ($spine_x - $port_x) * $share}] \
@@ -233,7 +233,7 @@ proc build_partition_trunk {partition_pins} {
   foreach side {south north} end_y [list $south_y $north_y] {
     set net $trunk_net
     for {set hop 1} {$hop <= $hops} {incr hop} {
-      set next [odb::dbNet_create $block clock_trunk_${side}_$hop]
+      set next [odb::dbNet_create $block clock_trunk_${side}_${hop}_net]
       $next setSigType CLOCK
       set y [expr {$middle_y + ($end_y - $middle_y) * $hop / double($hops)}]
       place_buffer clock_trunk_${side}_$hop sg13g2_buf_16 $spine_x $y $net $next
@@ -244,7 +244,7 @@ proc build_partition_trunk {partition_pins} {
         continue
       }
       set name [[$iterm getInst] getName]
-      set pin_net [odb::dbNet_create $block clock_pin_$name]
+      set pin_net [odb::dbNet_create $block clock_pin_${name}_net]
       $pin_net setSigType CLOCK
       set inward [expr {$x < $spine_x ? 15.0 : -15.0}]
       place_buffer clock_pin_$name sg13g2_buf_8 [expr {$x + $inward}] $y $net $pin_net
@@ -252,6 +252,14 @@ proc build_partition_trunk {partition_pins} {
     }
   }
   lappend trunk_report "partition trunk: $hops repeaters a branch, spine centre x = [format %.1f $spine_x] um"
+
+  # A net named like an instance makes its nodes in SPEF (NET:N) read as
+  # that instance's pins, which drops their parasitics.
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      error "net [$net getName] has the name of an instance"
+    }
+  }
 
   detailed_placement
   lappend trunk_report {*}[repair_long_clock_nets 0.18 250.0]

@@ -149,3 +149,23 @@ the clock tree. Area is the standard-cell area without macros.
      - 0 (drc, lvs clean)
      - 543,435
      - ``r09_partition_signoff.rst``
+   * - 2026-12-24 15:05, global route trials (4 threads)
+     - top
+     - global route of the placed top
+     - not read
+     - not read
+     - not read
+     - 910, then 0 with the top's layer share and macro corridors
+     - not run
+     - not read
+     - ``r10_top_route_closure.rst``
+   * - 2026-12-24 15:43, commit 7be291f
+     - top
+     - clock tree
+     - +0.17
+     - 0
+     - +0.04
+     - not run
+     - not run
+     - not read
+     - ``r11_top_clock_repair.rst``

@@ -31,6 +31,8 @@ name = "mar_despreader"
 lef = "build/mar_despreader/views/mar_despreader.lef"
 gds = "build/mar_despreader/final.gds"
 lib = { slow = "build/mar_despreader/views/mar_despreader_slow.lib", typical = "build/mar_despreader/views/mar_despreader_typ.lib", fast = "build/mar_despreader/views/mar_despreader_fast.lib" }
+# the partition's own full run, as make signoff-despreader writes it
+report = "build/signoff/full_despreader/report.json"
 
 # SCAN PORT BUDGETS
 # Chain 4 is on reg_clk; the core chains take half the core period outside shift.
