@@ -73,7 +73,17 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -gr
 }
 puts "ECO: $repeaters repeaters on long wires"
 
+# A level with hardened partitions has repairs of its own.
+if {[llength $::env(FLOW_BLOCKS)]} {
+  source $::env(PROJECT_DIR)/flow/bank_eco.tcl
+}
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+# At the top, the resizer's unbuffering leaves nets above the kit's fanout
+# limit of 8 (20 on one register), so the design rules are repaired again.
+if {[llength $::env(FLOW_BLOCKS)]} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose

@@ -9,7 +9,7 @@ BACKEND_SAVED_GOAL := $(.DEFAULT_GOAL)
 define backend_stages
 $(eval $(call flow_stage,$(1),cts,cts.tcl,build/$($(1)_DESIGN)/placed.odb,$(FLOW_PROJECT)/flow/routing.tcl $(if $($(1)_BLOCKS),$(FLOW_PROJECT)/flow/clock_trunk.tcl)))
 $(eval $(call flow_stage,$(1),route,route.tcl,build/$($(1)_DESIGN)/cts.odb,$(FLOW_PROJECT)/flow/routing.tcl))
-$(eval $(call flow_stage,$(1),eco,eco.tcl,build/$($(1)_DESIGN)/route.odb,$(FLOW_PROJECT)/flow/routing.tcl $(FLOW_PROJECT)/flow/extract.tcl))
+$(eval $(call flow_stage,$(1),eco,eco.tcl,build/$($(1)_DESIGN)/route.odb,$(FLOW_PROJECT)/flow/routing.tcl $(FLOW_PROJECT)/flow/extract.tcl $(if $($(1)_BLOCKS),$(FLOW_PROJECT)/flow/bank_eco.tcl)))
 $(eval $(call flow_stage,$(1),final,final.tcl,build/$($(1)_DESIGN)/eco.odb,$(FLOW_PROJECT)/flow/extract.tcl))
 
 build/$($(1)_DESIGN)/final.def build/$($(1)_DESIGN)/final.v: build/$($(1)_DESIGN)/final.odb

@@ -1,0 +1,92 @@
+# TOP ECO ADDITIONS
+# Sourced by flow/eco.tcl on a level with hardened partitions, after the
+# halfway repeaters and before timing repair, against the extracted wires.
+
+# WEAK DRIVERS OF HEAVY NETS
+# A gate of drive 1 or 2 that drives more than 0.15 pF on a path below the
+# margin gets a sg13g2_buf_16 beside it. The top's reset synchroniser ends in
+# a nand2_2 whose net spans the spine (0.33 pF, 1.2 ns), and the resizer's
+# rebuffering gave up on it (RSZ-0075), so the partitions' reset pins missed
+# their view's setup by 1.18 ns (run record r12).
+proc buffer_weak_drivers {margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set done {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set net [$pin net]
+      if {![$pin is_driver] || $net eq "NULL" || [dict exists $done [get_full_name $net]]} {
+        continue
+      }
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || [[$db_pin getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set master [[$db_pin getInst] getMaster]
+      if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]
+          || ![regexp {_[12]$} [$master getName]]} {
+        continue
+      }
+      if {[sta::Net_capacitance $net [sta::cmd_scene] max] < 0.15e-12} {
+        continue
+      }
+      dict set done [get_full_name $net] 1
+      lassign [$db_pin getAvgXY] found x y
+      set loads [lmap load [get_pins -of_objects $net] {
+        if {[get_property $load direction] eq "input"} { get_full_name $load } else { continue }
+      }]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_driver -net_name eco_driver_net
+    }
+  }
+  puts "ECO: [dict size $done] weak drivers of heavy nets buffered"
+}
+
+# CLOCK FANOUT
+# The kit's fanout limit of 8 holds for clock nets too, and the tree
+# builder left the root of one gated branch with 16 sinks. Every clock net
+# with more loads than that has them split by height into groups of at most
+# the limit, each behind a sg13g2_buf_8 at its centre.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list [$iterm getName] $x $y]
+      }
+    }
+    if {[llength $loads] <= $limit || ![llength $driver]} {
+      continue
+    }
+    # loads in groups of at most the limit, by height along the spine,
+    # each behind a buffer at its centre
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set by_height [lsort -real -index 2 $loads]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $by_height]} {incr first $size} {
+      set group [lrange $by_height $first [expr {$first + $size - 1}]]
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]) / $dbu}]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 \
+        -load_pins [lmap load $group {lindex $load 0}] -location [list $cx $cy] \
+        -buffer_name eco_clock_split -net_name eco_clock_split_net]]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+    }
+    puts "ECO: clock net [$net getName] of [llength $loads] loads split into $groups groups"
+    incr split
+  }
+  puts "ECO: $split clock nets split for fanout"
+}
+
+buffer_weak_drivers 0.05
+split_clock_fanout 8
