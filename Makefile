@@ -44,7 +44,7 @@ include mk/signoff.mk
 # LAYOUT PICTURES
 # Committed under runs/pictures, drawn from the placed and final databases.
 .PHONY: pictures
-pictures: runs/pictures/mar_despreader_placed.png runs/pictures/mar_bank_placed.png \
+pictures: runs/pictures/mar_despreader_placed.png runs/pictures/mar_bank_placed.png runs/pictures/mar_bank_final.png \
   runs/pictures/mar_despreader_final.png
 
 define draw_layout
