@@ -169,3 +169,23 @@ the clock tree. Area is the standard-cell area without macros.
      - not run
      - not read
      - ``r11_top_clock_repair.rst``
+   * - 2026-12-24 17:40, commits 9642623 and 851f36e
+     - top
+     - detailed route, ECO and GDS (``make final-bank``)
+     - -1.40
+     - -37.45
+     - +0.02
+     - 0
+     - 0 (router)
+     - 617,192
+     - ``r12_top_route_eco.rst``
+   * - 2026-12-24 19:00, commit 851f36e layout
+     - top
+     - full sign-off: SIGNOFF FAIL, 22 checks pass
+     - -1.40
+     - -35.43
+     - +0.005
+     - 0
+     - 1 (drc), 1 short (lvs)
+     - 617,192
+     - ``r13_top_signoff.rst``

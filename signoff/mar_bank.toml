@@ -53,7 +53,15 @@ output_ns = [0.0, 3.7]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after placement"
+reason = "scan chains are stitched by the flow after placement; between partitions a chain passes a lockup latch into the next partition's scan_in"
+
+# Where a chain leaves one clock tree for another (partition to partition,
+# partition to top), the flow puts a lockup latch, transparent while the
+# launching clock is low (Floorplan notes, Scan plan).
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between clock trees, inserted by the flow with the chains"
 
 # POWER
 # The bank is fed at both ends of its TopMetal2 straps on the die edge, where

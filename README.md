@@ -10,63 +10,76 @@ dump to the decoder over a valid/ready link. It is built for IHP SG13G2 at
 135 MHz as a top, `mar_bank`, with four placed copies of one hardened
 partition, `mar_despreader`, and 15 SRAM macros.
 
-![Routed partition](runs/pictures/mar_despreader_final.png)
+![Routed top](runs/pictures/mar_bank_final.png)
 
-The signed-off partition as routed: the two weight macros (yellow) at its
-north and south ends and the NCO macro (grey) on its west edge, the logic
-(blue) and the TopMetal1 straps (green). Its pins face the spine on the east
-edge. The top as placed in an earlier run is in
-`runs/pictures/mar_bank_placed.png`.
+The routed top: four partitions (grey) around the spine that holds the top's
+own logic (blue), the two loop macros standing 30 um from the partitions in
+the middle band and the symbol buffer at the south end (green), and the
+TopMetal2 supply straps across the die (red). The routed partition is in
+`runs/pictures/mar_despreader_final.png`.
 
 ## Status
 
-The design is **not signed off**. The partition `mar_despreader` is
-signed off: `signoff run signoff/mar_despreader.toml` ends in SIGNOFF PASS
-(r09). The top `mar_bank` has been taken through placement and its clock
-tree; its global routing is being closed (r08) and it has no GDS yet, so
-its full `signoff run`, flat timing across the levels and the cross-level
-checks have not run on a routed top. The RTL is frozen at commit 4bef5dd
+The design is **not signed off**. The partition `mar_despreader` is signed
+off: `signoff run signoff/mar_despreader.toml` ends in SIGNOFF PASS (r09).
+The top `mar_bank` is routed to GDS with no router violation and has run
+`signoff run signoff/mar_bank.toml` in full (r13): 23 checks pass, and
+setup timing, design rules, two edge-pin shorts, gate-level simulation and
+the logic comparisons of the scan-rewired partition pins are open, each in
+`signoff/pending` with its figure. The RTL is frozen at commit 4bef5dd
 (specification, section RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 135 MHz (7.407 ns), every mode and corner | setup +0.022 ns, hold +0.030 ns, sign-off extraction | `signoff run signoff/mar_despreader.toml`, r09 |
+| Core clock, partition | 135 MHz (7.407 ns), every mode and corner | setup +0.022 ns, hold +0.030 ns | `signoff run signoff/mar_despreader.toml`, r09 |
 | Partition sign-off | SIGNOFF PASS | PASS, 29 checks, DRC and LVS clean | r09 |
-| Static IR drop, partition | at most 1.5% | 0.073% | r09 |
-| Power, partition | reported | 33.7 mW on the workload run | r09 |
-| Core clock, top | 135 MHz | after the tree, placement parasitics: setup +0.19 ns, hold +0.05 ns; not routed | `make cts-bank`, r07, r08 |
-| Top clock balance | partitions' registers and the top's within the clock rule | +0.02 ns of mean difference at the slow corner (trunk and root delay) | `make cts-bank`, r07 |
-| Top routing | no overflow | 79,513 overflows at 52%, 15,798 at 40% utilization; partial blockage in the loop band under trial | r08 |
+| Core clock, top | 135 MHz | setup -1.40 ns (98 of 10,443 endpoints), hold +0.005 ns; flat across the levels -1.28 ns inside the top, +0.022 ns inside the partitions, hold -0.008 ns at the top's inputs (fast) | `signoff run signoff/mar_bank.toml`, `make flat-timing`, r13 |
+| Top sign-off | SIGNOFF PASS | FAIL: 23 checks pass; slack, electrical, routing, drc, lvs, equiv, rtl, gatesim open | r13 |
+| Top routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, antenna clean; 2 shorts of VSS with north-edge pins | r10, r12, r13 |
+| Top clock | clock-pin slew at most 150 ps (typical); port registers near the mean | clocks check passes; 0.185 ns at the slow corner on placement parasitics; partition pins within 3 ps of each other | r11, r13 |
+| Static IR drop | at most 1.5% a level | partition 0.073%; top passes, fed at the ends of its TopMetal2 straps | r09, r13 |
+| Power | reported | partition 33.7 mW; top 146.8 mW on the workload run | r09, r13 |
 | Cycles per sample | at most 40 | 40 | `make bench` |
 | Users tracked | at least 16 | 16 | `make bench` |
-| Bench runs | all pass | 12 of 12 | `make bench` |
+| Bench runs | all pass | 12 of 12 on the RTL; every run fails on the top's netlists (gatesim) | `make bench`, r13 |
 | Coverage | 90% of lines and branches | top bench 98.9% and 97.0%; partition 99.7% and 98.4% | `make bench`, r09 |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; partition 26 of 30 and 19 of 20 (3 and 1 proved equivalent) | `make bench`, r09 |
-| Loop latency without contention | at most 16 cycles | 11 on the RTL and on the assembled placed netlist | `make test-latency`, `make latency-netlist` |
-| Scan chains | every flop on a chain, flushed | partition 940, 940, 940, 937 flops; top core chains 4,940, 4,940, 4,940, 4,928 with 4 lockup latches each, reg_clk chain 87; no mismatch (top: placed netlist) | `make scan-shift-despreader`, `make scan-shift-bank` |
-| Four-state reset | no control output unknown after reset | 18 of 18 known after each reset (top: placed netlist) | `make fourstate` |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; partition 26 of 30 and 19 of 20 | `make bench`, r09, r13 |
+| Loop latency without contention | at most 16 cycles | 11 on the RTL and on the routed top's netlist | `make test-latency`, `make latency-netlist` |
+| Scan chains | every flop on a chain, flushed | partition 940, 940, 940, 937 flops; top 5 chains flushed on the routed netlist | `make scan-shift-despreader`, `make scan-shift-bank` |
+| Four-state reset | no control output unknown after reset | 18 of 18 known after each reset (routed netlist) | `make fourstate` |
 | Partition cells | 32,000 planned | 28,610 synthesized | r09 |
 | Top cells of its own | 24,000 planned | 24,389 synthesized | `make synth-bank` |
-| Partition outline | 1.5:1, 52% utilization | 923.04 x 1379.70 um, 51.9% at placement start | `make check-levels` |
+| Partition outline | 1.5:1, 52% utilization | 923.04 x 1379.70 um | `make check-levels` |
 | Channels between partitions | at most 40 um | 37.80 um | `make floorplan-bank` |
 | Top die | about 2.0 x 2.5 mm in the plan | 2372.64 x 2797.20 um | `make floorplan-bank` |
-| Static IR drop, top | at most 1.5% | not run | |
-| DRC, LVS, top | clean | not run | |
+| DRC, LVS | clean | partition clean; top 1 Metal2 spacing error and 1 short, both at the north-edge pins | r09, r13 |
 
-Figures are from the runs named, on commit 739e7f8 and the records under
-`runs/`; top figures before routing rest on placement parasitics.
+Partition figures are from r09 (commit 07e48ed). Top figures are from the
+layout of commits 9642623 (route) and 851f36e (ECO, final, GDS) and the
+sign-off run recorded in `runs/signoff.csv`; the own checks ran on that
+layout. The flat timing summary of each instance is in
+`runs/excerpts/flat_timing_summary.rst`.
 
 Open items:
-- Top routing: the loop band between the two loop macros overflows global
-  routing (r08). The spine was widened to 40% utilization and a partial
-  placement blockage spreads the band's logic; the routed top, its GDS, its
-  full sign-off, the top's `[[crossing]]` entries for the register port,
-  `make flat-timing` and `make check-levels` on a routed top are still to
-  run.
-- The top's own clock tree is deep (mean 3.4 ns at the slow corner) and its
-  gated branches are built without sink clustering, so sink slews reach
-  0.33 ns at the slow corner (r07); sign-off's 150 ps rule at the typical
-  corner is likely missed.
+- Top setup (-1.40 ns): the view turns the partitions' reset synchroniser
+  recovery into a 2.8 ns setup at `rst_n` (flat timing finds +2.20 ns
+  there), and the dump paths from the port clusters into the loop miss by
+  up to 1.28 ns flat. The ECO on the routed top makes them worse (r13): the
+  fix belongs in placement.
+- Design rules at the top: 5 slews and 13 capacitances over the limits, on
+  nets that the ECO's design-rule repair split with the smallest buffer.
+- North-edge pins: `reg_rst_n` and `reg_rdata[11]` overlap the via stacks
+  of the TopMetal1 straps (a short in routing and LVS, one Metal2 spacing
+  error in DRC); pin placement must keep off the straps.
+- Gate-level simulation of the top fails at once in every run, at an
+  assertion inside a partition's correlators, on the synthesised netlist
+  as well as the final one; not yet analysed.
+- Logic comparison (equiv, rtl): the three later partitions' `scan_in`
+  pins come from lockup latches, and `[[inserted]]` takes ports only
+  (pending row 'tool:'); `make scan-shift-bank` stands in. 42 registers of
+  the loop's discriminator are undecided in the RTL comparison.
+- The top's register arrivals spread by 0.97 ns after the tree (r11): the
+  gated branches are not balanced against each other.
 - The die is larger than the plan's 2.0 x 2.5 mm, because both levels have
   about twice the planned cells and the spine needs 40% utilization to
   route.
@@ -79,9 +92,10 @@ Open items:
   and a clock gate's clock inverted (r09).
 - The sign-sign LMS update restores power but shapes the beam weakly
   (design review).
-- The scan, four-state and netlist latency results at the top come from a
-  netlist written from the placed database, without the tree or hold
-  buffers.
+- Antennas across the partition edge: the partitions' abstract has no
+  antenna values, so nets into them are not checked at the top (the
+  sign-off note says so); the stricter antenna deck has not been run on the
+  top's GDS.
 
 ## Layout of the repository
 
