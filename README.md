@@ -23,7 +23,7 @@ TopMetal2 supply straps across the die (red). The routed partition is in
 The design is **not signed off**. The partition `mar_despreader` is signed
 off: `signoff run signoff/mar_despreader.toml` ends in SIGNOFF PASS (r09).
 The top `mar_bank` is routed to GDS with no router violation and has run
-`signoff run signoff/mar_bank.toml` in full (r13): 23 checks pass, and
+`signoff run signoff/mar_bank.toml` in full (r13): 22 checks pass, and
 setup timing, design rules, two edge-pin shorts, gate-level simulation and
 the logic comparisons of the scan-rewired partition pins are open, each in
 `signoff/pending` with its figure. The RTL is frozen at commit 4bef5dd
@@ -34,10 +34,12 @@ the logic comparisons of the scan-rewired partition pins are open, each in
 | Core clock, partition | 135 MHz (7.407 ns), every mode and corner | setup +0.022 ns, hold +0.030 ns | `signoff run signoff/mar_despreader.toml`, r09 |
 | Partition sign-off | SIGNOFF PASS | PASS, 29 checks, DRC and LVS clean | r09 |
 | Core clock, top | 135 MHz | setup -1.40 ns (98 of 10,443 endpoints), hold +0.005 ns; flat across the levels -1.28 ns inside the top, +0.022 ns inside the partitions, hold -0.008 ns at the top's inputs (fast) | `signoff run signoff/mar_bank.toml`, `make flat-timing`, r13 |
-| Top sign-off | SIGNOFF PASS | FAIL: 23 checks pass; slack, electrical, routing, drc, lvs, equiv, rtl, gatesim open | r13 |
+| Top sign-off | SIGNOFF PASS | FAIL: 22 checks pass; slack, electrical, routing, drc, lvs, equiv, rtl, gatesim open | r13 |
 | Top routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, antenna clean; 2 shorts of VSS with north-edge pins | r10, r12, r13 |
 | Top clock | clock-pin slew at most 150 ps (typical); port registers near the mean | clocks check passes; 0.185 ns at the slow corner on placement parasitics; partition pins within 3 ps of each other | r11, r13 |
-| Static IR drop | at most 1.5% a level | partition 0.073%; top passes, fed at the ends of its TopMetal2 straps | r09, r13 |
+| Static IR drop | at most 1.5% a level, 3% in all | partition 0.07%, top 0.41% fed at the ends of its TopMetal2 straps, 0.49% added | r09, r13, `make check-levels` |
+| Clock across the levels | top port registers within 500 ps of the partitions' clock pin plus insertion | -0.37 to +0.39 ns at the slow corner, every copy | `make check-levels` (`runs/excerpts/check_levels.txt`) |
+| Utilization | partition 52% at start | partition 51.9% at start, 59.4% final with macros; top 40.1% at start, 49.8% final with macros | `make check-levels` |
 | Power | reported | partition 33.7 mW; top 146.8 mW on the workload run | r09, r13 |
 | Cycles per sample | at most 40 | 40 | `make bench` |
 | Users tracked | at least 16 | 16 | `make bench` |
