@@ -41,7 +41,13 @@ Failed, each with a row in ``signoff/pending``:
 - rtl, item registers: 42 registers of the loop's discriminator are
   undecided, with differences elsewhere.
 - gatesim: every run of the bench fails on the synthesised and the final
-  netlist at an assertion of ``mar_desp_correlators.sv`` inside a partition.
+  netlist. Each passes with every register starting at 1 (the workload run:
+  BENCH PASS, 40 cycles a sample, 16 users), and fails at 4 ns with random
+  starting states (seeds 1 to 3), at an assertion inside a partition
+  (``mar_desp_correlators.sv``, ``mar_desp_update.sv``). Those assertions
+  are guarded by a register that the reset clears; starting at 1, it
+  enables them before the reset has reached the partition through the
+  top's netlist. Read from the run logs only; not yet resolved.
 
 ECO trial
 =========

@@ -73,9 +73,10 @@ Open items:
 - North-edge pins: `reg_rst_n` and `reg_rdata[11]` overlap the via stacks
   of the TopMetal1 straps (a short in routing and LVS, one Metal2 spacing
   error in DRC); pin placement must keep off the straps.
-- Gate-level simulation of the top fails at once in every run, at an
-  assertion inside a partition's correlators, on the synthesised netlist
-  as well as the final one; not yet analysed.
+- Gate-level simulation of the top: every run passes with all registers
+  starting at 1 and fails at 4 ns with random starting states, at a
+  partition's assertion whose guard register starts set before the reset
+  arrives through the top's netlist (r13); not yet resolved.
 - Logic comparison (equiv, rtl): the three later partitions' `scan_in`
   pins come from lockup latches, and `[[inserted]]` takes ports only
   (pending row 'tool:'); `make scan-shift-bank` stands in. 42 registers of
