@@ -61,3 +61,9 @@ max = 40
 [[goal]]
 figure = "bench_users_tracked"
 min = 16
+
+# Outline at RTL freeze: four partitions of 923.04 x 1379.70 um, a 37.80 um
+# channel and the spine; the die is fixed from here on.
+[[goal]]
+figure = "die_area_um2"
+max = 6636749

@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: 923.04 x 1379.70 um (1.5:1, 52% starting utilization).
+[[goal]]
+figure = "die_area_um2"
+max = 1273519
