@@ -40,6 +40,7 @@ include mk/levels.mk
 include mk/flat.mk
 include mk/gatesim.mk
 include mk/signoff.mk
+include mk/handoff.mk
 
 # LAYOUT PICTURES
 # Committed under runs/pictures, drawn from the placed and final databases.

@@ -6,7 +6,7 @@ SIGNOFF_SAVED_GOAL := $(.DEFAULT_GOAL)
 # misses all stand in signoff/pending ends OPEN and lets the run go on.
 .PHONY: signoff signoff-despreader signoff-bank signoff-checks
 
-signoff: signoff-despreader signoff-bank signoff-checks
+signoff: signoff-despreader signoff-bank .WAIT handoff signoff-checks
 
 signoff-checks: signoff-despreader signoff-bank
 	$(MAKE) check-levels

@@ -1,0 +1,67 @@
+HANDOFF_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+# HAND-OFF VIEWS
+# The final files of both levels, the partition's abstract exactly as the
+# top's sign-off reads it (signoff/mar_bank.toml, [[macro]] mar_despreader)
+# and one SDC for each level and mode. The target only copies. Its sources
+# are checked by the recipe rather than named as prerequisites, because
+# make would otherwise rebuild a level through the flow's own rules.
+HANDOFF_SOURCE ?= build
+HANDOFF_VIEWS ?= $(HANDOFF_SOURCE)/mar_despreader/views
+HANDOFF_OUT ?= build/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_LEVELS := mar_despreader mar_bank
+
+# Each word is a source and its name in the hand-off, joined by a colon.
+handoff_level = $(HANDOFF_SOURCE)/$(1)/final.gds:$(1)/$(1).gds \
+  $(HANDOFF_SOURCE)/$(1)/final.v:$(1)/$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE)/$(1)/final_$(corner).spef:$(1)/$(1)_$(corner).spef)
+
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))) \
+  $(HANDOFF_VIEWS)/mar_despreader.lef:mar_despreader/mar_despreader.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/mar_despreader_$(corner).lib:mar_despreader/mar_despreader_$(corner).lib)
+HANDOFF_NAMES = $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair)))) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc))
+
+.PHONY: handoff
+handoff:
+	@missing=0; for pair in $(HANDOFF_FILES); do source=$${pair%%:*}; \
+	  test -s $$source || { echo "FAIL: hand-off source $$source does not exist"; missing=1; }; done; \
+	  for level in $(HANDOFF_LEVELS); do \
+	    grep -q 'env(SIGNOFF_MODE)' constraints/$$level.sdc \
+	      || { echo "FAIL: constraints/$$level.sdc no longer takes its mode from SIGNOFF_MODE"; missing=1; }; done; \
+	  exit $$missing
+	@mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level))
+
+# Databases are rebuilt while people work, so a source that changes while it
+# is copied stops the hand-off instead of leaving a torn file.
+	@for pair in $(HANDOFF_FILES); do source=$${pair%%:*}; copy=$(HANDOFF_OUT)/$${pair#*:}; \
+	  cp --preserve=timestamps $$source $$copy.tmp && cmp -s $$source $$copy.tmp && mv $$copy.tmp $$copy \
+	    || { rm -f $$copy.tmp; echo "FAIL: $$source changed or could not be read while it was copied"; exit 1; }; \
+	  echo "handoff: $$copy from $$source"; done
+
+# The mode is fixed by setting the variable that the SDC reads first, so
+# the constraint text itself, budgets included, is copied unchanged.
+	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do \
+	  copy=$(HANDOFF_OUT)/$$level/$${level}_$$mode.sdc; \
+	  { echo "# constraints/$$level.sdc in mode $$mode"; echo "set ::env(SIGNOFF_MODE) $$mode"; echo; \
+	    cat constraints/$$level.sdc; } > $$copy; \
+	  echo "handoff: $$copy from constraints/$$level.sdc"; done; done
+
+# The views' input records name the database that each view was written
+# from. A view from an older database than the final one is noted, because
+# the top was timed against it.
+	@database=$$(sha256sum < $(HANDOFF_SOURCE)/mar_despreader/final.odb 2>/dev/null | cut -d' ' -f1); { \
+	  echo "# hand-off of commit $$(git -C $(FLOW_PROJECT) rev-parse --short HEAD)$$(git -C $(FLOW_PROJECT) diff --quiet HEAD -- constraints \
+	    || echo ' with uncommitted changes to constraints/'), layout files from $(HANDOFF_SOURCE)"; \
+	  for corner in $(HANDOFF_CORNERS); do record=$(HANDOFF_SOURCE)/mar_despreader/views_$$corner.inputs; \
+	    if [ ! -f $$record ]; then echo "# view $$corner: no record of the database it was written from"; \
+	    elif [ -n "$$database" ] && grep -q "^$$database " $$record; then echo "# view $$corner: written from this final.odb"; \
+	    else echo "# view $$corner: written from a database other than this final.odb"; fi; done; \
+	  echo "# check with: grep -v '^#' manifest.txt | sha256sum -c"; \
+	  ( cd $(HANDOFF_OUT) && sha256sum $(HANDOFF_NAMES) ); } > $(HANDOFF_OUT)/manifest.txt.tmp \
+	  && mv $(HANDOFF_OUT)/manifest.txt.tmp $(HANDOFF_OUT)/manifest.txt
+	@echo "handoff: $(HANDOFF_OUT)/manifest.txt, $$(grep -vc '^#' $(HANDOFF_OUT)/manifest.txt) files"
+
+.DEFAULT_GOAL := $(HANDOFF_SAVED_GOAL)
