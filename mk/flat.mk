@@ -118,4 +118,58 @@ flat-timing-bad: $(FLAT_BAD)/slow_func.rpt
 	    cat $(FLAT_BAD)/garbled/summary.out; echo "FAIL: flat timing accepted a damaged report"; exit 1; \
 	  fi
 
+# PORT SHARES
+# The top's share of each partition port budget, from flat timing against
+# the mean clock arrival of each copy's own registers, beside the slack that
+# the partition alone has at its SDC. One sta session for each level, mode
+# and corner.
+SHARES := build/flat_shares
+SHARES_SDC ?= constraints/mar_despreader.sdc
+
+.PHONY: port-shares port-shares-bad
+
+# $(1) output folder, $(2) level, $(3) run, $(4) CSV
+define shares_run
+$(4): flat-always
+	@cd $(FLAT_PROJECT) && for file in $(FLAT_TOP_NETLIST) $(call flat_at,$(FLAT_TOP_SPEF),$(3)) $(FLAT_PARTITION_NETLIST) \
+	  $(call flat_at,$(FLAT_PARTITION_SPEF),$(3)) $(FLAT_SDC) $(SHARES_SDC); do \
+	  test -f $$$$file || { echo "FAIL: port shares $(3) has no $$$$file"; exit 1; }; done
+	@mkdir -p $(1)
+	@echo "port shares: $(2) $(3), log in $(4:.csv=.log)"
+	@cd $(FLAT_PROJECT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLAT_SRAM=$(FLAT_SRAM) \
+	  FLAT_MACROS="$(FLAT_MACROS)" FLAT_INSTANCES="$(FLAT_INSTANCES)" \
+	  FLAT_CORNER=$(call flat_corner,$(3)) SIGNOFF_MODE=$(call flat_mode,$(3)) SHARES_LEVEL=$(2) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_at,$(FLAT_TOP_SPEF),$(3)) \
+	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(call flat_at,$(FLAT_PARTITION_SPEF),$(3)) \
+	  FLAT_SDC=$(FLAT_SDC) FLAT_SDC_OVERLAY="" SHARES_PARTITION_SDC=$(SHARES_SDC) SHARES_CSV=$(4) \
+	  /usr/bin/time -f "port shares: $(2) $(3) took %e s, %M kB at most" $(FLAT_STA) scripts/port_shares.tcl \
+	  > $(4:.csv=.log) 2>&1; status=$$$$?; tail -1 $(4:.csv=.log); \
+	  if [ $$$$status -ne 0 ]; then grep -m5 '^Error' $(4:.csv=.log); echo "FAIL: sta stopped on $(2) $(3)"; exit 1; fi
+endef
+
+$(foreach run,$(FLAT_RUNS),$(eval $(call shares_run,$(SHARES),flat,$(run),$(SHARES)/$(run).csv)))
+$(foreach run,$(FLAT_RUNS),$(eval $(call shares_run,$(SHARES),partition,$(run),$(SHARES)/partition_$(run).csv)))
+
+port-shares: $(foreach run,$(FLAT_RUNS),$(SHARES)/$(run).csv $(SHARES)/partition_$(run).csv)
+	@cd $(FLAT_PROJECT) && python3 scripts/port_shares.py $(SHARES) $(FLAT_RUNS) --sdc $(SHARES_SDC)
+
+# BAD SHARES
+# Copies of the measured tables with the dump bus of one copy removed and
+# one elem_beat bit left without a timed path must both fail.
+SHARES_BAD := $(SHARES)/bad
+
+port-shares-bad: $(foreach run,$(FLAT_RUNS),$(SHARES)/$(run).csv $(SHARES)/partition_$(run).csv)
+	@rm -rf $(SHARES_BAD) && mkdir -p $(SHARES_BAD)/section $(SHARES_BAD)/untimed
+	@cd $(FLAT_PROJECT) && for run in $(FLAT_RUNS); do \
+	  cp $(SHARES)/partition_$$run.csv $(SHARES_BAD)/section/; cp $(SHARES)/partition_$$run.csv $(SHARES_BAD)/untimed/; \
+	  grep -v ',u_desp_sw,dump_data\[' $(SHARES)/$$run.csv > $(SHARES_BAD)/section/$$run.csv; \
+	  sed -e '/,u_desp_ne,elem_beat\[7\],/s/,[^,]*$$/,inf/' $(SHARES)/$$run.csv > $(SHARES_BAD)/untimed/$$run.csv; done
+	@cd $(FLAT_PROJECT) && for case in section untimed; do \
+	  python3 scripts/port_shares.py $(SHARES_BAD)/$$case $(FLAT_RUNS) --sdc $(SHARES_SDC) > $(SHARES_BAD)/$$case/out.txt 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL' $(SHARES_BAD)/$$case/out.txt; then \
+	    echo "port-shares-bad: $$case failed as expected"; grep -m2 '^FAIL' $(SHARES_BAD)/$$case/out.txt; \
+	  else \
+	    tail -5 $(SHARES_BAD)/$$case/out.txt; echo "FAIL: port shares accepted the $$case case"; exit 1; \
+	  fi; done
+
 .DEFAULT_GOAL := $(FLAT_SAVED_GOAL)
