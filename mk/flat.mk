@@ -155,10 +155,13 @@ port-shares: $(foreach run,$(FLAT_RUNS),$(SHARES)/$(run).csv $(SHARES)/partition
 
 # BAD SHARES
 # Copies of the measured tables with the dump bus of one copy removed and
-# one elem_beat bit left without a timed path must both fail.
+# one elem_beat bit left without a timed path must both fail. The tables of
+# the last port-shares run are reused rather than timed again.
 SHARES_BAD := $(SHARES)/bad
 
-port-shares-bad: $(foreach run,$(FLAT_RUNS),$(SHARES)/$(run).csv $(SHARES)/partition_$(run).csv)
+port-shares-bad:
+	@cd $(FLAT_PROJECT) && for run in $(FLAT_RUNS); do for file in $(SHARES)/$$run.csv $(SHARES)/partition_$$run.csv; do \
+	  test -f $$file || { echo "FAIL: no $$file, run make port-shares first"; exit 1; }; done; done
 	@rm -rf $(SHARES_BAD) && mkdir -p $(SHARES_BAD)/section $(SHARES_BAD)/untimed
 	@cd $(FLAT_PROJECT) && for run in $(FLAT_RUNS); do \
 	  cp $(SHARES)/partition_$$run.csv $(SHARES_BAD)/section/; cp $(SHARES)/partition_$$run.csv $(SHARES_BAD)/untimed/; \

@@ -287,8 +287,10 @@ def write(directory, runs, results, values):
 
     # CROSS-CHECK
     lines += ["Cross-check on the worst bit of each port: the flat slack against the budget less the share plus",
-              "the partition's own slack. The residual is the difference between the partition's clock at that",
-              "register, relative to its mean, flat and alone.", ""]
+              "the partition's own slack. The residual is what the arrival leaves out. Most of it is the slew",
+              "at the partition's first cell, where the top drives the pin with another cell than the buf_4",
+              "that the partition's SDC assumes. The rest is clock pessimism and derate at the capture register.",
+              "The share from slacks closes the same sum exactly.", ""]
     rows = []
     for name in PORTS:
         if name == "rst_n":
