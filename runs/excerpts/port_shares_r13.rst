@@ -7,9 +7,9 @@ Written by ``make port-shares`` (scripts/port_shares.py) from the frozen r13 cop
 Top share of each partition port budget, measured flat across both levels on the r13 databases
 with extracted parasitics, from the mean clock arrival at each copy's own registers. An input
 share is what its set_input_delay stands for, an output share what its set_output_delay stands
-for (the top's need after the pin less the setup uncertainty of 0.22 ns, or plus the hold
-uncertainty of 0.05 ns for min). rst_n is given as its arrival at the partition pin from the
-core clock's source edge, which its one-period set_max_delay counts from. Values in ns.
+for (the top's need after the pin less the setup uncertainty of 0.22 ns for max, and the hold
+uncertainty of 0.05 ns less the top's hold need for min). rst_n is given as its arrival at the
+partition pin from the copy's mean. Values in ns.
 
 Share per port, worst bit of each copy, the share that the flat slacks give, and the partition's
 own worst slack at today's budget. For rst_n the slack column is the partition's margin under its
