@@ -1,0 +1,659 @@
+=================
+Integration notes
+=================
+
+The bank is one top, ``mar_bank``, with four placed copies of one hardened
+partition, ``mar_despreader``. The top is delivered as a hard block for the
+terminal ASIC, and the partition as a hard macro with its own abstract, so
+that the top can be rebuilt or timed around it. These notes give what chip
+integration needs to place and time both without further questions. Each
+figure names the run that made it. The runs are listed in the run table.
+
+The partition is signed off (r09). The top is routed to GDS but is not
+signed off: its full sign-off run (r13) fails setup, design rules, two pin
+shorts, gate-level simulation and the logic comparison of the scan-rewired
+partition pins, each listed with its figure in ``signoff/pending``.
+
+Hand-off files
+==============
+
+``make handoff`` copies the final files of both levels into
+``build/handoff`` and writes ``build/handoff/manifest.txt`` with the SHA-256
+of each file. It never runs a flow stage, and it stops if a file is missing
+or changes while it is copied. ``HANDOFF_SOURCE`` names another folder of
+final files, for example a saved copy of a run. ``make signoff`` writes the
+hand-off once both levels' sign-off runs have passed or ended OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Copied from
+   * - ``mar_despreader/mar_despreader.gds``, ``mar_bank/mar_bank.gds``
+     - layout of each level, SRAM layouts merged; the top's GDS contains the
+       partition's
+     - ``build/LEVEL/final.gds``
+   * - ``mar_despreader/mar_despreader.lef``
+     - partition abstract: outline, signal pins, TopMetal1 supply pins,
+       obstructions
+     - ``build/mar_despreader/views``
+   * - ``mar_despreader/mar_despreader_{slow,typ,fast}.lib``
+     - partition timing views, one a corner
+     - ``build/mar_despreader/views``
+   * - ``LEVEL/LEVEL.v``
+     - final netlist of each level; the top's instantiates
+       ``mar_despreader`` four times
+     - ``build/LEVEL/final.v``
+   * - ``LEVEL/LEVEL_{slow,typ,fast}.spef``
+     - extracted parasitics of each level, one file a corner
+     - ``build/LEVEL/final_CORNER.spef``
+   * - ``LEVEL/LEVEL_{func,shift}.sdc``
+     - the level's constraint set with its mode fixed
+     - ``constraints/LEVEL.sdc``
+
+The abstract and views are the files that the top's sign-off reads
+(``signoff/mar_bank.toml``, macro ``mar_despreader``). The top's SPEF holds
+only the top's wires. A flat analysis reads the partition's SPEF once for
+each instance (``read_spef -path u_desp_nw`` and so on), as ``make
+flat-timing`` does.
+
+Both SDC files of a level are the committed constraint set with one line
+ahead of it, ``set ::env(SIGNOFF_MODE) func`` or ``shift``. Note that every
+set sources ``/opt/signoff/sdc.tcl``, the sign-off command's helper, for
+``at_mean_arrival``. That procedure returns ``-clock clk -reference_pin
+PIN`` for the register whose clock arrival is nearest the level's mean, so
+every port budget counts from the mean register clock, not from the clock
+port. A tool without the helper must give the same reference, for example
+by adding the mean clock arrival at the level's registers, measured on the
+same layout, to every input and output delay. ``SDC_FOR_VIEWS`` must stay
+unset, or the sets leave out their driving cells.
+
+Partition
+=========
+
+Outline and placement
+---------------------
+
+The partition is 923.04 um by 1379.70 um (r03). The long side runs north to
+south along the spine, which is east in the partition's own frame. The top
+places it four times (r08 floorplan, r13 layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Users
+     - Orientation
+     - Origin (um)
+     - Pin zone faces
+   * - ``u_desp_sw``
+     - 4 to 7
+     - R0
+     - (0, 0)
+     - east, at x = 923.04
+   * - ``u_desp_nw``
+     - 0 to 3
+     - R0
+     - (0, 1417.50)
+     - east, at x = 923.04
+   * - ``u_desp_se``
+     - 12 to 15
+     - MY
+     - (1449.60, 0)
+     - west, at x = 1449.60
+   * - ``u_desp_ne``
+     - 8 to 11
+     - MY
+     - (1449.60, 1417.50)
+     - west, at x = 1449.60
+
+The channels between the north and south partitions are 37.80 um, against a
+limit of 40 um, and the spine between the west and east partitions is
+526.56 um (r08). The die is 2372.64 um by 2797.20 um. The west and east
+partitions reach the die edge. The loop state macros stand 30.24 um and
+30.20 um from the partitions beside them, and the symbol buffer 10.08 um
+(``make check-levels`` on the r13 layout).
+
+The abstract's obstruction covers Metal1 to TopMetal1 over the whole
+partition except a strip 7.68 um wide along its west edge (in its own
+frame). The top may cross a partition only on TopMetal2.
+
+Pin zone
+--------
+
+All 208 signal pins lie on the spine side, on Metal3 and Metal5 in turn, at
+a pitch of 1.68 um. The zone runs from y = 516.18 um to 863.94 um in the
+partition's frame, centred on its mid-height (r09 abstract). Mirroring keeps
+the order along y for the east copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order, south to north
+     - Pins
+     - First pin at y (um)
+   * - 1
+     - ``scan_in[3:0]``, ``scan_en``, ``test_mode``, ``rst_n``
+     - 516.18
+   * - 2
+     - ``upd_valid``, ``upd_data[63:0]``
+     - 527.94
+   * - 3
+     - ``elem_first``, ``elem_valid``, ``elem_beat[31:0]``, ``clk``,
+       ``elem_beat[63:32]``
+     - 637.14 (``clk`` at 694.26)
+   * - 4
+     - ``dump_valid``, ``dump_data[63:0]``
+     - 749.70
+   * - 5
+     - ``scan_out[3:0]``
+     - 858.90
+
+Every input is registered at the pin zone and every output comes from a
+register. The constraint set assumes that the top drives every input through
+a ``sg13g2_buf_4`` and loads every output with 20 fF, as the top's port
+clusters do.
+
+Top boundary
+============
+
+The top's pins, as placed in the r13 layout:
+
+- ``fe_beat``, ``fe_valid`` and ``fe_first`` on the west edge inside the west
+  channel (y = 1381.80 um to 1415.40 um), on Metal3 and Metal5.
+- ``sym_data``, ``sym_valid`` and ``sym_ready`` on the east edge inside the
+  east channel (y = 1382.22 um to 1414.98 um), on Metal3 and Metal5.
+- The register port, both clocks, both resets and the scan ports on the north
+  edge over the spine (x = 945.60 um to 1427.04 um), on Metal2 and Metal4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` max / min (ns)
+     - ``shift`` max / min (ns)
+   * - ``fe_*`` in
+     - ``clk``
+     - 2.8 / 0.0
+     - 20.0 / 0.0
+   * - ``sym_data``, ``sym_valid`` out, ``sym_ready`` in
+     - ``clk``
+     - 3.0 / 0.0
+     - 20.0 / 0.0
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``,
+       ``reg_rdata`` out
+     - ``reg_clk``
+     - 20.0 / 0.0
+     - 20.0 / 0.0
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk``
+     - 3.70 / 0.0
+     - 20.0 / 0.0
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``reg_clk``
+     - 20.0 / 0.0
+     - 20.0 / 0.0
+
+Inputs are driven by a ``sg13g2_buf_4`` and outputs loaded with 20 fF.
+``rst_n`` and ``reg_rst_n`` are timed from their clock's source edge with a
+maximum delay of one core period and no hold check. ``clk`` to ``reg_clk``
+paths are bounded by one core period and have no hold check, because every
+crossing goes through a synchronizer or is held until the far side takes it.
+
+Port budgets
+============
+
+The partition has one constraint set for all four placed contexts. Its
+budgets count from the mean clock arrival at the partition's registers.
+The set is revised once, after the first flat timing with extracted
+parasitics across both levels. Each port that changes is then recorded
+below with its flat slack before and after, and no constraint for one
+instance is ever added.
+
+Initial set
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - ``func`` max / min (ns)
+     - ``shift`` max / min (ns)
+   * - ``elem_beat``, ``elem_valid``, ``elem_first``
+     - in
+     - 4.81 / 0.0
+     - 20.0 / 0.0
+   * - ``upd_data``, ``upd_valid``
+     - in
+     - 3.3 / 0.0
+     - 20.0 / 0.0
+   * - ``dump_data``, ``dump_valid``
+     - out
+     - 3.3 / 0.0
+     - 20.0 / 0.0
+   * - ``scan_in``
+     - in
+     - 3.70 / 0.0
+     - 20.0 / 0.0
+   * - ``scan_out``
+     - out
+     - 3.70 / 0.0
+     - 20.0 / 0.0
+   * - ``scan_en``, ``test_mode``
+     - in
+     - held at 0 by case analysis
+     - held at 1 by case analysis
+   * - ``rst_n``
+     - in
+     - at most 7.407 from the pin, no hold check
+     - at most 40.0 from the pin, no hold check
+
+The scan budgets are half the core period in each mode. The element budget
+leaves the partition 2.38 ns after setup uncertainty, and the top 4.81 ns
+from its broadcast register to every pin zone.
+
+Revised set
+-----------
+
+The rule of the revision and its figures are entered here when the revision
+is made. Until then the initial set above is the one in force. Slack is the
+worst over the four copies, in ns, from ``make flat-timing``.
+
+.. list-table:: Mode ``func``
+   :header-rows: 1
+
+   * - Port
+     - Initial max / min
+     - Revised max / min
+     - Setup slow, r13
+     - Hold slow, r13
+     - Hold fast, r13
+     - Setup slow, after
+     - Hold slow, after
+     - Hold fast, after
+   * - ``elem_beat``
+     - 4.81 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``elem_valid``
+     - 4.81 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``elem_first``
+     - 4.81 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``upd_data``
+     - 3.3 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``upd_valid``
+     - 3.3 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``dump_data``
+     - 3.3 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``dump_valid``
+     - 3.3 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``scan_in``
+     - 3.70 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``scan_out``
+     - 3.70 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+.. list-table:: Mode ``shift``
+   :header-rows: 1
+
+   * - Port
+     - Initial max / min
+     - Revised max / min
+     - Setup slow, r13
+     - Hold slow, r13
+     - Hold fast, r13
+     - Setup slow, after
+     - Hold slow, after
+     - Hold fast, after
+   * - ``elem_beat``, ``elem_valid``, ``elem_first``
+     - 20.0 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``upd_data``, ``upd_valid``
+     - 20.0 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``dump_data``, ``dump_valid``
+     - 20.0 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``scan_in``
+     - 20.0 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``scan_out``
+     - 20.0 / 0.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+Clocks
+======
+
+The partition's tree starts at its ``clk`` pin in the middle of the pin zone.
+Its registers are clocked an insertion delay after that pin. The views carry
+it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, and
+``make check-levels`` measures the mean over the partition's registers on
+its own extracted layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - View insertion, min to max (ns)
+     - Partition register mean (ns)
+     - ``clk`` pin load (fF)
+     - Top ``clk`` at the partition pins (ns)
+     - Top register mean (ns)
+   * - slow
+     - 1.273 to 1.756
+     - 1.798
+     - 117
+     - 1.619 to 1.630
+     - 3.505
+   * - typ
+     - 0.804 to 1.080
+     - 1.113
+     - 88
+     - 1.021 to 1.027
+     - 2.198
+   * - fast
+     - 0.531 to 0.708
+     - 0.717
+     - 74
+     - 0.680 to 0.683
+     - 1.427
+
+The slow view was written from the partition database of r09. The typical and
+fast views were written from the database of r06 (06:57), one ECO earlier,
+which moved one repeater and rerouted 243 nets. The register means are from
+the r09 layout and the pin arrivals and top means from the r13 layout
+(``make check-levels``).
+
+At the top, ``clk`` enters on the north edge of the spine. A
+``sg13g2_buf_16`` at the port feeds the top's own tree and a trunk of
+``sg13g2_buf_16`` repeaters, at least one every 300 um, down the spine to
+its middle. There the trunk splits north and south into two equal branches.
+Each ends at the height of its pin pair in a ``sg13g2_buf_16`` that drives
+one ``sg13g2_buf_8`` 15 um from each partition pin, so that all four pins
+see the same wire (r11). The clock tree builder never sees the partition
+pins.
+
+The top balances its own registers against the partitions' registers, taken
+as the pin arrival plus the slow view's ``max_clock_tree_path``. Delay cells
+go in at the root of the early branch until both means agree within 50 ps at
+the slow corner on placement parasitics. In r11 the partition pins arrived at
+1.766 ns, within 3 ps of each other, for a view insertion of 1.756 ns and a
+top register mean of 3.546 ns.
+
+A top that uses this partition must bring ``clk`` to every partition pin at
+the same time, and at about the top's register mean less the insertion
+delay. The levels check allows 500 ps between the top's port registers and
+the partition pin plus insertion. On the routed bank the top's port registers lie between -0.371 ns and
++0.389 ns from the partitions' pin plus insertion at the slow corner, between
+-0.224 ns and +0.250 ns at the typical corner and between -0.141 ns and
+-0.085 ns at the fast corner (r13).
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously. Each is released
+through a two-stage synchronizer on its own clock. With ``test_mode`` = 1
+every synchronizer is bypassed and each reset is driven straight from its
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Driven by
+     - Release
+     - Minimum low time
+   * - ``rst_n`` at the top
+     - chip
+     - two ``clk`` edges after the pin rises (``u_core_reset``), and two
+       ``reg_clk`` edges for the register port's copy
+       (``u_core_reset_register``)
+     - 8 ``clk`` cycles and 3 ``reg_clk`` cycles (120 ns)
+   * - ``reg_rst_n`` at the top
+     - chip
+     - two ``reg_clk`` edges after the pin rises (``u_register_reset``)
+     - 4 ``reg_clk`` cycles (160 ns)
+   * - ``rst_n`` at a partition
+     - the top's ``u_core_reset``
+     - two more ``clk`` edges (``u_reset_sync``), so a partition leaves reset
+       up to two cycles after the top
+     - none of its own, because the pin stays low for the top's low time
+       plus two ``clk`` cycles
+
+The partition takes its frame timing from the first element beat, never from
+its reset, so the two cycles between the levels are harmless. The minimum
+lengths are those of the specification (Clocks, resets and modes).
+
+Scan
+====
+
+Every flip-flop is a scan flop, and the clock gates are open while
+``scan_en`` or ``test_mode`` is 1. The shift mode has ``scan_en`` = 1 and ``test_mode`` = 1,
+with both clocks at 40 ns (25 MHz).
+
+- Partition: four chains on ``clk`` of 940, 940, 940 and 937 flops, from
+  ``scan_in[k]`` to ``scan_out[k]`` (r09).
+- Top: core chain k enters at ``scan_in[k]``, passes chain k of
+  ``u_desp_nw``, ``u_desp_sw``, ``u_desp_ne`` and ``u_desp_se`` in that
+  order, then band k of the top's own ``clk`` flops, and leaves at
+  ``scan_out[k]``. The ``reg_clk`` flops form chain 4 from ``scan_in[4]`` to
+  ``scan_out[4]``.
+- Where a chain leaves one clock tree for another, a lockup latch
+  (``sg13g2_dllrq_1``, transparent while the launching clock is low) holds the
+  data for half a cycle. The top has 16, named ``scan_lockup_*`` (r13).
+- ``make scan-shift-despreader`` and ``make scan-shift-bank`` shift through
+  every chain of the final netlists and pass (r13).
+
+The chains are stitched by the flow after placement, so the final netlists
+differ from the synthesized ones at every scan pin. In particular the
+``scan_in`` pins of ``u_desp_sw``, ``u_desp_ne`` and ``u_desp_se`` are fed
+by lockup latches.
+
+Power
+=====
+
+The partition's supply pins are its TopMetal1 straps, 2.2 um wide, running
+its full height: 13 for VDD and 12 for VSS (r09 abstract). VDD and VSS form
+pairs 16 um apart, repeated every 75.6 um, and one more VDD strap lies over
+the west part of the NCO macro. Metal1 followpins and the macro grids below
+them are the partition's own.
+
+The top has TopMetal2 straps 4 um wide across the whole die, in VDD and VSS
+pairs every 75.6 um, with one more pair along the middle of each channel
+(r13 layout).
+They are joined to the partitions' TopMetal1 pins where they cross. The top
+has its own Metal1 and TopMetal1 grid in the spine and channels. The straps
+are the bank's supply pins: the terminal's grid feeds them at both ends on
+the west and east die edges, at 76 points for each net, listed in
+``signoff/mar_bank.toml`` and generated from the grid stage by
+``scripts/power_sources.tcl``.
+
+The static IR-drop limit of 3% per rail is shared as 1.5% for each level,
+because the drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static IR drop
+     - Limit
+     - Run
+   * - partition
+     - 0.07%
+     - 1.5%
+     - r09
+   * - top, fed at the strap ends
+     - 0.41%
+     - 1.5%
+     - r13
+   * - both added
+     - 0.49%
+     - 3%
+     - ``make check-levels`` on the r09 and r13 layouts
+
+The power on the workload run is 33.7 mW for one partition (r09) and
+146.8 mW for the bank (r13).
+
+Abstract against flat timing
+============================
+
+The top's sign-off times the partitions through their views, and ``make
+flat-timing`` times the same layouts with every partition netlist and SPEF
+in place. The two disagree at ``rst_n``. The top's sign-off reports setup
+-1.40 ns at ``u_desp_nw/rst_n``, because the view turns the recovery of
+every clear pin behind the test-mode reset bypass into a 2.8 ns setup at the
+pin. Flat timing finds +2.20 ns at that port (r13).
+
+The port-by-port comparison below is filled in from the sign-off and flat
+reports of one run. Slack is setup at the slow corner in ``func``, worst over
+the four copies, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Abstract (top sign-off)
+     - Flat
+     - Difference
+     - Run
+   * - ``elem_beat``, ``elem_valid``, ``elem_first``
+     -
+     -
+     -
+     -
+   * - ``upd_data``, ``upd_valid``
+     -
+     -
+     -
+     -
+   * - ``dump_data``, ``dump_valid``
+     -
+     -
+     -
+     -
+   * - ``scan_in``, ``scan_out``
+     -
+     -
+     -
+     -
+   * - ``rst_n``
+     - -1.40
+     - +2.20
+     - 3.60
+     - r13
+
+Not run or estimated
+====================
+
+- The top is not signed off (r13). Setup misses by 1.40 ns in its own
+  sign-off and by 1.28 ns flat inside the top, on the dump paths from the
+  port clusters into the loop. Hold misses by 8 ps flat at the fast corner,
+  on the path from ``fe_beat`` into the sample assembly buffer.
+- The top's GDS has one Metal2 spacing error and one short of VSS with the
+  north-edge pins ``reg_rst_n`` and ``reg_rdata[11]``, whose pins sit on the
+  via stacks of the TopMetal1 straps (r13). It is not LVS clean.
+- The abstract has no antenna figures, so the top's antenna check stops at
+  the partition pins. The partition's own routing is antenna clean (r09).
+- Every timing figure of the top's own sign-off rests on the partition's
+  views, which are an abstract of the routed partition. Only ``make
+  flat-timing`` times the partitions from their netlists, and it runs at the
+  slow and fast corners only.
+- The typical and fast views come from an earlier partition database than
+  the slow view and the hand-off netlist (see Clocks). The hand-off manifest
+  says so when the views' input records show it.
+- IR drop is static only, and no dynamic IR-drop analysis has been run.
+  The power figures come from the bench's workload activity.
+- The revision of the port budgets has not been made yet.
