@@ -75,11 +75,198 @@ RTL of 2026-12-24).
      - 28,037
      - 4,773
 
-Mapped to the kit's cells, U = 4 gives 27,862 cells (ORFS synthesis with the
-flow's settings), against the plan's 16,000. U = 3 comes nearest that
-estimate but serves only 12 users, below the 16 that the bank must track, so
-U stays at 4. The larger count comes mostly from the 33-bit correlators and
-the per-user state of four users, the lanes and the rotator.
+Mapped to the kit's cells, U = 4 gave 27,862 cells at the first trial (r01)
+and 28,610 standard cells and three macros after the timing changes of r03,
+against the plan's 16,000. U = 3 comes nearest that estimate but serves only
+12 users, below the 16 that the bank must track, so U stays at 4. The top
+has 24,389 cells of its own (r13) against the plan's 12,000.
+
+Cells by unit
+-------------
+
+The tables count the synthesized netlists that the sign-off runs judged,
+the partition's in r09 and the top's in r13, module by module from their
+synthesis statistics. Cells are the kit's standard cells, without the SRAM
+macros and before scan insertion, buffering and repair. At the first trial
+placement added 5,014 cells to the partition and 7,358 to the top (r01).
+The plan gave one figure for each level, so the estimate stands against the
+totals only.
+
+.. list-table:: Partition ``mar_despreader``
+   :header-rows: 1
+
+   * - Instance
+     - Function
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+     - Share
+   * - ``u_lanes``
+     - four complex lanes (16 products of 12 by 4 bits) and their adder
+       trees
+     - 8,469
+     - 485
+     - 101,331
+     - 29.6%
+   * - ``u_correlators``
+     - Gold code generators and the six 33-bit accumulators of four users
+     - 5,188
+     - 1,351
+     - 103,277
+     - 18.1%
+   * - ``u_rotator``
+     - carrier wipe-off (four products of 22 by 8 bits, quarter-wave table)
+     - 4,091
+     - 189
+     - 46,043
+     - 14.3%
+   * - ``u_writer``
+     - sign-LMS weight writer
+     - 3,128
+     - 262
+     - 37,412
+     - 10.9%
+   * - ``u_dump``
+     - dump scaling, rounding, saturation and the dump bus register
+     - 2,263
+     - 167
+     - 26,685
+     - 7.9%
+   * - ``u_nco``
+     - carrier and code phase advance, NCO macro port
+     - 1,790
+     - 346
+     - 29,083
+     - 6.3%
+   * - ``u_snapshot``
+     - regressor sign snapshots of four users
+     - 1,199
+     - 323
+     - 24,200
+     - 4.2%
+   * - ``u_weights``
+     - weight macro ports and their arbitration
+     - 923
+     - 224
+     - 16,973
+     - 3.2%
+   * - ``u_update``
+     - update bus decoder and register access
+     - 770
+     - 121
+     - 11,043
+     - 2.7%
+   * - ``u_users``
+     - user registers and slot context
+     - 540
+     - 142
+     - 10,863
+     - 1.9%
+   * - ``mar_despreader``
+     - ``elem_`` and ``upd_`` input registers
+     - 140
+     - 131
+     - 6,489
+     - 0.5%
+   * - ``u_sequencer``, ``u_reset_sync``
+     - frame and slot counters, reset synchronizer
+     - 109
+     - 16
+     - 1,584
+     - 0.4%
+   * - total
+     - plan: 16,000 cells
+     - 28,610
+     - 3,757
+     - 414,983
+     - 100%
+
+.. list-table:: Top ``mar_bank``, without the partitions
+   :header-rows: 1
+
+   * - Instance
+     - Function
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+     - Share
+   * - ``u_loop.u_discriminator``
+     - Costas and power discriminators (one product and four squares of
+       16-bit values)
+     - 6,790
+     - 314
+     - 77,906
+     - 27.8%
+   * - ``g_partition[*].u_queue``
+     - four dump queues of four entries
+     - 5,285
+     - 1,996
+     - 127,844
+     - 21.7%
+   * - ``u_loop.u_carrier_filter``, ``u_loop.u_code_filter``
+     - two second-order loop filters
+     - 3,718
+     - 265
+     - 42,956
+     - 15.2%
+   * - ``u_loop``
+     - queue selection, state macro ports, lock count, decision error and
+       symbol
+     - 2,862
+     - 548
+     - 46,387
+     - 11.7%
+   * - ``u_assembly``
+     - sample assembly buffer, frame counter and broadcast register
+     - 2,011
+     - 673
+     - 44,655
+     - 8.2%
+   * - ``g_partition[*].u_cluster``
+     - four port clusters
+     - 1,644
+     - 520
+     - 35,670
+     - 6.7%
+   * - ``u_registers``
+     - core side of the register port
+     - 1,070
+     - 191
+     - 16,793
+     - 4.4%
+   * - ``u_symbol_control``
+     - symbol buffer control and output registers
+     - 864
+     - 211
+     - 16,164
+     - 3.5%
+   * - ``u_register_port``
+     - register port front end on ``reg_clk``
+     - 97
+     - 83
+     - 4,227
+     - 0.4%
+   * - others
+     - three reset synchronizers, SRAM wrapper ties, top-level glue
+     - 48
+     - 6
+     - 667
+     - 0.2%
+   * - total
+     - plan: 12,000 cells
+     - 24,389
+     - 4,807
+     - 413,270
+     - 100%
+
+In the partition the datapath arithmetic takes most of the cells: the lanes,
+the rotator, the writer and the dump scaling hold 17,951 cells (63%). The
+correlators are the largest unit by area, because the accumulators of all
+four users are flip-flops (792 of their 1,351). At the top, the
+discriminator and the two loop filters hold 10,508 cells (43%), and the dump
+queues hold 1,996 of the top's 4,807 flip-flops. Buffers left by synthesis
+are 1,648 of the partition's cells and 1,628 of the top's. The floorplan
+stage of each level removes them before it sizes the outline.
 
 Number formats
 ==============
