@@ -189,7 +189,7 @@ The top's pins, as placed in the r13 layout:
      - 20.0 / 0.0
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``clk``
-     - 3.70 / 0.0
+     - 3.704 / 0.0
      - 20.0 / 0.0
    * - ``scan_in[4]``, ``scan_out[4]``
      - ``reg_clk``
@@ -236,11 +236,11 @@ Initial set
      - 20.0 / 0.0
    * - ``scan_in``
      - in
-     - 3.70 / 0.0
+     - 3.704 / 0.0
      - 20.0 / 0.0
    * - ``scan_out``
      - out
-     - 3.70 / 0.0
+     - 3.704 / 0.0
      - 20.0 / 0.0
    * - ``scan_en``, ``test_mode``
      - in
@@ -338,7 +338,7 @@ worst over the four copies, in ns, from ``make flat-timing``.
      -
      -
    * - ``scan_in``
-     - 3.70 / 0.0
+     - 3.704 / 0.0
      -
      -
      -
@@ -347,7 +347,7 @@ worst over the four copies, in ns, from ``make flat-timing``.
      -
      -
    * - ``scan_out``
-     - 3.70 / 0.0
+     - 3.704 / 0.0
      -
      -
      -
