@@ -58,8 +58,8 @@ only the top's wires. A flat analysis reads the partition's SPEF once for
 each instance (``read_spef -path u_desp_nw`` and so on), as ``make
 flat-timing`` does.
 
-Both SDC files of a level are the committed constraint set with one line
-ahead of it, ``set ::env(SIGNOFF_MODE) func`` or ``shift``. Note that every
+Both SDC files of a level are its constraint set from ``constraints/``
+with one line ahead of it, ``set ::env(SIGNOFF_MODE) func`` or ``shift``. Note that every
 set sources ``/opt/signoff/sdc.tcl``, the sign-off command's helper, for
 ``at_mean_arrival``. That procedure returns ``-clock clk -reference_pin
 PIN`` for the register whose clock arrival is nearest the level's mean, so
@@ -196,7 +196,8 @@ The top's pins, as placed in the r13 layout:
      - 20.0 / 0.0
      - 20.0 / 0.0
 
-Inputs are driven by a ``sg13g2_buf_4`` and outputs loaded with 20 fF.
+The set assumes a ``sg13g2_buf_4`` driving every input and 20 fF on every
+output.
 ``rst_n`` and ``reg_rst_n`` are timed from their clock's source edge with a
 maximum delay of one core period and no hold check. ``clk`` to ``reg_clk``
 paths are bounded by one core period and have no hold check, because every
@@ -451,11 +452,12 @@ its own extracted layout.
      - 0.680 to 0.683
      - 1.427
 
-The slow view was written from the partition database of r09. The typical and
-fast views were written from the database of r06 (06:57), one ECO earlier,
-which moved one repeater and rerouted 243 nets. The register means are from
-the r09 layout and the pin arrivals and top means from the r13 layout
-(``make check-levels``).
+The slow view was written from the partition database that r09 signed off
+(07:38). The typical and fast views were written from the database of 06:57
+(r06) and were not written again when the partition was rebuilt at 07:38,
+a rebuild that moved its setup slack from +0.15 ns to +0.02 ns. The register
+means are from the r09 layout, and the pin arrivals and top means from the
+r13 layout (``make check-levels``).
 
 At the top, ``clk`` enters on the north edge of the spine. A
 ``sg13g2_buf_16`` at the port feeds the top's own tree and a trunk of
@@ -476,10 +478,10 @@ top register mean of 3.546 ns.
 A top that uses this partition must bring ``clk`` to every partition pin at
 the same time, and at about the top's register mean less the insertion
 delay. The levels check allows 500 ps between the top's port registers and
-the partition pin plus insertion. On the routed bank the top's port registers lie between -0.371 ns and
-+0.389 ns from the partitions' pin plus insertion at the slow corner, between
--0.224 ns and +0.250 ns at the typical corner and between -0.141 ns and
--0.085 ns at the fast corner (r13).
+the partition pin plus insertion. On the routed bank the top's port
+registers lie between -0.371 ns and +0.389 ns from that sum at the slow
+corner, between -0.224 ns and +0.250 ns at the typical corner and between
+-0.141 ns and -0.085 ns at the fast corner (r13).
 
 Resets
 ======
@@ -521,8 +523,8 @@ Scan
 ====
 
 Every flip-flop is a scan flop, and the clock gates are open while
-``scan_en`` or ``test_mode`` is 1. The shift mode has ``scan_en`` = 1 and ``test_mode`` = 1,
-with both clocks at 40 ns (25 MHz).
+``scan_en`` or ``test_mode`` is 1. The shift mode has ``scan_en`` = 1 and
+``test_mode`` = 1, with both clocks at 40 ns (25 MHz).
 
 - Partition: four chains on ``clk`` of 940, 940, 940 and 937 flops, from
   ``scan_in[k]`` to ``scan_out[k]`` (r09).
@@ -534,8 +536,11 @@ with both clocks at 40 ns (25 MHz).
 - Where a chain leaves one clock tree for another, a lockup latch
   (``sg13g2_dllrq_1``, transparent while the launching clock is low) holds the
   data for half a cycle. The top has 16, named ``scan_lockup_*`` (r13).
-- ``make scan-shift-despreader`` and ``make scan-shift-bank`` shift through
-  every chain of the final netlists and pass (r13).
+- ``make scan-shift-bank`` shifts through all five chains of the final
+  netlists of both levels and passes (r13). Chains 0 to 3 hold 4,940, 4,940,
+  4,940 and 4,928 flops, and chain 4 holds 87.
+- ``make scan-shift-despreader`` passed on the partition's netlist of 06:57
+  (r06) and has not been run again on the netlist of r09.
 
 The chains are stitched by the flow after placement, so the final netlists
 differ from the synthesized ones at every scan pin. In particular the
@@ -553,13 +558,12 @@ them are the partition's own.
 
 The top has TopMetal2 straps 4 um wide across the whole die, in VDD and VSS
 pairs every 75.6 um, with one more pair along the middle of each channel
-(r13 layout).
-They are joined to the partitions' TopMetal1 pins where they cross. The top
-has its own Metal1 and TopMetal1 grid in the spine and channels. The straps
-are the bank's supply pins: the terminal's grid feeds them at both ends on
-the west and east die edges, at 76 points for each net, listed in
-``signoff/mar_bank.toml`` and generated from the grid stage by
-``scripts/power_sources.tcl``.
+(r13 layout). They are joined to the partitions' TopMetal1 pins where they
+cross. The top has its own Metal1 and TopMetal1 grid in the spine and
+channels. The straps are the bank's supply pins. The terminal ASIC's grid
+feeds them at both ends, on the west and east die edges, at 76 points for
+each net. The points are listed in ``signoff/mar_bank.toml`` and generated
+from the grid stage by ``scripts/power_sources.tcl``.
 
 The static IR-drop limit of 3% per rail is shared as 1.5% for each level,
 because the drops add.
@@ -639,21 +643,24 @@ Not run or estimated
 ====================
 
 - The top is not signed off (r13). Setup misses by 1.40 ns in its own
-  sign-off and by 1.28 ns flat inside the top, on the dump paths from the
-  port clusters into the loop. Hold misses by 8 ps flat at the fast corner,
+  sign-off, at the partitions' ``rst_n``, and by 1.28 ns in flat timing, on
+  the dump paths from the port clusters into the loop. Hold misses by 8 ps flat at the fast corner,
   on the path from ``fe_beat`` into the sample assembly buffer.
 - The top's GDS has one Metal2 spacing error and one short of VSS with the
-  north-edge pins ``reg_rst_n`` and ``reg_rdata[11]``, whose pins sit on the
-  via stacks of the TopMetal1 straps (r13). It is not LVS clean.
+  north-edge pins ``reg_rst_n`` and ``reg_rdata[11]``, which sit on the via
+  stacks of the TopMetal1 straps (r13). It is not LVS clean.
 - The abstract has no antenna figures, so the top's antenna check stops at
   the partition pins. The partition's own routing is antenna clean (r09).
 - Every timing figure of the top's own sign-off rests on the partition's
-  views, which are an abstract of the routed partition. Only ``make
-  flat-timing`` times the partitions from their netlists, and it runs at the
-  slow and fast corners only.
+  views, an abstract of the routed partition, so on paths through a
+  partition pin it is an estimate. Only ``make flat-timing`` times the
+  partitions from their netlists, and it runs at the slow and fast corners
+  only.
 - The typical and fast views come from an earlier partition database than
   the slow view and the hand-off netlist (see Clocks). The hand-off manifest
   says so when the views' input records show it.
 - IR drop is static only, and no dynamic IR-drop analysis has been run.
   The power figures come from the bench's workload activity.
 - The revision of the port budgets has not been made yet.
+- No abstract or timing view of the top itself is written. The terminal
+  ASIC takes the bank as GDS, netlists, SPEF and SDC.
