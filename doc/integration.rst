@@ -36,7 +36,7 @@ hand-off once both levels' sign-off runs have passed or ended OPEN.
      - ``build/LEVEL/final.gds``
    * - ``mar_despreader/mar_despreader.lef``
      - partition abstract: outline, signal pins, TopMetal1 supply pins,
-       obstructions
+       obstructions, and antenna figures where the views carry them
      - ``build/mar_despreader/views``
    * - ``mar_despreader/mar_despreader_{slow,typ,fast}.lib``
      - partition timing views, one a corner
@@ -649,8 +649,9 @@ Not run or estimated
 - The top's GDS has one Metal2 spacing error and one short of VSS with the
   north-edge pins ``reg_rst_n`` and ``reg_rdata[11]``, which sit on the via
   stacks of the TopMetal1 straps (r13). It is not LVS clean.
-- The abstract has no antenna figures, so the top's antenna check stops at
-  the partition pins. The partition's own routing is antenna clean (r09).
+- The abstract written from the r09 database has no antenna figures, so the
+  top's antenna check of r13 stopped at the partition pins. The partition's
+  own routing is antenna clean (r09).
 - Every timing figure of the top's own sign-off rests on the partition's
   views, an abstract of the routed partition, so on paths through a
   partition pin it is an estimate. Only ``make flat-timing`` times the
