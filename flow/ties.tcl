@@ -353,7 +353,7 @@ proc share_ties {max_fanout max_distance} {
   puts [format "ties: %d before (tiehi %d, tielo %d), %d after (tiehi %d, tielo %d), %d tied pins" \
     [dict get $before ties] [dict get $before sg13g2_tiehi] [dict get $before sg13g2_tielo] \
     [dict get $after ties] [dict get $after sg13g2_tiehi] [dict get $after sg13g2_tielo] [dict get $after pins]]
-  puts [format "ties: worst fanout %d (limit %d), worst distance %.2f um (limit %.2f um), %d moved to a far pin, worst distance before %.2f um" \
+  puts [format "ties: worst fanout %d (limit %d), worst distance %.2f um (limit %.2f um), %d moved beside a far pin, worst distance before %.2f um" \
     [dict get $after fanout] $max_fanout [dict get $after distance] $max_distance $moved [dict get $before distance]]
   return $after
 }
