@@ -610,10 +610,20 @@ module mar_bank_tb;
   always @(negedge rst_n)
     core_resets++;
 
+  // Both resets stay released until every synchroniser has passed its
+  // start value on, and are then asserted together with assertions off
+  // until then. A synchroniser that starts low would otherwise give its
+  // flops no falling reset edge, and in simulation a flop behind a closed
+  // clock gate then keeps its start value through the whole reset.
   task automatic power_on_reset();
-    #1.0;
+    $assertoff;
+    repeat (3)
+      @(posedge reg_clk);
+    @(negedge clk);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    @(negedge clk);
+    $asserton;
     #(200.0 + real'($urandom_range(40000)) / 1000.0);
     reg_rst_n = 1'b1;
     #(real'($urandom_range(20000)) / 1000.0);
