@@ -2,7 +2,7 @@ source $::env(PROJECT_DIR)/flow/libraries.tcl
 source $::env(PROJECT_DIR)/flow/checks.tcl
 read_db $::env(FLOW_IN)
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/wire_rc.tcl
 source $::env(PROJECT_DIR)/flow/routing.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 file mkdir $::env(FLOW_REPORTS)

@@ -2,7 +2,7 @@ source $::env(PROJECT_DIR)/flow/libraries.tcl
 source $::env(PROJECT_DIR)/flow/checks.tcl
 read_db $::env(FLOW_IN)
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/wire_rc.tcl
 file mkdir $::env(FLOW_REPORTS)
 set stem $::env(FLOW_REPORTS)/$::env(FLOW_DESIGN)_$::env(SIGNOFF_MODE)
 

@@ -3,7 +3,7 @@ source $::env(PROJECT_DIR)/flow/checks.tcl
 source $::env(PROJECT_DIR)/flow/ties.tcl
 read_db $::env(FLOW_IN)
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/wire_rc.tcl
 set tie_fanout 8
 set tie_distance 50.0
 if {[info exists ::env(TIES_CASE)]} {
