@@ -5,6 +5,15 @@ set routed [expr {$::env(FLOW_VIEW_SOURCE) eq "final"}]
 set ::clock_tree_built $routed
 read_constraints
 set corner $::env(FLOW_CORNERS)
+
+# FUNCTIONAL RESET
+# With test_mode free, rst_n reaches every clear pin through the test-mode
+# reset bypass, and the model turns that whole tree's recovery into a
+# 2.80 ns setup at the pin (r13), where the functional reset only meets the
+# synchroniser. test_mode is held at 0 here, so the pin keeps its functional
+# arc. It is a constant in every mode of the top, so its own arcs are not
+# needed, and scan_en stays free for the shift arcs.
+set_case_analysis 0 [get_ports test_mode]
 file mkdir $::env(FLOW_VIEWS)
 
 # TIMING VIEW
@@ -14,7 +23,7 @@ file mkdir $::env(FLOW_VIEWS)
 if {$routed} {
   read_spef [file rootname $::env(FLOW_IN)]_$corner.spef
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(PROJECT_DIR)/flow/wire_rc.tcl
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
@@ -35,4 +44,5 @@ close $file
 # ABSTRACT
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_VIEWS)/$::env(FLOW_DESIGN).lef
+  source $::env(PROJECT_DIR)/scripts/lef_antenna.tcl
 }
