@@ -53,40 +53,56 @@ if {![info exists ::env(SDC_FOR_VIEWS)]} {
 set_load 0.020 $data_outputs
 set_load 0.020 $scan_outputs
 
-# ELEMENT BROADCAST
-# In shift every data port gets half the 40 ns period.
-set element_budget 4.81
-set update_budget 3.3
-set dump_budget 3.3
+# PORT BUDGETS
+# The initial set is the plan's. The revised set is the top's measured share
+# at each partition pin in the worst of its four placements, from flat
+# timing across both levels with extracted wires (r13), plus 0.30 ns for
+# setup and less 0.05 ns for hold (Integration notes, Port budgets). Only
+# the scan inputs in the functional mode keep a smaller setup margin of
+# 0.04 ns, because the top's lockup latches open at half the period and the
+# partition's first scan flops cannot give more. In shift every data port
+# keeps half the 40 ns period.
+set initial_budgets {
+  element_max 4.81 element_min 0.0 update_max 3.3 update_min 0.0 dump_max 3.3 dump_min 0.0
+  scan_in_max 3.704 scan_in_min 0.0 scan_out_max 3.704 scan_out_min 0.0
+  scan_in_shift_max 20.0 scan_out_shift_max 20.0
+}
+set budgets {
+  element_max 3.60 element_min 0.10 update_max 2.90 update_min 0.0 dump_max 1.90 dump_min -0.25
+  scan_in_max 5.65 scan_in_min 0.0 scan_out_max 4.90 scan_out_min -0.15
+  scan_in_shift_max 22.25 scan_out_shift_max 21.20
+}
 if {$mode eq "shift"} {
-  set element_budget 20.0
-  set update_budget 20.0
-  set dump_budget 20.0
+  foreach name {element_max update_max dump_max} {
+    dict set budgets $name 20.0
+  }
+  dict set budgets scan_in_max [dict get $budgets scan_in_shift_max]
+  dict set budgets scan_out_max [dict get $budgets scan_out_shift_max]
 }
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max $element_budget [get_ports elem_*]
-set_input_delay {*}$outside -min 0.0 [get_ports elem_*]
+
+# ELEMENT BROADCAST
+set_input_delay {*}$outside -max [dict get $budgets element_max] [get_ports elem_*]
+set_input_delay {*}$outside -min [dict get $budgets element_min] [get_ports elem_*]
 
 # LOOP AND WEIGHT UPDATES
-set_input_delay {*}$outside -max $update_budget [get_ports upd_*]
-set_input_delay {*}$outside -min 0.0 [get_ports upd_*]
+set_input_delay {*}$outside -max [dict get $budgets update_max] [get_ports upd_*]
+set_input_delay {*}$outside -min [dict get $budgets update_min] [get_ports upd_*]
 
 # CORRELATOR DUMPS
-set_output_delay {*}$outside -max $dump_budget $data_outputs
-set_output_delay {*}$outside -min 0.0 $data_outputs
+set_output_delay {*}$outside -max [dict get $budgets dump_max] $data_outputs
+set_output_delay {*}$outside -min [dict get $budgets dump_min] $data_outputs
 
 # SCAN
-# Half the period in every mode, 20 ns in shift. scan_en and test_mode are
-# held by case analysis in both sign-off modes; the flow times them from the
-# clock edge only to build their buffer trees.
-set scan_budget [expr {$core_period / 2.0}]
-set control_budget [expr {$mode eq "flow" ? 0.0 : $scan_budget}]
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+# scan_en and test_mode are held by case analysis in both sign-off modes.
+# The flow times them from the clock edge only to build their buffer trees.
+set control_budget [expr {$mode eq "flow" ? 0.0 : $core_period / 2.0}]
+set_input_delay {*}$outside -max [dict get $budgets scan_in_max] [get_ports scan_in*]
+set_input_delay {*}$outside -min [dict get $budgets scan_in_min] [get_ports scan_in*]
 set_input_delay {*}$outside -max $control_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
-set_output_delay {*}$outside -max $scan_budget $scan_outputs
-set_output_delay {*}$outside -min 0.0 $scan_outputs
+set_output_delay {*}$outside -max [dict get $budgets scan_out_max] $scan_outputs
+set_output_delay {*}$outside -min [dict get $budgets scan_out_min] $scan_outputs
 
 # RESET
 # rst_n is asserted asynchronously and released through the partition's own

@@ -28,28 +28,35 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # PORT BUDGETS
-# One set for all four placed contexts; the top's port clusters drive through
-# a buf_4 and load each output with about 20 fF.
+# The revised set, one for all four placed contexts (Integration notes, Port
+# budgets); the top's port clusters drive through a buf_4 and load each
+# output with about 20 fF.
 [[timing.port]]
 name = "elem_*"
 modes = ["func"]
-input_ns = [0.0, 4.81]
+input_ns = [0.10, 3.60]
 
 [[timing.port]]
 name = "upd_*"
 modes = ["func"]
-input_ns = [0.0, 3.3]
+input_ns = [0.0, 2.90]
 
 [[timing.port]]
 name = "dump_*"
 modes = ["func"]
-output_ns = [0.0, 3.3]
+output_ns = [-0.25, 1.90]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 3.7]
-output_ns = [0.0, 3.7]
+input_ns = [0.0, 5.65]
+output_ns = [-0.15, 4.90]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 22.25]
+output_ns = [-0.15, 21.20]
 
 [[timing.port]]
 name = "*"
