@@ -3,7 +3,7 @@ source $::env(PROJECT_DIR)/flow/checks.tcl
 read_verilog $::env(FLOW_NETLIST)
 link_design $::env(FLOW_DESIGN)
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/wire_rc.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -62,10 +62,13 @@ foreach inst [$block getInsts] {
 odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area
 
 # OUTLINE
-# Two partitions on each side of the spine with a channel of at most 40 um
-# between the northern and southern ones, rounded down to whole rows. The die height follows from the
-# partitions, and the spine is made wide enough to hold the top's own cells
-# and macros at the target utilization, less what the channels take.
+# The outline at RTL freeze: two partitions on each side of the spine with a
+# channel of at most 40 um between the northern and southern ones, rounded
+# down to whole rows. The floorplan stops when the top's own cells and
+# macros no longer fit in the spine and channels at the planned utilization,
+# with half a point for the outline's rounding to whole rows and sites.
+set die_width 2372.64
+set die_height 2797.20
 set site_width 0.48
 set row_height 3.78
 set master [[lindex $partitions 0] getMaster]
@@ -73,15 +76,20 @@ set partition_width [expr {[$master getWidth] / double($dbu)}]
 set partition_height [expr {[$master getHeight] / double($dbu)}]
 set channel 40.0
 set north_y [expr {floor(($partition_height + $channel) / $row_height) * $row_height}]
-set die_height [expr {ceil(($north_y + $partition_height) / $row_height) * $row_height}]
+if {$north_y + $partition_height > $die_height + 1e-6} {
+  error "the partitions do not fit in the outline's height"
+}
+set east_x [expr {$die_width - $partition_width}]
+set spine_width [expr {$east_x - $partition_width}]
 set utilization [expr {$::env(FLOW_UTILIZATION) / 100.0}]
-set channel_area [expr {2.0 * $partition_width * $channel}]
-set spine_width [expr {(($cell_area + $macro_area) / $utilization - $channel_area) / $die_height}]
-set spine_width [expr {ceil(max($spine_width, 330.0) / $site_width) * $site_width}]
-set east_x [expr {ceil(($partition_width + $spine_width) / $site_width) * $site_width}]
-set die_width [expr {ceil(($east_x + $partition_width) / $site_width) * $site_width}]
-puts [format "top cells after scan %.0f um2, macros %.0f um2, spine %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $spine_width $die_width $die_height]
+set channel_area [expr {2.0 * $partition_width * ($north_y - $partition_height)}]
+set filled [expr {($cell_area + $macro_area) / ($spine_width * $die_height + $channel_area)}]
+puts [format "top cells after scan %.0f um2, macros %.0f um2, spine %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $spine_width $die_width $die_height [expr {100.0 * $filled}]]
+if {$filled > $utilization + 0.005} {
+  error [format "the top's cells fill %.1f%% of the spine and channels, over the planned %.0f%%" \
+    [expr {100.0 * $filled}] [expr {100.0 * $utilization}]]
+}
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site CoreSite
 

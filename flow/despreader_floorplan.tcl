@@ -3,7 +3,7 @@ source $::env(PROJECT_DIR)/flow/checks.tcl
 read_verilog $::env(FLOW_NETLIST)
 link_design $::env(FLOW_DESIGN)
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/wire_rc.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,21 +31,26 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Core at the target utilization, 1.5 high for 1 wide, so that the long side
-# lies on the spine (east in this frame).
+# The outline at RTL freeze, 1.5 high for 1 wide, so that the long side lies
+# on the spine (east in this frame). The floorplan stops when the cells no
+# longer fit in its core at the planned utilization, with half a point for
+# the outline's rounding to whole rows and sites.
+set die_width 923.04
+set die_height 1379.70
 set utilization [expr {$::env(FLOW_UTILIZATION) / 100.0}]
-set aspect 1.5
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "cells after scan %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set filled [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells after scan %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $filled}]]
+if {$filled > $utilization + 0.005} {
+  error [format "cells fill %.1f%% of the fixed core, over the planned %.0f%%" [expr {100.0 * $filled}] \
+    [expr {100.0 * $utilization}]]
+}
 odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
