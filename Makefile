@@ -34,6 +34,7 @@ early-bank: synth-bank abstract-despreader
 	$(SIGNOFF) signoff/mar_bank.toml --early build/mar_bank/synth.v --out build/signoff/early_bank
 
 include mk/flow.mk
+include mk/ties.mk
 include mk/tests.mk
 include mk/backend.mk
 include mk/levels.mk

@@ -102,6 +102,94 @@ foreach net {VDD VSS} {
 set removed [llength $removed]
 puts "TopMetal1 straps over partitions removed: $removed"
 
+# NORTH-EDGE PINS CLEAR OF THE GRID
+# The rails' via stacks under the TopMetal1 straps reach the north edge on
+# Metal2 to Metal4, where two pins shorted with them in r13. Every pin on
+# the north edge that comes within a micron of a supply shape on its layer
+# moves along the edge to the nearest free site.
+set clearance [expr {round(1.0 * $dbu)}]
+set supply_shapes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        dict lappend supply_shapes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+proc pin_is_clear {layer x0 y0 x1 y1 others} {
+  set margin $::clearance
+  if {[dict exists $::supply_shapes $layer]} {
+    foreach shape [dict get $::supply_shapes $layer] {
+      lassign $shape sx0 sy0 sx1 sy1
+      if {$sx0 < $x1 + $margin && $x0 - $margin < $sx1 && $sy0 < $y1 + $margin && $y0 - $margin < $sy1} {
+        return 0
+      }
+    }
+  }
+  foreach other $others {
+    lassign $other olayer ox0 oy0 ox1 oy1
+    if {$olayer eq $layer && $ox0 < $x1 + $margin && $x0 - $margin < $ox1 && $oy0 < $y1 + $margin && $y0 - $margin < $oy1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set die_top [[$block getDieArea] yMax]
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMax] == $die_top} {
+        lappend north_pins [list [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set moved 0
+set step [expr {round(0.48 * $dbu)}]
+for {set index 0} {$index < [llength $north_pins]} {incr index} {
+  lassign [lindex $north_pins $index] name layer x0 y0 x1 y1
+  set others [lmap pin [lreplace $north_pins $index $index] {lrange $pin 1 end}]
+  if {[pin_is_clear $layer $x0 $y0 $x1 $y1 $others]} {
+    continue
+  }
+  set found 0
+  for {set hop 1} {$hop <= 100 && !$found} {incr hop} {
+    foreach sign {1 -1} {
+      set shift [expr {$sign * $hop * $step}]
+      if {[pin_is_clear $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1 $others]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {!$found} {
+    error "no free site on the north edge near pin $name"
+  }
+  set x0 [expr {$x0 + $shift}]
+  set x1 [expr {$x1 + $shift}]
+  place_pin -pin_name $name -layer $layer -placed_status \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -pin_size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+  lset north_pins $index [list $name $layer $x0 $y0 $x1 $y1]
+  puts [format "pin %s moved %.2f um along the north edge, clear of the grid" $name [expr {$shift / double($dbu)}]]
+  incr moved
+}
+puts "north-edge pins moved clear of the grid: $moved of [llength $north_pins]"
+
 # Cells are not placed yet, so only the grid, the partitions and the
 # macros are checked.
 foreach net {VDD VSS} {

@@ -2,7 +2,7 @@ source $::env(PROJECT_DIR)/flow/libraries.tcl
 source $::env(PROJECT_DIR)/flow/checks.tcl
 read_db $::env(FLOW_IN)
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/wire_rc.tcl
 source $::env(PROJECT_DIR)/flow/routing.tcl
 file mkdir $::env(FLOW_REPORTS)
 set reports $::env(FLOW_REPORTS)
@@ -45,6 +45,10 @@ if {[llength $chained]} {
   estimate_parasitics -placement
   repair_timing -setup -skip_last_gasp -skip_buffering -repair_tns 100
 }
+
+# TIE SHARING
+source $::env(PROJECT_DIR)/flow/ties.tcl
+share_ties 8 50.0
 
 # DETAILED PLACEMENT
 detailed_placement

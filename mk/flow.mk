@@ -80,7 +80,7 @@ endef
 # $(1) level, $(2) stage, $(3) script, $(4) database read, $(5) further inputs
 define flow_stage
 build/$($(1)_DESIGN)/$(2).inputs: flow-always | $(4) $(call FLOW_BLOCK_LIBS,$(1),slow) $(call FLOW_BLOCK_LEFS,$(1))
-	$$(call flow_inputs,$$@,$(FLOW_PROJECT)/flow/$(3) $(FLOW_PROJECT)/flow/libraries.tcl \
+	$$(call flow_inputs,$$@,$(FLOW_PROJECT)/flow/$(3) $(FLOW_PROJECT)/flow/libraries.tcl $(FLOW_PROJECT)/flow/wire_rc.tcl \
 	  $(FLOW_PROJECT)/flow/checks.tcl $(FLOW_PROJECT)/constraints/$($(1)_DESIGN).sdc \
 	  $(4) $(5) $(call FLOW_BLOCK_LEFS,$(1)) $(call FLOW_BLOCK_LIBS,$(1),slow),$(call flow_env,$(1)))
 
@@ -96,7 +96,7 @@ $(eval $(call flow_synthesis,despreader))
 $(eval $(call flow_stage,despreader,floorplan,despreader_floorplan.tcl,build/mar_despreader/synth.v))
 $(eval $(call flow_stage,despreader,scan,scan.tcl,build/mar_despreader/floorplan.odb))
 $(eval $(call flow_stage,despreader,grid,despreader_grid.tcl,build/mar_despreader/scan.odb))
-$(eval $(call flow_stage,despreader,placed,place.tcl,build/mar_despreader/grid.odb,$(FLOW_PROJECT)/flow/stitch.tcl $(FLOW_PROJECT)/flow/despreader_stitch.tcl $(FLOW_PROJECT)/flow/routing.tcl))
+$(eval $(call flow_stage,despreader,placed,place.tcl,build/mar_despreader/grid.odb,$(FLOW_PROJECT)/flow/stitch.tcl $(FLOW_PROJECT)/flow/despreader_stitch.tcl $(FLOW_PROJECT)/flow/routing.tcl $(FLOW_PROJECT)/flow/ties.tcl))
 
 # $(1) level, $(2) mode
 define flow_timing
@@ -120,8 +120,8 @@ FLOW_ABSTRACT_PARASITICS = $(if $(filter final,$(FLOW_ABSTRACT_SOURCE)),build/ma
 .PRECIOUS: build/mar_despreader/views_%.inputs
 build/mar_despreader/views_%.inputs: flow-always | $(FLOW_ABSTRACT_DB)
 	$(call flow_inputs,$@,$(FLOW_ABSTRACT_DB) $(FLOW_ABSTRACT_PARASITICS) $(FLOW_PROJECT)/flow/views.tcl \
-	  $(FLOW_PROJECT)/flow/libraries.tcl $(FLOW_PROJECT)/flow/checks.tcl \
-	  $(FLOW_PROJECT)/constraints/mar_despreader.sdc,$* $(FLOW_ABSTRACT_SOURCE))
+	  $(FLOW_PROJECT)/flow/libraries.tcl $(FLOW_PROJECT)/flow/wire_rc.tcl $(FLOW_PROJECT)/flow/checks.tcl \
+	  $(FLOW_PROJECT)/scripts/lef_antenna.tcl $(FLOW_PROJECT)/constraints/mar_despreader.sdc,$* $(FLOW_ABSTRACT_SOURCE))
 
 $(FLOW_VIEWS)/mar_despreader_%.lib: build/mar_despreader/views_%.inputs
 	mkdir -p $(@D)
@@ -139,7 +139,7 @@ $(eval $(call flow_synthesis,bank))
 $(eval $(call flow_stage,bank,floorplan,bank_floorplan.tcl,build/mar_bank/synth.v))
 $(eval $(call flow_stage,bank,scan,scan.tcl,build/mar_bank/floorplan.odb))
 $(eval $(call flow_stage,bank,grid,bank_grid.tcl,build/mar_bank/scan.odb))
-$(eval $(call flow_stage,bank,placed,place.tcl,build/mar_bank/grid.odb,$(FLOW_PROJECT)/flow/stitch.tcl $(FLOW_PROJECT)/flow/bank_stitch.tcl $(FLOW_PROJECT)/flow/routing.tcl))
+$(eval $(call flow_stage,bank,placed,place.tcl,build/mar_bank/grid.odb,$(FLOW_PROJECT)/flow/stitch.tcl $(FLOW_PROJECT)/flow/bank_stitch.tcl $(FLOW_PROJECT)/flow/routing.tcl $(FLOW_PROJECT)/flow/ties.tcl))
 $(eval $(call flow_timing,bank,func))
 $(eval $(call flow_timing,bank,shift))
 
@@ -174,8 +174,36 @@ check-floorplan-bad: build/mar_despreader/placed.odb
 	@echo "check_floorplan fails the broken floorplan as it must: $$(grep -c '^FAIL' build/mar_despreader/check_floorplan_bad.log) faults"
 	@grep -q "^FAIL" build/mar_despreader/check_floorplan_bad.log
 
-# The partition through placement, with its checks: constraints that match
-# nothing, unconstrained endpoints, macro legality, supply connections.
-ci-flow: place-despreader check-floorplan check-floorplan-bad
+# PINS CLEAR OF THE GRID
+# Both levels' pins against their supply shapes once the grid is built, and
+# the partition's once more with a supply shape laid over a pin, which must
+# fail.
+# $(1) level
+define pins_check
+.PHONY: check-pins-$(1)
+check-pins-$(1): build/$($(1)_DESIGN)/grid.odb
+	$(call flow_env,$(1)) FLOW_IN=build/$($(1)_DESIGN)/grid.odb FLOW_CORNERS=slow \
+	  $(FLOW_OPENROAD) $(FLOW_PROJECT)/scripts/check_pins.tcl > build/$($(1)_DESIGN)/check_pins.log 2>&1 \
+	  || { grep -v ODB-0227 build/$($(1)_DESIGN)/check_pins.log | tail -12; exit 1; }
+	tail -1 build/$($(1)_DESIGN)/check_pins.log
+endef
+$(eval $(call pins_check,despreader))
+$(eval $(call pins_check,bank))
+
+.PHONY: check-pins-bad
+check-pins-bad: build/mar_despreader/grid.odb
+	@if PINS_CASE=$(FLOW_PROJECT)/tests/cases/pins_bad.tcl $(call flow_env,despreader) \
+	  FLOW_IN=build/mar_despreader/grid.odb FLOW_CORNERS=slow $(FLOW_OPENROAD) $(FLOW_PROJECT)/scripts/check_pins.tcl \
+	  > build/mar_despreader/check_pins_bad.log 2>&1; then \
+	  echo "check_pins passed a pin under a supply shape"; exit 1; fi
+	@grep -q "^FAIL .* is within" build/mar_despreader/check_pins_bad.log \
+	  || { tail -5 build/mar_despreader/check_pins_bad.log; echo "check_pins failed for another reason"; exit 1; }
+	@echo "check_pins fails the bad case as it must: $$(grep -m1 '^FAIL' build/mar_despreader/check_pins_bad.log)"
+
+# The partition through placement and the top through its grid, with their
+# checks: constraints that match nothing, unconstrained endpoints, macro
+# legality, supply connections, tie sharing and pins clear of the grid.
+ci-flow: place-despreader check-floorplan check-floorplan-bad check-ties check-ties-bad \
+  check-pins-despreader check-pins-bank check-pins-bad
 
 .DEFAULT_GOAL := $(FLOW_SAVED_GOAL)
