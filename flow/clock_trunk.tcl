@@ -162,6 +162,185 @@ proc repair_long_clock_nets {slew_limit reach} {
   return $report
 }
 
+# GATED BRANCHES
+# The tree builder balances the branches behind the clock gates neither
+# against each other nor against the free registers: at the top their mean
+# arrivals spread from 3.33 to 3.81 ns at the slow corner, and a dump path
+# from a late cluster branch into an early loop branch lost 0.5 ns to it
+# (r13). Each register is grouped by its control point, the nearest clock
+# gate above it, or its leaf buffer when no gate is. A group earlier than
+# the level's mean by more than the tolerance gets a delay cell at that
+# point's clock input, sized from the gap. A group later than the mean loses
+# the tree builder's own delay buffers that feed only it. Rounds repeat on
+# fresh delays, and a delay cell that overshoots is swapped for a smaller
+# one.
+proc clock_control_point {iterm} {
+  set net [$iterm getNet]
+  set leaf ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return $leaf
+    }
+    set inst [$driver getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {$leaf eq ""} {
+      set leaf $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return $leaf
+    }
+    set net [$input getNet]
+  }
+  error "clock path above [$iterm getName] is deeper than 64 cells"
+}
+
+proc clock_input_of {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "no clock input on [$inst getName]"
+}
+
+proc balance_clock_groups {tolerance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set delay_steps {{sg13g2_dlygate4sd3_1 0.60} {sg13g2_dlygate4sd2_1 0.37} {sg13g2_dlygate4sd1_1 0.25} {sg13g2_buf_2 0.15}}
+  set added {}
+  set removed 0
+  set report {}
+  set target ""
+  for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    sta::find_delays
+    set groups {}
+    set all {}
+    foreach pin [sta::all_registers -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock] || [string match *lgcp* [[$inst getMaster] getName]]
+          || [get_full_name [lindex [get_property $pin clocks] 0]] ne "clk"} {
+        continue
+      }
+      set point [clock_control_point [$inst findITerm [get_property $pin lib_pin_name]]]
+      if {$point eq ""} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      dict lappend groups [$point getName] $arrival
+      lappend all $arrival
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    if {$target eq ""} {
+      set target $mean
+    }
+    set means {}
+    dict for {name times} $groups {
+      dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set lo [tcl::mathfunc::min {*}[dict values $means]]
+    set hi [tcl::mathfunc::max {*}[dict values $means]]
+    set all [lsort -real $all]
+    lappend report [format "clock groups, round %d: %d groups, means %.3f to %.3f ns, registers %.3f to %.3f ns, target %.3f ns" \
+      $round [dict size $means] $lo $hi [lindex $all 0] [lindex $all end] $target]
+
+    # Delay cells go in first. Swaps and removals edit the database behind
+    # the resizer, so they wait for the end of the round.
+    set edits {}
+    set changed 0
+    dict for {name group_mean} $means {
+      set gap [expr {$target - $group_mean}]
+      if {abs($gap) <= $tolerance} {
+        continue
+      }
+      set point [$block findInst $name]
+      set input [clock_input_of $point]
+      if {$gap > 0} {
+        if {[dict exists $added $name]} {
+          continue
+        }
+        set master ""
+        foreach step $delay_steps {
+          lassign $step candidate delay
+          if {$delay <= $gap + $tolerance} {
+            set master $candidate
+            break
+          }
+        }
+        if {$master eq ""} {
+          continue
+        }
+        set box [$point getBBox]
+        set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell $master \
+          -load_pins [list [get_full_name [get_pins [$input getName]]]] \
+          -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 4.0}]] \
+          -buffer_name clock_balance -net_name clock_balance_net]]
+        dict set added $name [list [$cell getName] $master]
+        lappend edits [list clock [$cell getName]]
+        incr changed
+      } elseif {[dict exists $added $name]} {
+        lassign [dict get $added $name] cell_name master
+        set index [lsearch -index 0 $delay_steps $master]
+        if {$index < [llength $delay_steps] - 1} {
+          set smaller [lindex $delay_steps $index+1 0]
+          lappend edits [list swap $cell_name $smaller]
+          dict set added $name [list $cell_name $smaller]
+          incr changed
+        }
+      } else {
+        set driver ""
+        foreach candidate [[$input getNet] getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver ne "" && [string match delaybuf_* [$driver getName]]
+            && [llength [[$input getNet] getITerms]] == 2} {
+          lappend edits [list remove [$driver getName] [$point getName]]
+          incr changed
+        }
+      }
+    }
+    foreach edit $edits {
+      switch [lindex $edit 0] {
+        clock {
+          [[[$block findInst [lindex $edit 1]] findITerm X] getNet] setSigType CLOCK
+        }
+        swap {
+          [$block findInst [lindex $edit 1]] swapMaster [[ord::get_db] findMaster [lindex $edit 2]]
+        }
+        remove {
+          # the tree builder's delay buffer that feeds only this point
+          set driver [$block findInst [lindex $edit 1]]
+          set input [clock_input_of [$block findInst [lindex $edit 2]]]
+          set upstream [[$driver findITerm A] getNet]
+          set downstream [$input getNet]
+          $input disconnect
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $downstream
+          $input connect $upstream
+          incr removed
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  lappend report "clock groups: [dict size $added] delay cells added, $removed delay buffers removed"
+  return $report
+}
+
 # PARTITION TRUNK
 # A buffer at the clock port feeds the level's tree and the trunk. The trunk
 # runs from it to the middle of the spine, with a repeater at least every
@@ -169,7 +348,8 @@ proc repair_long_clock_nets {slew_limit reach} {
 # partitions. Both branches are alike and end in one buf_8 beside each pin,
 # so all four pins see the same wire. Each partition's registers are clocked
 # a view's insertion delay (max_clock_tree_path) after its pin. Long clock
-# nets of the level's own tree are repaired next, and then delay cells go in
+# nets of the level's own tree are repaired next, its gated branches are
+# balanced against each other, and then delay cells go in
 # at the root of whichever branch is early until the partitions' registers
 # and the level's own have the same mean arrival at the slow corner.
 proc build_partition_trunk {partition_pins} {
@@ -263,6 +443,8 @@ proc build_partition_trunk {partition_pins} {
 
   detailed_placement
   lappend trunk_report {*}[repair_long_clock_nets 0.18 250.0]
+  detailed_placement
+  lappend trunk_report {*}[balance_clock_groups 0.08]
   detailed_placement
 
   set view [open $::env(FLOW_VIEWS)/[lindex $::env(FLOW_BLOCKS) 0]_slow.lib]
