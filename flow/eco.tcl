@@ -78,13 +78,22 @@ if {[llength $::env(FLOW_BLOCKS)]} {
   source $::env(PROJECT_DIR)/flow/bank_eco.tcl
 }
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-# At the top, the resizer's unbuffering leaves nets above the kit's fanout
-# limit of 8 (20 on one register), so the design rules are repaired again.
+# At the top, the resizer's unbuffering left nets above the kit's fanout
+# limit of 8, and a design-rule repair after it sized with wire-load models
+# (EST-0027), since extracted wires replace the estimate here: its buf_1
+# splits broke the slew and capacitance limits at sign-off (r13). So the top
+# keeps its buffers in this repair and needs no design-rule repair after it.
 if {[llength $::env(FLOW_BLOCKS)]} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+} else {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
+
+# A hold margin of 0.03 ns left 0.005 ns at sign-off and -0.008 ns flat at
+# the top's front-end inputs (r13), where the flat timing's reference
+# register differs from the top's own, so the margin is that of the
+# earlier stages.
+repair_timing -hold -hold_margin 0.05 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 
