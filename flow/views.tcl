@@ -37,6 +37,19 @@ set file [open $path]
 set text [read $file]
 close $file
 regsub -all {\n\s*pin\("(VDD|VSS)"\) \{[^\}]*\}} $text {} text
+
+# INPUT SLEW
+# The model's checks at the inputs are scalars, timed with the buf_4 drive
+# that the constraints assume. Flat timing found an input driven straight
+# by a cluster register at 1.89 ns of slew, which cost 0.67 ns inside the
+# partition that the view cannot show (r13). Every input therefore carries
+# the slew that such a drive gives, so that the top buffers to it.
+set input_slew 0.40
+set inputs [regsub -all {(pin\("[^"]+"\) \{\s*direction : input;)} $text \
+  "\\1\n      max_transition : $input_slew;" text]
+if {!$inputs} {
+  error "no input pin in the $corner view"
+}
 set file [open $path w]
 puts -nonewline $file $text
 close $file
