@@ -164,43 +164,22 @@ proc repair_long_clock_nets {slew_limit reach} {
 
 # GATED BRANCHES
 # The tree builder balances the branches behind the clock gates neither
-# against each other nor against the free registers: at the top their mean
-# arrivals spread from 3.33 to 3.81 ns at the slow corner, and a dump path
-# from a late cluster branch into an early loop branch lost 0.5 ns to it
-# (r13). Each register is grouped by its control point, the nearest clock
-# gate above it, or its leaf buffer when no gate is. A group earlier than
-# the level's mean by more than the tolerance gets a delay cell at that
-# point's clock input, sized from the gap. A group later than the mean loses
-# the tree builder's own delay buffers that feed only it. Rounds repeat on
-# fresh delays, and a delay cell that overshoots is swapped for a smaller
-# one.
+# against each other nor against the free registers: at the top the
+# registers' arrivals spread over 0.97 ns at the slow corner, and a dump
+# path from a late cluster branch into an early loop register lost 0.5 ns to
+# it (r13). Registers are grouped by the cell that drives their clock pin, a
+# leaf buffer or a clock gate. A group earlier than the level's mean by more
+# than the tolerance gets a delay cell at that cell's clock input, sized
+# from the gap. A group later than the mean loses the tree builder's own
+# delay buffer when that feeds only its driver. Rounds repeat on fresh
+# delays, and a delay cell that overshoots is swapped for a smaller one.
 proc clock_control_point {iterm} {
-  set net [$iterm getNet]
-  set leaf ""
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
     }
-    if {$driver eq ""} {
-      return $leaf
-    }
-    set inst [$driver getInst]
-    if {[string match *lgcp* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    if {$leaf eq ""} {
-      set leaf $inst
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return $leaf
-    }
-    set net [$input getNet]
   }
-  error "clock path above [$iterm getName] is deeper than 64 cells"
+  return ""
 }
 
 proc clock_input_of {inst} {
