@@ -55,6 +55,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; between partitions a chain passes a lockup latch into the next partition's scan_in"
 
+[[inserted]]
+hold = { "u_desp_sw/scan_in" = 0, "u_desp_ne/scan_in" = 0, "u_desp_se/scan_in" = 0 }
+stage = "layout"
+reason = "In the RTL these pins take the previous partition's scan_out, and in the layout a lockup latch drives them. A partition reads scan_in only in shift, as its own comparison with scan_en = 0 proves, so the pins are held at 0 in both designs."
+
 # Where a chain leaves one clock tree for another (partition to partition,
 # partition to top), the flow puts a lockup latch, transparent while the
 # launching clock is low (Floorplan notes, Scan plan).
