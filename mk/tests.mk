@@ -93,4 +93,71 @@ $(TEST_USERS)/u%/obj/mar_users_tb: $(TEST_RTL_FILES) $(TEST_HARNESS) $(TEST_PROJ
 test-users-u%: $(TEST_USERS)/u%/obj/mar_users_tb
 	$(call test_run,$<,$(TEST_USERS)/u$*/run.log,USERS PASS,60)
 
+# RESETS FROM A RANDOM START
+# The bench's reset runs on the RTL with every register, memory word and
+# bench variable drawn at random (Verilator's unique X values), from several
+# starts. The bench's own signoff runs start from zeros, which equal most
+# reset values and hide a register that a reset does not clear.
+TEST_RESET := $(TEST_BUILD)/test_reset_random
+TEST_RESET_RUNS := test=core_reset,seed=1 test=port_reset,seed=2 test=both_resets,seed=3 test=registers
+TEST_RESET_STARTS := 1 2 3 4 5 6 7 8
+TEST_RESET_BENCH := $(TEST_PROJECT)/tb/mar_bank_tb.sv $(TEST_PROJECT)/tb/mar_bank_tb_tests.svh
+
+.PHONY: test-reset-random test-reset-random-bad
+
+# Verilator build of the bank bench in folder $(1) from the RTL copy in $(2)
+define test_reset_build
+	@mkdir -p $(1)
+	@echo "verilator: bank bench with random starts, log in $(1)/build.log"
+	@cd $(TEST_PROJECT) && $(TEST_VERILATOR) --x-initial unique --x-assign unique -Itb --Mdir $(1)/obj --top-module mar_bank_tb \
+	  -o mar_bank_tb $(TEST_MODELS) $(call test_rtl,$(2)) tb/mar_bank_tb.sv > $(1)/build.log 2>&1 \
+	  || { tail -40 $(1)/build.log; echo "FAIL: bank bench does not build"; exit 1; }
+endef
+
+# Every run of TEST_RESET_RUNS from every start with binary $(1), logs in
+# folder $(2). The summary line counts the runs that end in BENCH PASS with
+# no failed assertion.
+define test_reset_runs
+	@cd $(TEST_PROJECT) && passed=0; failed=""; \
+	  for run in $(TEST_RESET_RUNS); do for start in $(TEST_RESET_STARTS); do \
+	    log=$(2)/$$run.start$$start.log; \
+	    timeout 120 $(1) $$(echo "$$run" | sed 's/^/+/; s/,/ +/g') +verilator+rand+reset+2 +verilator+seed+$$start > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'Assertion failed' $$log; then \
+	      passed=$$((passed + 1)); else failed="$$failed $$run/start$$start"; fi; \
+	  done; done; \
+	  echo "random-start reset runs: $$passed passed, failed:$${failed:- none}"; \
+	  for name in $$failed; do grep -h -m 1 'error:\|Assertion failed\|BENCH FAIL' $(2)/$$(echo $$name | sed 's|/|.|').log; done; \
+	  test -z "$$failed"
+endef
+
+$(TEST_RESET)/good/obj/mar_bank_tb: $(TEST_RTL_FILES) $(TEST_RESET_BENCH)
+	$(call test_reset_build,$(TEST_RESET)/good,$(TEST_PROJECT)/rtl)
+
+test-reset-random: $(TEST_RESET)/good/obj/mar_bank_tb
+	@mkdir -p $(TEST_RESET)/good/runs
+	$(call test_reset_runs,$<,$(TEST_RESET)/good/runs)
+
+# A copy of the RTL in which the code seed registers of the partitions' users
+# keep their value through a reset. From zeros it reads as reset, so only a
+# random start shows it, and the registers run must fail on the seed reads.
+$(TEST_RESET)/bad/obj/mar_bank_tb: $(TEST_RTL_FILES) $(TEST_RESET_BENCH)
+	@rm -rf $(TEST_RESET)/bad/rtl
+	@mkdir -p $(TEST_RESET)/bad/rtl
+	@cp $(TEST_RTL_FILES) $(TEST_RESET)/bad/rtl/
+	@sed -i "s/^\(        seed_bits <= \)'0;/\1seed_bits;/" $(TEST_RESET)/bad/rtl/mar_desp_users.sv
+	@grep -q '^        seed_bits <= seed_bits;' $(TEST_RESET)/bad/rtl/mar_desp_users.sv \
+	  || { echo "FAIL: the seed reset was not found in the copy of mar_desp_users.sv"; exit 1; }
+	$(call test_reset_build,$(TEST_RESET)/bad,$(TEST_RESET)/bad/rtl)
+
+test-reset-random-bad: $(TEST_RESET)/bad/obj/mar_bank_tb
+	@mkdir -p $(TEST_RESET)/bad/runs
+	@cd $(TEST_PROJECT) && timeout 120 $< +test=registers +verilator+rand+reset+2 +verilator+seed+1 > $(TEST_RESET)/bad/runs/registers.log 2>&1; \
+	  if grep -q '^BENCH FAIL' $(TEST_RESET)/bad/runs/registers.log \
+	     && grep -q 'a core reset clears every register' $(TEST_RESET)/bad/runs/registers.log; then \
+	    grep -m 1 'a core reset clears every register' $(TEST_RESET)/bad/runs/registers.log; \
+	    echo "test-reset-random-bad: the seed register without reset is found from a random start"; \
+	  else \
+	    tail -20 $(TEST_RESET)/bad/runs/registers.log; echo "FAIL: the random-start bench accepted a seed register without reset"; exit 1; \
+	  fi
+
 .DEFAULT_GOAL := $(TESTS_SAVED_GOAL)
