@@ -160,4 +160,58 @@ test-reset-random-bad: $(TEST_RESET)/bad/obj/mar_bank_tb
 	    tail -20 $(TEST_RESET)/bad/runs/registers.log; echo "FAIL: the random-start bench accepted a seed register without reset"; exit 1; \
 	  fi
 
+# PROOFS OF UNOBSERVABLE MUTANTS
+# A mutant that no bench run can reach is shown harmless by a proof in
+# tests/formal, run with SymbiYosys on copies of the RTL. Each proof has a
+# bad twin with a change that the outputs do show, which must fail.
+TEST_PROOF := $(TEST_BUILD)/test_proofs
+TEST_FORMAL := $(TEST_PROJECT)/tests/formal
+TEST_PROOF_PASS := successful proof by k-induction
+TEST_QUEUE_DUE := s/second_arrival \&\& second_due \&\& second_target == POINTER_BITS'(k)/second_arrival \&\& (k == 0 || second_due) \&\& second_target == POINTER_BITS'(k)/
+TEST_QUEUE_TARGET := s/second_arrival \&\& second_due \&\& second_target == POINTER_BITS'(k)/second_arrival \&\& second_due \&\& (k == 0 || second_target == POINTER_BITS'(k))/
+
+.PHONY: test-proofs test-proofs-bad
+
+# Folder $(1) with proof $(2), its RTL files $(3), and the queue copy made
+# with sed expression $(4) when one is given.
+define test_proof_folder
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp $(TEST_FORMAL)/$(2).sby $(TEST_FORMAL)/$(2).sv $(TEST_FORMAL)/sg13g2_slgcp_1.v $(TEST_FORMAL)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(addprefix $(TEST_PROJECT)/rtl/,$(3)) $(1)/
+	$(if $(4),@sed -e 's/^module mar_bank_queue$$/module mar_bank_queue_changed/' -e "$(4)" $(1)/mar_bank_queue.sv > $(1)/mar_bank_queue_changed.sv; \
+	  if cmp -s $(1)/mar_bank_queue.sv $(1)/mar_bank_queue_changed.sv || [ $$(diff $(1)/mar_bank_queue.sv $(1)/mar_bank_queue_changed.sv | grep -c '^>') -ne 2 ]; then \
+	    echo "FAIL: the change was not made in the copy of mar_bank_queue.sv"; exit 1; fi)
+endef
+
+# Run proof $(2) in folder $(1), which must end in $(3).
+define test_proof_run
+	@cd $(1) && timeout 600 sby -f $(2).sby > sby.log 2>&1; grep 'summary: ' sby.log | sed 's/.*summary: /$(2): /'; \
+	  grep -q '$(3)' sby.log || { echo "FAIL: $(2) in $(1) did not end in '$(3)', see $(1)/sby.log"; exit 1; }
+endef
+
+TEST_QUEUE_RTL := mar_pkg.sv mar_clock_gate.sv mar_bank_queue.sv
+TEST_WEIGHTS_RTL := mar_pkg.sv mar_clock_gate.sv mar_sram_256x48.sv mar_desp_weights.sv
+
+# The top's dump queue with entry 0 taking a second beat that is not due,
+# and the partition's weight macros with their read enables held high.
+test-proofs:
+	$(call test_proof_folder,$(TEST_PROOF)/queue,mar_queue_proof,$(TEST_QUEUE_RTL),$(TEST_QUEUE_DUE))
+	$(call test_proof_run,$(TEST_PROOF)/queue,mar_queue_proof,$(TEST_PROOF_PASS))
+	$(call test_proof_folder,$(TEST_PROOF)/weights,mar_weights_proof,$(TEST_WEIGHTS_RTL))
+	$(call test_proof_run,$(TEST_PROOF)/weights,mar_weights_proof,$(TEST_PROOF_PASS))
+	@echo "test-proofs: both proofs pass"
+
+# The queue with entry 0 taking every due second beat must differ at its
+# outputs, and pin registers that take the macro output a cycle early must
+# be found taking a word that no read put there.
+test-proofs-bad:
+	$(call test_proof_folder,$(TEST_PROOF)/queue_bad,mar_queue_proof,$(TEST_QUEUE_RTL),$(TEST_QUEUE_TARGET))
+	$(call test_proof_run,$(TEST_PROOF)/queue_bad,mar_queue_proof,returned FAIL for basecase)
+	$(call test_proof_folder,$(TEST_PROOF)/weights_bad,mar_weights_proof,$(TEST_WEIGHTS_RTL))
+	@sed -i 's/\.enable(read_token\[m\]\[1\]),/.enable(read_token[m][0]),/' $(TEST_PROOF)/weights_bad/mar_desp_weights.sv
+	@grep -q 'enable(read_token\[m\]\[0\])' $(TEST_PROOF)/weights_bad/mar_desp_weights.sv \
+	  || { echo "FAIL: the pin register enable was not found in the copy of mar_desp_weights.sv"; exit 1; }
+	$(call test_proof_run,$(TEST_PROOF)/weights_bad,mar_weights_proof,returned FAIL for basecase)
+	@echo "test-proofs-bad: both changed designs fail their proofs"
+
 .DEFAULT_GOAL := $(TESTS_SAVED_GOAL)
