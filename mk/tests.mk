@@ -160,6 +160,27 @@ test-reset-random-bad: $(TEST_RESET)/bad/obj/mar_bank_tb
 	    tail -20 $(TEST_RESET)/bad/runs/registers.log; echo "FAIL: the random-start bench accepted a seed register without reset"; exit 1; \
 	  fi
 
+# DUMP LIMITS CASE
+# The case is written by its own generator from the reference model, which
+# also checks that the first dumps reach the values next to the limits.
+TEST_LIMITS := $(TEST_BUILD)/test_dump_limits
+
+.PHONY: test-dump-limits-case test-dump-limits-case-bad
+
+test-dump-limits-case:
+	@cd $(TEST_PROJECT) && python3 tests/gen_dump_limits.py --check
+
+# A copy of the case with one symbol changed must be found to differ.
+test-dump-limits-case-bad:
+	@rm -rf $(TEST_LIMITS)
+	@mkdir -p $(TEST_LIMITS)
+	@cp -r $(TEST_PROJECT)/tests/cases/dump_limits $(TEST_LIMITS)/
+	@sed -i '1s/^\(.\)/f/' $(TEST_LIMITS)/dump_limits/symbols.hex
+	@cd $(TEST_PROJECT) && if python3 tests/gen_dump_limits.py --check --against $(TEST_LIMITS)/dump_limits > $(TEST_LIMITS)/bad.log 2>&1; then \
+	    cat $(TEST_LIMITS)/bad.log; echo "FAIL: the changed case was accepted"; exit 1; fi; \
+	  grep -q 'symbols.hex differs' $(TEST_LIMITS)/bad.log || { cat $(TEST_LIMITS)/bad.log; echo "FAIL: the changed symbol was not named"; exit 1; }; \
+	  echo "test-dump-limits-case-bad: the changed symbol is found"
+
 # PROOFS OF UNOBSERVABLE MUTANTS
 # A mutant that no bench run can reach is shown harmless by a proof in
 # tests/formal, run with SymbiYosys on copies of the RTL. Each proof has a

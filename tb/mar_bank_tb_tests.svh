@@ -92,6 +92,13 @@
     note($sformatf("%0d of %0d symbols of the case are at a 12-bit limit", saturated, case_symbols));
     if (saturated == 0)
       error("the saturation case holds no symbol at a 12-bit limit (design review DR-4)");
+
+    // Dump values a few units inside the limits show only in the loop
+    // state, so they have a case of their own with tracked users.
+    core_reset_pulse(120.0);
+    repeat (20)
+      @(posedge clk);
+    run_whole_case("dump_limits", 85);
   endtask
 
   // WEIGHT RACE
