@@ -33,6 +33,10 @@ gds = "build/mar_despreader/final.gds"
 lib = { slow = "build/mar_despreader/views/mar_despreader_slow.lib", typical = "build/mar_despreader/views/mar_despreader_typ.lib", fast = "build/mar_despreader/views/mar_despreader_fast.lib" }
 # the partition's own full run, as make signoff-despreader writes it
 report = "build/signoff/full_despreader/report.json"
+# The top's gate-level simulation runs the partition's final netlist in its
+# four places, so that no RTL is left in it. A run then takes about 200 s
+# instead of 2 s.
+model = ["build/mar_despreader/final.v"]
 
 # SCAN PORT BUDGETS
 # Chain 4 is on reg_clk; the core chains take half the core period outside shift.
