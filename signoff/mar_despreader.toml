@@ -59,6 +59,11 @@ input_ns = [0.0, 22.25]
 output_ns = [-0.15, 21.20]
 
 [[timing.port]]
+name = "elem_*"
+modes = ["shift"]
+input_ns = [0.10, 20.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
