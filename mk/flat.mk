@@ -175,4 +175,26 @@ port-shares-bad:
 	    tail -5 $(SHARES_BAD)/$$case/out.txt; echo "FAIL: port shares accepted the $$case case"; exit 1; \
 	  fi; done
 
+# PARTITION PORTS ON THE ABSTRACT
+# The top timed as its sign-off times it, partitions by their views: worst
+# setup at the slow corner and worst hold at the fast one at each partition
+# pin, for the comparison with flat timing in the integration notes.
+ABSTRACT_OUT := build/abstract
+ABSTRACT_VIEWS ?= build/mar_despreader/views
+
+.PHONY: abstract-ports
+abstract-ports: flat-always
+	@mkdir -p $(FLAT_PROJECT)/$(ABSTRACT_OUT)
+	@cd $(FLAT_PROJECT) && for run in slow:setup fast:hold; do corner=$${run%%:*}; check=$${run##*:}; \
+	  spef=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)); \
+	  for file in $(FLAT_TOP_NETLIST) $$spef $(ABSTRACT_VIEWS)/mar_despreader_$$corner.lib; do \
+	    test -f $$file || { echo "FAIL: abstract ports has no $$file"; exit 1; }; done; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLAT_SRAM=$(FLAT_SRAM) FLAT_MACROS="$(FLAT_MACROS)" \
+	    FLAT_INSTANCES="$(FLAT_INSTANCES)" ABSTRACT_CORNER=$$corner ABSTRACT_CHECK=$$check \
+	    ABSTRACT_VIEWS=$(ABSTRACT_VIEWS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$$spef \
+	    FLAT_SDC=$(FLAT_SDC) SIGNOFF_MODE=func ABSTRACT_OUT=$(ABSTRACT_OUT)/$${corner}_func.csv \
+	    $(FLAT_STA) scripts/abstract_ports.tcl > $(ABSTRACT_OUT)/$${corner}_func.log 2>&1 \
+	    || { tail -5 $(ABSTRACT_OUT)/$${corner}_func.log; echo "FAIL: sta stopped on $$corner"; exit 1; }; \
+	  tail -1 $(ABSTRACT_OUT)/$${corner}_func.log; done
+
 .DEFAULT_GOAL := $(FLAT_SAVED_GOAL)
