@@ -88,5 +88,69 @@ proc split_clock_fanout {limit} {
   puts "ECO: $split clock nets split for fanout"
 }
 
+# USEFUL SKEW AT FAILING CAPTURES
+# The top's worst paths end in the loop's code filter and write registers,
+# whose long adder chains the resizer cannot shorten (RSZ-0075). A register
+# that captures below the margin while the paths that it launches keep
+# enough slack gets a delay cell of its own on its clock pin, the smallest
+# that covers the gap. Hold at its inputs is repaired afterwards.
+proc delay_failing_captures {margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set steps {{sg13g2_buf_2 0.15} {sg13g2_dlygate4sd1_1 0.25} {sg13g2_dlygate4sd2_1 0.37}}
+
+  # endpoints first: the path ends do not outlive another timing query
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+    set inst [sta::sta_to_db_inst [[[$path_end path] pin] instance]]
+    if {![dict exists $ends [$inst getName]]} {
+      dict set ends [$inst getName] [sta::time_sta_ui [$path_end slack]]
+    }
+  }
+  set chosen {}
+  dict for {name slack} $ends {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set output [$inst findITerm Q]
+    if {$clock_pin eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set gap [expr {$margin - $slack}]
+    set master ""
+    foreach step $steps {
+      lassign $step candidate delay
+      if {$delay >= $gap} {
+        set master $candidate
+        break
+      }
+    }
+    if {$master eq ""} {
+      continue
+    }
+    set launched [get_property [get_pins [$output getName]] slack_max]
+    if {$launched < $delay + $margin} {
+      puts [format "ECO: %s not delayed, its own paths have %.3f ns" [$inst getName] $launched]
+      continue
+    }
+    dict set chosen [$inst getName] [list $master $gap $launched]
+  }
+
+  dict for {name choice} $chosen {
+    lassign $choice master gap launched
+    set clock_pin [[[ord::get_db_block] findInst $name] findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell $master \
+      -load_pins [list [get_full_name [get_pins [$clock_pin getName]]]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4.0}]] \
+      -buffer_name eco_skew -net_name eco_skew_net]]
+    [[$cell findITerm X] getNet] setSigType CLOCK
+    puts [format "ECO: %s clocked later by a %s, gap %.3f ns, its own paths %.3f ns" $name $master $gap $launched]
+  }
+  puts "ECO: [dict size $chosen] capture registers clocked later"
+}
+
 buffer_weak_drivers 0.05
 split_clock_fanout 8
+delay_failing_captures 0.05

@@ -121,7 +121,10 @@ puts "ECO: [dict size $touched] nets to route again"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $stem.congestion.rpt
+# On the top the incremental route stopped with GRT-0232 (congestion too
+# high) on about 300 rerouted nets of a level that had routed with no
+# overflow (r15), so it may end congested and detailed routing settles it.
+global_route -end_incremental -allow_congestion -congestion_report_file $stem.congestion.rpt
 detailed_route -output_drc $stem.drc.rpt -output_maze $stem.maze.log -drc_report_iter_step 5 -verbose 1
 
 # ANTENNAS
