@@ -1,24 +1,57 @@
-# Writes the placed instances and supply straps of a database as boxes, for scripts/layout_picture.py.
+# Writes the partitions, macros, cells with their module group and the upper supply straps of a database as boxes, for scripts/layout_picture.py.
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
+set top [$block getTopModule]
 set out [open $::env(PICTURE_BOXES) w]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 
+proc box_line {kind box {name ""}} {
+  global out unit
+  set line "$kind [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]"
+  if {$name ne ""} {
+    append line " $name"
+  }
+  puts $out $line
+}
+
+# The group of an instance is the module instance below the top that holds it,
+# without its generate prefix: g_partition[2].u_queue gives u_queue. Cells that
+# repair and clock tree synthesis added stay in the top module, group top.
+proc group_of {inst} {
+  global top
+  set module [$inst getModule]
+  if {$module eq "NULL" || $module eq ""} {
+    return top
+  }
+  set group top
+  while {$module ne $top} {
+    set module_inst [$module getModInst]
+    if {$module_inst eq "NULL" || $module_inst eq ""} {
+      break
+    }
+    set group [$module_inst getName]
+    set module [$module_inst getParent]
+  }
+  set group [string map {\\ ""} $group]
+  return [lindex [split $group .] end]
+}
+
 # DIE
-set die [$block getDieArea]
-puts $out "die [expr {[$die xMin] / $unit}] [expr {[$die yMin] / $unit}] [expr {[$die xMax] / $unit}] [expr {[$die yMax] / $unit}]"
+box_line die [$block getDieArea]
 
 # INSTANCES
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set kind cell
-  if {[$master isBlock]} {
-    set kind macro
-  } elseif {[$master isFiller] || [string match *TAP* [$master getType]]} {
+  if {[$master isFiller] || [string match *TAP* [$master getType]] || [$master getType] eq "CORE_ANTENNACELL"} {
     continue
   }
-  set box [$inst getBBox]
-  puts $out "$kind [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]"
+  if {![$master isBlock]} {
+    box_line cell [$inst getBBox] [group_of $inst]
+  } elseif {[string match RM_IHPSG13_* [$master getName]]} {
+    box_line macro [$inst getBBox] [group_of $inst]
+  } else {
+    box_line partition [$inst getBBox] [string map {\\ ""} [$inst getName]]
+  }
 }
 
 # SUPPLY STRAPS
@@ -35,7 +68,7 @@ foreach net [$block getNets] {
       if {$layer ni {Metal5 TopMetal1 TopMetal2}} {
         continue
       }
-      puts $out "$layer [expr {[$wire xMin] / $unit}] [expr {[$wire yMin] / $unit}] [expr {[$wire xMax] / $unit}] [expr {[$wire yMax] / $unit}]"
+      box_line $layer $wire
     }
   }
 }
