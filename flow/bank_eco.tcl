@@ -117,6 +117,10 @@ proc delay_failing_captures {margin} {
     if {$clock_pin eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
+    set clock_driver [[$clock_pin getNet] getFirstOutput]
+    if {$clock_driver ne "NULL" && [string match eco_skew* [[$clock_driver getInst] getName]]} {
+      continue
+    }
     set gap [expr {$margin - $slack}]
     set master ""
     foreach step $steps {

@@ -89,6 +89,11 @@ if {[llength $::env(FLOW_BLOCKS)]} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
 
+# What the repair leaves on the top is tried once more with useful skew.
+if {[llength $::env(FLOW_BLOCKS)]} {
+  delay_failing_captures $setup_margin
+}
+
 # A hold margin of 0.03 ns left 0.005 ns at sign-off and -0.008 ns flat at
 # the top's front-end inputs (r13), where the flat timing's reference
 # register differs from the top's own, so the margin is that of the
@@ -118,13 +123,18 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets to route again"
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
 # On the top the incremental route stopped with GRT-0232 (congestion too
 # high) on about 300 rerouted nets of a level that had routed with no
 # overflow (r15), so it may end congested and detailed routing settles it.
 global_route -end_incremental -allow_congestion -congestion_report_file $stem.congestion.rpt
+
+# Diodes go in on the global route, ahead of fill and detailed routing:
+# after a congested incremental route, a second detailed route stops on its
+# guides (DRT-0352, r15).
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
 detailed_route -output_drc $stem.drc.rpt -output_maze $stem.maze.log -drc_report_iter_step 5 -verbose 1
 
 # ANTENNAS
