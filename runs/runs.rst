@@ -189,3 +189,13 @@ the clock tree. Area is the standard-cell area without macros.
      - 1 (drc), 1 short (lvs)
      - 617,192
      - ``r13_top_signoff.rst``
+   * - 2026-12-24 22:14, commit 101e906
+     - partition
+     - full sign-off on the revised budgets
+     - +0.123
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 521,987
+     - ``r14_partition_budgets.rst``

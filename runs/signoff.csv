@@ -16,16 +16,16 @@ mar_bank,timed_endpoints,21936
 mar_bank,wire_length_um,3.54383e+06
 mar_despreader,bench_cycles_per_sample,40
 mar_despreader,bench_users_tracked,16
-mar_despreader,cell_area_um2,543435
+mar_despreader,cell_area_um2,521987
 mar_despreader,core_area_um2,1.2386e+06
 mar_despreader,die_area_um2,1.27352e+06
 mar_despreader,excepted_endpoints,1698
 mar_despreader,exceptions,6
-mar_despreader,hold_slack_ns,0.029563
+mar_despreader,hold_slack_ns,0.053007
 mar_despreader,max_delays_ns,47.407
 mar_despreader,period_ns,7.407
-mar_despreader,power_mw,33.7226
-mar_despreader,setup_slack_ns,0.021921
+mar_despreader,power_mw,33.7518
+mar_despreader,setup_slack_ns,0.122901
 mar_despreader,synth_cells,28610
 mar_despreader,timed_endpoints,17604
-mar_despreader,wire_length_um,1.79353e+06
+mar_despreader,wire_length_um,1.69503e+06
