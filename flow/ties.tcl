@@ -105,6 +105,14 @@ proc share_ties {max_fanout max_distance} {
   if {[dict get $before ties] == 0} {
     error "[$block getName] has no tie cells to share"
   }
+
+  # A level whose ties already serve several pins each, within the fanout
+  # limit, has been through here: it is reported and left as it is.
+  if {[dict get $before ties] < [dict get $before pins] && [dict get $before fanout] <= $max_fanout} {
+    puts [format "ties: already shared, %d ties for %d pins, worst fanout %d, worst distance %.2f um" \
+      [dict get $before ties] [dict get $before pins] [dict get $before fanout] [dict get $before distance]]
+    return
+  }
   set moved 0
 
   # PINS AND TIES BY KIND
