@@ -99,7 +99,23 @@ if {[llength $::env(FLOW_BLOCKS)]} {
 # register differs from the top's own, so the margin is that of the
 # earlier stages.
 repair_timing -hold -hold_margin 0.05 -repair_tns 100 -verbose
+
+# Only new and resized cells are legalized. Left free, the legalizer moved
+# unchanged cells up to 65 um in the top's crowded loop band, and their
+# rerouted nets congested the incremental route (r15).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set touched {}
@@ -128,10 +144,6 @@ puts "ECO: [dict size $touched] nets to route again"
 # overflow (r15), so it may end congested and detailed routing settles it.
 global_route -end_incremental -allow_congestion -congestion_report_file $stem.congestion.rpt
 
-# Diodes go in on the global route, ahead of fill and detailed routing:
-# after a congested incremental route, a second detailed route stops on its
-# guides (DRT-0352, r15).
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
@@ -139,13 +151,14 @@ detailed_route -output_drc $stem.drc.rpt -output_maze $stem.maze.log -drc_report
 
 # ANTENNAS
 # Rerouted nets can break the antenna rules again, so diodes go in while
-# any violation is left.
+# any violation is left, one repair a round on the detailed routes
+# (GRT-0121).
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas -report_file $stem.antenna_round$round.rpt] == 0} {
     break
   }
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
   global_connect
