@@ -28,12 +28,12 @@ REFERENCE = 0xFFFF
 # than the rounding of the dump.
 USERS = [
     (0, 0, 0x3FF, 45.0, [7, 7, 7, 1], [1105, 1105, 1105, 67], 4, 16),
-    (5, 1, 0x001, 45.0, [-7, -7, -7, -1], [1715, 1715, 1715, 388], 7, 160),
+    (5, 1, 0x001, 45.0, [-7, -7, -7, -1], [1739, 1739, 1739, 28], 7, 80),
 ]
 
 # Shifted values s (the accumulator shifted right by DUMP_SHIFT - 1) that
 # the case must reach: the prompt Q part of user 0 just below the upper
-# limit, which rounds to 32764 to 32766, and the early I part of user 5 at
+# limit, which rounds to 32764 to 32766, and the prompt I part of user 5 at
 # -65793, the first value below the lower limit whose bit 8 is clear.
 UPPER_VALUES = range(65527, 65533)
 LOWER_VALUE = -65793
@@ -52,9 +52,11 @@ the integrators.
 - User 0 has DUMP_SHIFT 4 and DUMP_CHIPS 16. Its prompt Q accumulator,
   shifted right by 3, is %(upper)d in the first dump, which rounds to
   %(upper_rounded)d, a few units below the upper limit and not clamped.
-- User 5 has DUMP_SHIFT 7 and DUMP_CHIPS 160 with negative levels. Its early
+- User 5 has DUMP_SHIFT 7 and DUMP_CHIPS 80 with negative levels. Its prompt
   I accumulator, shifted right by 6, is %(lower)d in the first dump, below
-  the lower limit, so the value clamps to -32768.
+  the lower limit, so the value clamps to -32768. DUMP_CHIPS 80 gives 160
+  samples a dump, which lets a multiple of the per-sample value fall on
+  this single shifted value.
 
 The case has %(samples)d samples and %(symbols)d symbols. The bench runs it
 after the saturation case and a core reset, checks every symbol, then the
@@ -114,7 +116,7 @@ def dump_limits_case(folder):
         values = ", ".join(str(model.dump_scale(value, shift)) for value in accumulators[0])
         rows.append("| %d | %d | %d | %d | %s |" % (number, shift, chips, len(accumulators), values))
     upper = first[USERS[0][0]][1]
-    lower = first[USERS[1][0]][2]
+    lower = first[USERS[1][0]][0]
     if upper not in UPPER_VALUES or lower != LOWER_VALUE:
         raise SystemExit("dump_limits: the first dumps miss the values next to the limits (%d, %d)" % (upper, lower))
 
