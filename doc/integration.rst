@@ -259,9 +259,69 @@ from its broadcast register to every pin zone.
 Revised set
 -----------
 
-The rule of the revision and its figures are entered here when the revision
-is made. Until then the initial set above is the one in force. Slack is the
-worst over the four copies, in ns, from ``make flat-timing``.
+The set was revised once, from flat timing across both levels with
+extracted parasitics on the r13 layouts. ``make port-shares`` measures the
+top's share at every partition pin in each of the four placed contexts,
+counted from the mean clock arrival at that copy's own registers:
+
+- For an input, the share is the latest arrival at the pin (setup, slow
+  corner) or the earliest (hold, fast corner). For an output, it is what
+  the top needs after the pin up to its capture register, less the setup or
+  hold uncertainty that the partition's own check already holds.
+- Each share is also derived from the slacks, as budget plus the
+  partition's own slack less the flat slack. Where a slow input edge from
+  the top makes the partition's first cell slower in flat timing than the
+  view assumes, this reading is the larger one, and the larger of the two is
+  taken.
+- Revised maximum = worst share over the four copies + 0.30 ns, rounded up
+  to 0.05 ns. The 0.30 ns covers the top's own variation between the
+  placement estimate and extraction.
+- Revised minimum = smallest share over the four copies - 0.05 ns, one hold
+  uncertainty, rounded down to 0.05 ns.
+- A port whose revision would fall within that margin of its initial budget
+  keeps the initial one. So do the data ports in ``shift``, whose shares
+  (3.3 ns at most) leave more than 16 ns of the 40 ns period.
+- The scan inputs in ``func`` keep only 0.04 ns of setup margin (5.65 ns
+  against a share of 5.61 ns), because the top's lockup latches open at half
+  the period and the partition's first scan flops leave no more.
+
+``rst_n`` keeps its bound of one period from the pin. Its arrival at the
+partition pins is 3.66 to 4.11 ns after the copies' mean, and the partition
+closes inside that bound with 6.75 ns to spare. The measured shares are in
+``runs/excerpts/port_shares_r13.rst``.
+
+.. list-table:: Revised set
+   :header-rows: 1
+
+   * - Ports
+     - ``func`` max / min (ns)
+     - ``shift`` max / min (ns)
+     - Worst share, max / min (ns)
+   * - ``elem_beat``, ``elem_valid``, ``elem_first``
+     - 3.60 / 0.10
+     - 20.0 / 0.10
+     - 3.255 (ne) / 0.165 (se)
+   * - ``upd_data``, ``upd_valid``
+     - 2.90 / 0.0
+     - 20.0 / 0.0
+     - 2.582 (nw) / 0.021 (sw)
+   * - ``dump_data``, ``dump_valid``
+     - 1.90 / -0.25
+     - 20.0 / -0.25
+     - 1.583 (se) / -0.175 (sw)
+   * - ``scan_in``
+     - 5.65 / 0.0
+     - 22.25 / 0.0
+     - 5.612 (sw) / 0.052 (nw)
+   * - ``scan_out``
+     - 4.90 / -0.15
+     - 21.20 / -0.15
+     - 4.579 (sw) / -0.077 (ne)
+
+The partition was implemented again on this set and signed off alone
+(r14). The tables below give, for every port, the worst flat slack over the
+four copies before the revision (r13) and after it, in ns, from ``make
+flat-timing``.
 
 .. list-table:: Mode ``func``
    :header-rows: 1
