@@ -155,6 +155,42 @@ proc delay_failing_captures {margin} {
   puts "ECO: [dict size $chosen] capture registers clocked later"
 }
 
+# LOCKUP LATCH OUTPUTS
+# A lockup latch (sg13g2_dllrq_1, the kit's only size) drove the wire to
+# the next partition's scan_in itself: 0.16 pF at 1.0 ns of slew, and the
+# pin missed its view's setup by 0.09 ns in the functional mode (r15). Each
+# latch gets a sg13g2_buf_8 beside its output.
+proc buffer_lockup_latches {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins [$output getName]]]
+    set loads [lmap load [get_pins -of_objects $net] {
+      if {[get_property $load direction] eq "input"} { get_full_name $load } else { continue }
+    }]
+    lassign [$output getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_lockup -net_name eco_lockup_net
+    incr count
+  }
+  puts "ECO: $count lockup latch outputs buffered"
+}
+
 buffer_weak_drivers 0.05
 split_clock_fanout 8
+buffer_lockup_latches
 delay_failing_captures 0.05
