@@ -31,7 +31,8 @@ endef
 
 .PHONY: tests test-latency test-latency-bad test-users test-users-bad
 
-tests: test-latency test-latency-bad test-users test-users-bad
+tests: test-latency test-latency-bad test-users test-users-bad test-reset-random test-reset-random-bad \
+  test-proofs test-proofs-bad test-dump-limits-case test-dump-limits-case-bad
 
 # LOOP LATENCY
 TEST_LATENCY := $(TEST_BUILD)/test_latency
