@@ -323,7 +323,7 @@ The partition was implemented again on this set and signed off alone
 four copies before the revision (r13) and after it, in ns, from ``make
 flat-timing``.
 
-.. list-table:: Mode ``func``
+.. list-table:: Mode ``func``, worst slack over the four copies (ns)
    :header-rows: 1
 
    * - Port
@@ -332,92 +332,92 @@ flat-timing``.
      - Setup slow, r13
      - Hold slow, r13
      - Hold fast, r13
-     - Setup slow, after
-     - Hold slow, after
-     - Hold fast, after
+     - Setup slow, r16
+     - Hold slow, r16
+     - Hold fast, r16
    * - ``elem_beat``
      - 4.81 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 3.60 / 0.10
+     - 2.998 (ne)
+     - 1.006 (se)
+     - 0.308 (se)
+     - 3.953 (nw)
+     - 1.037 (sw)
+     - 0.316 (sw)
    * - ``elem_valid``
      - 4.81 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 3.60 / 0.10
+     - 4.733 (ne)
+     - 0.822 (se)
+     - 0.243 (se)
+     - 4.157 (ne)
+     - 1.342 (sw)
+     - 0.452 (sw)
    * - ``elem_first``
      - 4.81 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 3.60 / 0.10
+     - 4.087 (ne)
+     - 1.399 (se)
+     - 0.476 (se)
+     - 4.344 (ne)
+     - 1.175 (sw)
+     - 0.393 (sw)
    * - ``upd_data``
      - 3.3 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 2.90 / 0.0
+     - 3.751 (nw)
+     - 0.511 (ne)
+     - 0.141 (ne)
+     - 3.707 (ne)
+     - 0.507 (nw)
+     - 0.136 (nw)
    * - ``upd_valid``
      - 3.3 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 2.90 / 0.0
+     - 5.632 (se)
+     - 0.347 (sw)
+     - 0.066 (sw)
+     - 5.013 (se)
+     - 0.606 (ne)
+     - 0.168 (ne)
    * - ``dump_data``
      - 3.3 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 1.90 / -0.25
+     - 4.391 (se)
+     - 0.460 (sw)
+     - 0.143 (sw)
+     - 4.230 (se)
+     - 0.610 (ne)
+     - 0.188 (sw)
    * - ``dump_valid``
      - 3.3 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 1.90 / -0.25
+     - 4.029 (se)
+     - 0.932 (sw)
+     - 0.267 (sw)
+     - 3.723 (se)
+     - 0.983 (se)
+     - 0.261 (se)
    * - ``scan_in``
      - 3.704 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 5.65 / 0.0
+     - 0.279 (sw)
+     - 0.381 (nw)
+     - 0.088 (nw)
+     - 0.505 (ne)
+     - 0.467 (nw)
+     - 0.124 (nw)
    * - ``scan_out``
      - 3.704 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 4.90 / -0.15
+     - 1.640 (nw)
+     - 0.454 (nw)
+     - 0.156 (nw)
+     - 1.754 (se)
+     - 0.237 (sw)
+     - 0.056 (sw)
 
-.. list-table:: Mode ``shift``
+.. list-table:: Mode ``shift``, worst slack over the four copies (ns)
    :header-rows: 1
 
    * - Port
@@ -426,54 +426,90 @@ flat-timing``.
      - Setup slow, r13
      - Hold slow, r13
      - Hold fast, r13
-     - Setup slow, after
-     - Hold slow, after
-     - Hold fast, after
-   * - ``elem_beat``, ``elem_valid``, ``elem_first``
+     - Setup slow, r16
+     - Hold slow, r16
+     - Hold fast, r16
+   * - ``elem_beat``
      - 20.0 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-   * - ``upd_data``, ``upd_valid``
+     - 20.0 / 0.10
+     - 35.591 (ne)
+     - 1.006 (se)
+     - 0.308 (se)
+     - 36.546 (nw)
+     - 1.037 (sw)
+     - 0.316 (sw)
+   * - ``elem_valid``
      - 20.0 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-   * - ``dump_data``, ``dump_valid``
+     - 20.0 / 0.10
+     - 37.326 (ne)
+     - 0.822 (se)
+     - 0.243 (se)
+     - 36.750 (ne)
+     - 1.342 (sw)
+     - 0.452 (sw)
+   * - ``elem_first``
      - 20.0 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 20.0 / 0.10
+     - 36.680 (ne)
+     - 1.399 (se)
+     - 0.476 (se)
+     - 36.937 (ne)
+     - 1.175 (sw)
+     - 0.393 (sw)
+   * - ``upd_data``
+     - 20.0 / 0.0
+     - 20.0 / 0.0
+     - 36.344 (nw)
+     - 0.512 (ne)
+     - 0.141 (ne)
+     - 36.300 (ne)
+     - 0.507 (nw)
+     - 0.136 (nw)
+   * - ``upd_valid``
+     - 20.0 / 0.0
+     - 20.0 / 0.0
+     - 38.225 (se)
+     - 0.347 (sw)
+     - 0.066 (sw)
+     - 37.606 (se)
+     - 0.606 (ne)
+     - 0.168 (ne)
+   * - ``dump_data``
+     - 20.0 / 0.0
+     - 20.0 / -0.25
+     - 36.984 (se)
+     - 0.460 (sw)
+     - 0.143 (sw)
+     - 36.823 (se)
+     - 0.610 (ne)
+     - 0.188 (sw)
+   * - ``dump_valid``
+     - 20.0 / 0.0
+     - 20.0 / -0.25
+     - 36.622 (se)
+     - 0.932 (sw)
+     - 0.267 (sw)
+     - 36.316 (se)
+     - 0.983 (se)
+     - 0.261 (se)
    * - ``scan_in``
      - 20.0 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 22.25 / 0.0
+     - 16.575 (sw)
+     - 0.381 (nw)
+     - 0.088 (nw)
+     - 16.802 (ne)
+     - 0.467 (nw)
+     - 0.124 (nw)
    * - ``scan_out``
      - 20.0 / 0.0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 21.20 / -0.15
+     - 17.937 (nw)
+     - 0.454 (nw)
+     - 0.156 (nw)
+     - 18.051 (se)
+     - 0.237 (sw)
+     - 0.056 (sw)
 
 Clocks
 ======
@@ -656,48 +692,97 @@ Abstract against flat timing
 
 The top's sign-off times the partitions through their views, and ``make
 flat-timing`` times the same layouts with every partition netlist and SPEF
-in place. The two disagree at ``rst_n``. The top's sign-off reports setup
--1.40 ns at ``u_desp_nw/rst_n``, because the view turns the recovery of
-every clear pin behind the test-mode reset bypass into a 2.8 ns setup at the
-pin. Flat timing finds +2.20 ns at that port (r13).
+in place. ``make abstract-ports`` gives the sign-off's view of every
+partition pin, timed the same way as the sign-off, so that both can be set
+side by side. Slack is the worst over the four copies, in ns, on the r16
+layouts.
 
-The port-by-port comparison below is filled in from the sign-off and flat
-reports of one run. Slack is setup at the slow corner in ``func``, worst over
-the four copies, in ns.
+In r13 the two disagreed by 3.60 ns at ``rst_n``: the views were written
+with ``test_mode`` free, so the model turned the recovery of every clear pin
+behind the test-mode reset bypass into a 2.80 ns setup at the pin. The views
+are now written with ``test_mode`` held at 0 (``flow/views.tcl``), and the
+pin carries the synchroniser's own check (-1.00 ns at the slow corner).
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Abstract (top sign-off)
-     - Flat
+     - Setup slow, abstract
+     - Setup slow, flat
      - Difference
-     - Run
-   * - ``elem_beat``, ``elem_valid``, ``elem_first``
-     -
-     -
-     -
-     -
-   * - ``upd_data``, ``upd_valid``
-     -
-     -
-     -
-     -
-   * - ``dump_data``, ``dump_valid``
-     -
-     -
-     -
-     -
-   * - ``scan_in``, ``scan_out``
-     -
-     -
-     -
-     -
+     - Hold fast, abstract
+     - Hold fast, flat
+   * - ``elem_beat``
+     - 4.094
+     - 3.953
+     - 0.141
+     - 0.352
+     - 0.316
+   * - ``elem_valid``
+     - 4.271
+     - 4.157
+     - 0.114
+     - 0.491
+     - 0.452
+   * - ``elem_first``
+     - 4.460
+     - 4.344
+     - 0.116
+     - 0.427
+     - 0.393
+   * - ``upd_data``
+     - 3.851
+     - 3.707
+     - 0.144
+     - 0.169
+     - 0.136
+   * - ``upd_valid``
+     - 5.117
+     - 5.013
+     - 0.104
+     - 0.196
+     - 0.168
    * - ``rst_n``
-     - -1.40
-     - +2.20
-     - 3.60
-     - r13
+     - 2.577
+     - 2.446
+     - 0.131
+     - not checked
+     - not checked
+   * - ``scan_in``
+     - 0.603
+     - 0.505
+     - 0.098
+     - 0.183
+     - 0.124
+   * - ``dump_data``
+     - 4.289
+     - 4.230
+     - 0.059
+     - 0.180
+     - 0.188
+   * - ``dump_valid``
+     - 3.786
+     - 3.723
+     - 0.063
+     - 0.249
+     - 0.261
+   * - ``scan_out``
+     - 1.804
+     - 1.754
+     - 0.050
+     - 0.048
+     - 0.056
+
+Every input reads 0.10 to 0.14 ns better on the abstract than flat, and
+every output about 0.05 ns better. The inputs' checks in the view are
+scalars, characterized with the buf_4 drive that the partition's
+constraints assume, while the top may drive a pin up to the view's
+``max_transition`` of 0.40 ns, which slows the partition's first cell. We
+take this to be the cause of the uniform input offset; it was not isolated
+by a separate run. The view's hold checks read up to 0.06 ns better than
+flat at the inputs, on the same account. Integration should hold 0.15 ns of
+setup and 0.06 ns of hold margin at the partition inputs when it times on
+the views.
 
 Not run or estimated
 ====================
