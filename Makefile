@@ -14,11 +14,16 @@ all: signoff
 # flow to placement and early sign-off. CI stops at placement, so the
 # partition's views come from the placed partition.
 ci:
-	$(MAKE) bench model-check tests ci-flow early FLOW_ABSTRACT_SOURCE=placed
+	$(MAKE) model-check tests ci-flow FLOW_ABSTRACT_SOURCE=placed
+	$(MAKE) bench early PARTITION_MODEL=build/mar_despreader/synth.v FLOW_ABSTRACT_SOURCE=placed
 
 # FUNCTION
+# The top names the partition's final netlist as its model; PARTITION_MODEL
+# gives another one where the partition is not routed yet.
+PARTITION_MODEL ?=
 bench:
-	$(SIGNOFF) signoff/mar_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	$(SIGNOFF) signoff/mar_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench \
+	  $(if $(PARTITION_MODEL),-D partition_model=$(PARTITION_MODEL))
 
 model-check:
 	python3 model/test_model.py
@@ -31,7 +36,8 @@ early-despreader: place-despreader
 	$(SIGNOFF) signoff/mar_despreader.toml --early build/mar_despreader/placed.odb --out build/signoff/early_despreader
 
 early-bank: synth-bank abstract-despreader
-	$(SIGNOFF) signoff/mar_bank.toml --early build/mar_bank/synth.v --out build/signoff/early_bank
+	$(SIGNOFF) signoff/mar_bank.toml --early build/mar_bank/synth.v --out build/signoff/early_bank \
+	  $(if $(PARTITION_MODEL),-D partition_model=$(PARTITION_MODEL))
 
 include mk/flow.mk
 include mk/ties.mk

@@ -2,6 +2,9 @@ include = "signoff/mar_bank.limits.toml"
 design = "designs/mar_bank.json"
 patience = 6
 
+[vars]
+partition_model = "build/mar_despreader/final.v"
+
 [files]
 synth = "build/mar_bank/synth.v"
 odb = "build/mar_bank/final.odb"
@@ -36,7 +39,9 @@ report = "build/signoff/full_despreader/report.json"
 # The top's gate-level simulation runs the partition's final netlist in its
 # four places, so that no RTL is left in it. A run then takes about 200 s
 # instead of 2 s.
-model = ["build/mar_despreader/final.v"]
+# Before the partition is routed (CI) its synthesized netlist stands in:
+# signoff run -D partition_model=build/mar_despreader/synth.v.
+model = ["$partition_model"]
 
 # SCAN PORT BUDGETS
 # Chain 4 is on reg_clk; the core chains take half the core period outside shift.
