@@ -1,19 +1,19 @@
 name,figure,value
 mar_bank,bench_cycles_per_sample,40
 mar_bank,bench_users_tracked,16
-mar_bank,cell_area_um2,617192
+mar_bank,cell_area_um2,589974
 mar_bank,core_area_um2,6.63675e+06
 mar_bank,die_area_um2,6.63675e+06
-mar_bank,excepted_endpoints,1292
+mar_bank,excepted_endpoints,1270
 mar_bank,exceptions,10
-mar_bank,hold_slack_ns,0.005496
+mar_bank,hold_slack_ns,0.035028
 mar_bank,max_delays_ns,47.407
 mar_bank,period_ns,7.407
-mar_bank,power_mw,146.845
-mar_bank,setup_slack_ns,-1.40163
+mar_bank,power_mw,147.59
+mar_bank,setup_slack_ns,0.093571
 mar_bank,synth_cells,24389
-mar_bank,timed_endpoints,21936
-mar_bank,wire_length_um,3.54383e+06
+mar_bank,timed_endpoints,21927
+mar_bank,wire_length_um,3.21431e+06
 mar_despreader,bench_cycles_per_sample,40
 mar_despreader,bench_users_tracked,16
 mar_despreader,cell_area_um2,521987
