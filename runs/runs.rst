@@ -199,3 +199,23 @@ the clock tree. Area is the standard-cell area without macros.
      - 0
      - 521,987
      - ``r14_partition_budgets.rst``
+   * - 2026-12-24 22:15, commits 843ab40 to 4a7393e
+     - top
+     - route, ECO, full sign-off
+     - -0.088
+     - -0.09
+     - positive
+     - 0
+     - not reached (run stopped)
+     - not recorded
+     - ``r15_top_closure.rst``
+   * - 2026-12-25 00:19, commit 17fb381
+     - top
+     - full sign-off: SIGNOFF PASS
+     - +0.094
+     - 0.00
+     - +0.035
+     - 0
+     - 0
+     - 589,974
+     - ``r16_top_lockup_eco.rst``
