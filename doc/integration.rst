@@ -9,10 +9,9 @@ that the top can be rebuilt or timed around it. These notes give what chip
 integration needs to place and time both without further questions. Each
 figure names the run that made it. The runs are listed in the run table.
 
-The partition is signed off (r09). The top is routed to GDS but is not
-signed off: its full sign-off run (r13) fails setup, design rules, two pin
-shorts, gate-level simulation and the logic comparison of the scan-rewired
-partition pins, each listed with its figure in ``signoff/pending``.
+Both levels are signed off by the sign-off command: the partition on the
+revised port budgets (r14) and the top (r16). Flat timing across both
+levels passes in both modes at both corners on the same layouts.
 
 Hand-off files
 ==============
@@ -526,34 +525,28 @@ its own extracted layout.
    * - Corner
      - View insertion, min to max (ns)
      - Partition register mean (ns)
-     - ``clk`` pin load (fF)
      - Top ``clk`` at the partition pins (ns)
      - Top register mean (ns)
    * - slow
-     - 1.273 to 1.756
-     - 1.798
-     - 117
-     - 1.619 to 1.630
-     - 3.505
+     - 1.284 to 1.740
+     - 1.796
+     - 1.778 to 1.785
+     - 3.519
    * - typ
-     - 0.804 to 1.080
-     - 1.113
-     - 88
-     - 1.021 to 1.027
-     - 2.198
+     - 0.812 to 1.085
+     - 1.112
+     - 1.124 to 1.131
+     - 2.205
    * - fast
-     - 0.531 to 0.708
-     - 0.717
-     - 74
-     - 0.680 to 0.683
-     - 1.427
+     - 0.538 to 0.714
+     - 0.716
+     - 0.746 to 0.751
+     - 1.441
 
-The slow view was written from the partition database that r09 signed off
-(07:38). The typical and fast views were written from the database of 06:57
-(r06) and were not written again when the partition was rebuilt at 07:38,
-a rebuild that moved its setup slack from +0.15 ns to +0.02 ns. The register
-means are from the r09 layout, and the pin arrivals and top means from the
-r13 layout (``make check-levels``).
+Each view is written from the partition's final database of r14 in a
+session of its own, with only that corner loaded. The register means are
+from the r14 layout, and the pin arrivals and top means from the r16 layout
+(``make check-levels``).
 
 At the top, ``clk`` enters on the north edge of the spine. A
 ``sg13g2_buf_16`` at the port feeds the top's own tree and a trunk of
@@ -567,17 +560,21 @@ pins.
 The top balances its own registers against the partitions' registers, taken
 as the pin arrival plus the slow view's ``max_clock_tree_path``. Delay cells
 go in at the root of the early branch until both means agree within 50 ps at
-the slow corner on placement parasitics. In r11 the partition pins arrived at
-1.766 ns, within 3 ps of each other, for a view insertion of 1.756 ns and a
-top register mean of 3.546 ns.
+the slow corner on placement parasitics. Before that, the top's own
+branches are balanced against each other: every register is grouped by the
+cell that drives its clock pin, a leaf buffer or a clock gate, and each
+group more than 80 ps earlier than the level's mean gets a delay cell at
+that cell's clock input (292 in r15). The registers then arrive between
+3.47 and 3.91 ns at the slow corner on placement parasitics, but for two at
+4.10 ns behind a repeated leaf net; the spread was 0.97 ns before (r11).
 
 A top that uses this partition must bring ``clk`` to every partition pin at
 the same time, and at about the top's register mean less the insertion
 delay. The levels check allows 500 ps between the top's port registers and
 the partition pin plus insertion. On the routed bank the top's port
-registers lie between -0.371 ns and +0.389 ns from that sum at the slow
-corner, between -0.224 ns and +0.250 ns at the typical corner and between
--0.141 ns and -0.085 ns at the fast corner (r13).
+registers lie between -0.290 ns and -0.196 ns from that sum at the slow
+corner, between -0.176 ns and -0.124 ns at the typical corner and between
+-0.113 ns and -0.067 ns at the fast corner (r16).
 
 Resets
 ======
@@ -631,7 +628,9 @@ Every flip-flop is a scan flop, and the clock gates are open while
   ``scan_out[4]``.
 - Where a chain leaves one clock tree for another, a lockup latch
   (``sg13g2_dllrq_1``, transparent while the launching clock is low) holds the
-  data for half a cycle. The top has 16, named ``scan_lockup_*`` (r13).
+  data for half a cycle. The top has 19, named ``scan_lockup_*``, each with a
+``sg13g2_buf_8`` beside its output, because the latch alone drove the
+wire to the next partition's ``scan_in`` too slowly (r16).
 - ``make scan-shift-bank`` shifts through all five chains of the final
   netlists of both levels and passes (r13). Chains 0 to 3 hold 4,940, 4,940,
   4,940 and 4,928 flops, and chain 4 holds 87.
@@ -674,18 +673,18 @@ because the drops add.
    * - partition
      - 0.07%
      - 1.5%
-     - r09
+     - r14
    * - top, fed at the strap ends
-     - 0.41%
+     - 0.36%
      - 1.5%
-     - r13
+     - r16
    * - both added
-     - 0.49%
+     - 0.43%
      - 3%
-     - ``make check-levels`` on the r09 and r13 layouts
+     - ``make check-levels`` on the r14 and r16 layouts
 
-The power on the workload run is 33.7 mW for one partition (r09) and
-146.8 mW for the bank (r13).
+The power on the workload run is 33.8 mW for one partition (r14) and
+147.6 mW for the bank (r16).
 
 Abstract against flat timing
 ============================
@@ -787,26 +786,18 @@ the views.
 Not run or estimated
 ====================
 
-- The top is not signed off (r13). Setup misses by 1.40 ns in its own
-  sign-off, at the partitions' ``rst_n``, and by 1.28 ns in flat timing, on
-  the dump paths from the port clusters into the loop. Hold misses by 8 ps flat at the fast corner,
-  on the path from ``fe_beat`` into the sample assembly buffer.
-- The top's GDS has one Metal2 spacing error and one short of VSS with the
-  north-edge pins ``reg_rst_n`` and ``reg_rdata[11]``, which sit on the via
-  stacks of the TopMetal1 straps (r13). It is not LVS clean.
-- The abstract written from the r09 database has no antenna figures, so the
-  top's antenna check of r13 stopped at the partition pins. The partition's
-  own routing is antenna clean (r09).
 - Every timing figure of the top's own sign-off rests on the partition's
-  views, an abstract of the routed partition, so on paths through a
-  partition pin it is an estimate. Only ``make flat-timing`` times the
-  partitions from their netlists, and it runs at the slow and fast corners
-  only.
-- The typical and fast views come from an earlier partition database than
-  the slow view and the hand-off netlist (see Clocks). The hand-off manifest
-  says so when the views' input records show it.
+  views, so on paths through a partition pin it is an estimate. Flat timing
+  times the partitions from their netlists, at the slow and fast corners
+  only, and reads up to 0.14 ns worse at the inputs (see above).
+- The views' checks at the inputs are scalars; they hold for input slews up
+  to the ``max_transition`` of 0.40 ns that each view carries.
 - IR drop is static only, and no dynamic IR-drop analysis has been run.
   The power figures come from the bench's workload activity.
-- The revision of the port budgets has not been made yet.
+- The stricter antenna deck of the IHP closing notes, which sign-off does
+  not run, marks one net of the top at a cumulative ratio of 236.6 against
+  the 220 that may stand (r16). Sign-off's own antenna check passes.
+- The signed-off layouts were built stage by stage during closure (r14,
+  r15, r16), not by one ``make signoff`` from a clean checkout.
 - No abstract or timing view of the top itself is written. The terminal
   ASIC takes the bank as GDS, netlists, SPEF and SDC.
