@@ -57,5 +57,9 @@ close $file
 # ABSTRACT
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_VIEWS)/$::env(FLOW_DESIGN).lef
-  source $::env(PROJECT_DIR)/scripts/lef_antenna.tcl
+  # antenna figures come from the partition's own wires, so only a routed
+  # partition's abstract carries them
+  if {$routed} {
+    source $::env(PROJECT_DIR)/scripts/lef_antenna.tcl
+  }
 }
