@@ -53,7 +53,7 @@ since `make signoff` has not yet run from a clean checkout of one commit
 | Resets from random starts | all pass | 32 of 32 (four reset runs, eight random starts each, RTL) | `make test-reset-random` |
 | Coverage | 90% of lines and branches | top bench 99.4% and 97.7%; partition 99.7% and 98.4% | `make bench` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; partition 28 of 30 and 19 of 20 | `make bench`, r14, r16 |
-| Loop latency without contention | at most 16 cycles | 11 on the RTL | `make test-latency`, `make latency-netlist` |
+| Loop latency without contention | at most 16 cycles | 11 on the RTL and on the final netlist of r16 | `make test-latency`, `make latency-netlist` |
 | Scan chains | every flop on a chain, flushed | partition 940, 940, 940, 937 flops; top 5 chains (4,940, 4,940, 4,940, 4,928, 87) flushed on the final netlists | `make scan-shift-despreader`, `make scan-shift-bank` on r14 and r16 |
 | Four-state reset | no control output unknown after reset | 18 of 18 known after each reset (final netlist) | `make fourstate` on r16 |
 | Partition cells | 32,000 planned | 28,610 synthesized | r14 |
