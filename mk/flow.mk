@@ -79,10 +79,10 @@ endef
 # OPENROAD STAGES
 # $(1) level, $(2) stage, $(3) script, $(4) database read, $(5) further inputs
 define flow_stage
-build/$($(1)_DESIGN)/$(2).inputs: flow-always | $(4) $(call FLOW_BLOCK_LIBS,$(1),slow) $(call FLOW_BLOCK_LEFS,$(1))
+build/$($(1)_DESIGN)/$(2).inputs: flow-always | $(4) $(call FLOW_BLOCK_LIBS,$(1),slow) $(call FLOW_BLOCK_LIBS,$(1),fast) $(call FLOW_BLOCK_LEFS,$(1))
 	$$(call flow_inputs,$$@,$(FLOW_PROJECT)/flow/$(3) $(FLOW_PROJECT)/flow/libraries.tcl $(FLOW_PROJECT)/flow/wire_rc.tcl \
 	  $(FLOW_PROJECT)/flow/checks.tcl $(FLOW_PROJECT)/constraints/$($(1)_DESIGN).sdc \
-	  $(4) $(5) $(call FLOW_BLOCK_LEFS,$(1)) $(call FLOW_BLOCK_LIBS,$(1),slow),$(call flow_env,$(1)))
+	  $(4) $(5) $(call FLOW_BLOCK_LEFS,$(1)) $(call FLOW_BLOCK_LIBS,$(1),slow) $(call FLOW_BLOCK_LIBS,$(1),fast),$(call flow_env,$(1)))
 
 build/$($(1)_DESIGN)/$(2).odb: build/$($(1)_DESIGN)/$(2).inputs
 	$(call flow_env,$(1)) FLOW_IN=$(4) FLOW_OUT=$$@.tmp FLOW_REPORTS=build/$($(1)_DESIGN)/reports \
