@@ -16,10 +16,7 @@ set corner $::env(FLOW_CORNERS)
 set_case_analysis 0 [get_ports test_mode]
 file mkdir $::env(FLOW_VIEWS)
 
-# TIMING VIEW
-# One corner in this session, so that the view gets that corner's own
-# clock-to-output and insertion delay. The SDC was read without driving
-# cells, which the model would otherwise count into every arc.
+# PARASITICS
 if {$routed} {
   read_spef [file rootname $::env(FLOW_IN)]_$corner.spef
 } else {
@@ -27,32 +24,121 @@ if {$routed} {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name $::env(FLOW_DESIGN)_$corner \
-  -cell_name $::env(FLOW_DESIGN) $::env(FLOW_VIEWS)/$::env(FLOW_DESIGN)_$corner.lib
 
-# The model lists the supply ports as signal inputs, which the top's
-# netlist never connects, so they are taken out of the view.
-set path $::env(FLOW_VIEWS)/$::env(FLOW_DESIGN)_$corner.lib
-set file [open $path]
-set text [read $file]
-close $file
-regsub -all {\n\s*pin\("(VDD|VSS)"\) \{[^\}]*\}} $text {} text
-
-# INPUT SLEW
-# The model's checks at the inputs are scalars, timed with the buf_4 drive
-# that the constraints assume. Flat timing found an input driven straight
-# by a cluster register at 1.89 ns of slew, which cost 0.67 ns inside the
-# partition that the view cannot show (r13). Every input therefore carries
-# the slew that such a drive gives, so that the top buffers to it.
-set input_slew 0.40
-set inputs [regsub -all {(pin\("[^"]+"\) \{\s*direction : input;)} $text \
-  "\\1\n      max_transition : $input_slew;" text]
-if {!$inputs} {
-  error "no input pin in the $corner view"
+# SLEW GRID
+# The view's tables run over the slew at the clk pin and at each input, up
+# to the max_transition that the view declares. The top drives the clk pins
+# at about 0.12 ns (r17, slow corner), so the scalar insertion delay that the
+# top's clock trunk balances against is taken at that slew.
+set clock_slews {0.02 0.12 0.25 0.40}
+set data_slews {0.02 0.10 0.20 0.40}
+set insertion_slew 0.12
+set inputs {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[get_property $port direction] eq "input" && $name ni {clk VDD VSS}} {
+    lappend inputs $port
+  }
 }
-set file [open $path w]
-puts -nonewline $file $text
-close $file
+set scratch $::env(FLOW_VIEWS)/$::env(FLOW_DESIGN)_$corner
+file mkdir $scratch
+
+# CLOCK PIN WIRE
+# The top times its clock buffer into the view's pin as a lumped load of the
+# whole internal net, which gives about the arrival that flat timing has at
+# the first buffer inside, and this session counts the wire to that buffer
+# again (7 to 14 ps at the slow corner, r18). The output arcs take the
+# earliest late arrival at those buffers back, which is 5% above the
+# nominal wire, and each setup check the latest early one.
+set clock_loads {}
+foreach pin [get_pins -of_objects [get_nets clk]] {
+  if {[get_property $pin direction] eq "input"
+      && ![string match *antenna* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend clock_loads $pin
+  }
+}
+if {![llength $clock_loads]} {
+  error "the clk port drives no pin in the $corner session"
+}
+
+proc clock_wire {loads side} {
+  set arrivals {}
+  foreach pin $loads {
+    set arrival [get_property $pin arrival_[expr {$side eq "late" ? "max" : "min"}]_rise]
+    if {$arrival ne "" && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no clock arrival at the loads of the clk port"
+  }
+  return [expr {$side eq "late" ? [tcl::mathfunc::min {*}$arrivals] : [tcl::mathfunc::max {*}$arrivals]}]
+}
+
+# OUTPUT ARCS
+# One model for each clock slew, in this session's corner only, so that it
+# gets that corner's own clock-to-output and insertion delay. The SDC was
+# read without driving cells, which the model would otherwise count into
+# every arc. The model's delay arcs are nominal, and the top derates them as
+# it derates its own cells.
+# The models are written before any timing query in the session: after
+# one, write_timing_model gave clock-to-output arcs 34 ps longer (r18).
+set models {}
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew [get_ports clk]
+  set model $scratch/model_$clock_slew.lib
+  write_timing_model -scene $corner -library_name $::env(FLOW_DESIGN)_$corner \
+    -cell_name $::env(FLOW_DESIGN) $model
+  lappend models $model
+}
+
+# INPUT CHECKS
+# write_timing_model leaves set_timing_derate out, and the top does not
+# derate a check, so the model's checks read about 0.10 ns better than flat
+# timing at every input (r18). Each check is taken instead from this
+# session's slack, with the constraints' derates, as the constraint that
+# gives the same slack from an arrival at the pin. The clock uncertainty is
+# the top's to add. rst_n keeps its recovery and removal checks, since the
+# exceptions on it are the partition's own view of the port.
+set_clock_uncertainty 0 [all_clocks]
+unset_path_exceptions -from [get_ports rst_n]
+set_input_delay 0 -clock clk [get_ports rst_n]
+set period [get_property [get_clocks clk] period]
+set checks [open $scratch/checks.csv w]
+puts $checks "port,clock_slew,data_slew,setup_rise,setup_fall,hold_rise,hold_fall"
+set wires {}
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew [get_ports clk]
+  lappend wires [format %.5f [clock_wire $clock_loads late]]
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew $inputs
+    set wire [clock_wire $clock_loads early]
+    foreach port $inputs {
+      set name [get_full_name $port]
+      if {$name eq "test_mode"} continue
+      set pin [sta::find_pin $name]
+      set row [list $name $clock_slew $data_slew]
+      foreach {side edge} {max rise max fall min rise min fall} {
+        set slack [get_property $pin slack_${side}_$edge]
+        set arrival [get_property $pin arrival_${side}_$edge]
+        if {$slack eq "" || $arrival eq "" || abs($slack) > 1e6 || abs($arrival) > 1e6} {
+          lappend row {}
+        } elseif {$side eq "max"} {
+          lappend row [format %.5f [expr {$period - $arrival - $slack + $wire}]]
+        } else {
+          lappend row [format %.5f [expr {$arrival - $slack}]]
+        }
+      }
+      puts $checks [join $row ,]
+    }
+  }
+}
+close $checks
+
+# VIEW
+set path $::env(FLOW_VIEWS)/$::env(FLOW_DESIGN)_$corner.lib
+exec python3 $::env(PROJECT_DIR)/scripts/view_tables.py --models {*}$models --clock-slews {*}$clock_slews \
+  --data-slews {*}$data_slews --insertion-slew $insertion_slew --clock-wires {*}$wires --checks $scratch/checks.csv --output $path
 
 # ABSTRACT
 if {$corner eq "slow"} {
