@@ -123,7 +123,8 @@ FLOW_ABSTRACT_PARASITICS = $(if $(filter final,$(FLOW_ABSTRACT_SOURCE)),build/ma
 build/mar_despreader/views_%.inputs: flow-always | $(FLOW_ABSTRACT_DB)
 	$(call flow_inputs,$@,$(FLOW_ABSTRACT_DB) $(FLOW_ABSTRACT_PARASITICS) $(FLOW_PROJECT)/flow/views.tcl \
 	  $(FLOW_PROJECT)/flow/libraries.tcl $(FLOW_PROJECT)/flow/wire_rc.tcl $(FLOW_PROJECT)/flow/checks.tcl \
-	  $(FLOW_PROJECT)/scripts/lef_antenna.tcl $(FLOW_PROJECT)/constraints/mar_despreader.sdc,$* $(FLOW_ABSTRACT_SOURCE))
+	  $(FLOW_PROJECT)/scripts/lef_antenna.tcl $(FLOW_PROJECT)/scripts/view_tables.py \
+	  $(FLOW_PROJECT)/constraints/mar_despreader.sdc,$* $(FLOW_ABSTRACT_SOURCE))
 
 $(FLOW_VIEWS)/mar_despreader_%.lib: build/mar_despreader/views_%.inputs
 	mkdir -p $(@D)
