@@ -26,6 +26,8 @@ def tokens(text):
 
 
 def parse(text):
+    # write_timing_model ends the cell's area line without a semicolon
+    text = re.sub(r'^(\s*\w+\s*:\s*[^;{}\n]*?)\s*$', r'\1;', text, flags=re.M)
     stream = list(tokens(text))
     index = 0
 
