@@ -99,6 +99,11 @@ if {$mode eq "flow"} {
   # five core periods. Sign-off's modes hold both by case analysis.
   set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
+
+  # The partition views check rst_n at both values of test_mode. The flow
+  # repairs against the functional checks, because in shift, the only mode
+  # with the reset bypass on, the reset tree has the 40 ns period.
+  set_case_analysis 0 [get_pins u_desp_*/test_mode]
 }
 
 # REGISTER PORT CROSSING

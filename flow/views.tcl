@@ -98,38 +98,50 @@ foreach clock_slew $clock_slews {
 # timing at every input (r18). Each check is taken instead from this
 # session's slack, with the constraints' derates, as the constraint that
 # gives the same slack from an arrival at the pin. The clock uncertainty is
-# the top's to add. rst_n keeps its recovery and removal checks, since the
-# exceptions on it are the partition's own view of the port.
+# the top's to add.
+#
+# Each check is measured at both values of test_mode, and the top's case
+# analysis selects one. With test_mode at 1 the top drives rst_n from its
+# port through the reset bypass, under a bound that ignores clock latency
+# as the partition's own does, so that check keeps the constraints'
+# exceptions and is the reset tree's delay and recovery from the pin. With
+# test_mode at 0 the top drives rst_n from its reset synchroniser, a clocked
+# path, so the exceptions are taken off for its recovery and removal checks.
 set_clock_uncertainty 0 [all_clocks]
-unset_path_exceptions -from [get_ports rst_n]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set period [get_property [get_clocks clk] period]
 set checks [open $scratch/checks.csv w]
-puts $checks "port,clock_slew,data_slew,setup_rise,setup_fall,hold_rise,hold_fall"
-set wires {}
-foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew [get_ports clk]
-  lappend wires [format %.5f [clock_wire $clock_loads late]]
-  foreach data_slew $data_slews {
-    set_input_transition $data_slew $inputs
-    set wire [clock_wire $clock_loads early]
-    foreach port $inputs {
-      set name [get_full_name $port]
-      if {$name eq "test_mode"} continue
-      set pin [sta::find_pin $name]
-      set row [list $name $clock_slew $data_slew]
-      foreach {side edge} {max rise max fall min rise min fall} {
-        set slack [get_property $pin slack_${side}_$edge]
-        set arrival [get_property $pin arrival_${side}_$edge]
-        if {$slack eq "" || $arrival eq "" || abs($slack) > 1e6 || abs($arrival) > 1e6} {
-          lappend row {}
-        } elseif {$side eq "max"} {
-          lappend row [format %.5f [expr {$period - $arrival - $slack + $wire}]]
-        } else {
-          lappend row [format %.5f [expr {$arrival - $slack}]]
+puts $checks "test_mode,port,clock_slew,data_slew,setup_rise,setup_fall,hold_rise,hold_fall"
+foreach test_mode {1 0} {
+  set_case_analysis $test_mode [get_ports test_mode]
+  if {!$test_mode} {
+    unset_path_exceptions -from [get_ports rst_n]
+  }
+  set wires {}
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew [get_ports clk]
+    lappend wires [format %.5f [clock_wire $clock_loads late]]
+    foreach data_slew $data_slews {
+      set_input_transition $data_slew $inputs
+      set wire [clock_wire $clock_loads early]
+      foreach port $inputs {
+        set name [get_full_name $port]
+        if {$name eq "test_mode"} continue
+        set pin [sta::find_pin $name]
+        set row [list $test_mode $name $clock_slew $data_slew]
+        foreach {side edge} {max rise max fall min rise min fall} {
+          set slack [get_property $pin slack_${side}_$edge]
+          set arrival [get_property $pin arrival_${side}_$edge]
+          if {$slack eq "" || $arrival eq "" || abs($slack) > 1e6 || abs($arrival) > 1e6} {
+            lappend row {}
+          } elseif {$side eq "max"} {
+            lappend row [format %.5f [expr {$period - $arrival - $slack + $wire}]]
+          } else {
+            lappend row [format %.5f [expr {$arrival - $slack}]]
+          }
         }
+        puts $checks [join $row ,]
       }
-      puts $checks [join $row ,]
     }
   }
 }

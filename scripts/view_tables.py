@@ -152,8 +152,9 @@ def main():
     pins = [all_pins(found[0]) for found in cells]
 
     # CHECKS
-    # One row a clock slew, data slew and port: the setup and hold
-    # constraints of rising and falling data, empty where no path is timed.
+    # One row a test_mode value, clock slew, data slew and port: the setup
+    # and hold constraints of rising and falling data, empty where no path
+    # is timed.
     checks = {}
     with open(args.checks) as handle:
         for row in csv.DictReader(handle):
@@ -163,8 +164,12 @@ def main():
                 value = float(text) if text != '' else None
                 if value is not None and not math.isfinite(value):
                     sys.exit(f"view_tables: {row['port']} {field} is not a number: {text}")
-                checks.setdefault(row['port'], {}).setdefault(field, {})[key] = value
+                checks.setdefault(row['port'], {}).setdefault(row['test_mode'], {}) \
+                    .setdefault(field, {})[key] = value
     grid = [(clock, data) for clock in args.clock_slews for data in args.data_slews]
+    for port, modes in checks.items():
+        if set(modes) != {'0', '1'}:
+            sys.exit(f"view_tables: {port} is not measured at both values of test_mode")
 
     # TEMPLATES
     loads = None
@@ -229,34 +234,54 @@ def main():
             arcs += 1
 
     # INPUT CHECKS
-    # The model's scalar checks are replaced by the derated ones. A port that
-    # the model checks but no timed path reaches stops the merge, and so does
-    # the reverse.
+    # The model's scalar checks are replaced by the derated ones. Where a
+    # check differs with test_mode, each value of it gets its own arc under
+    # a condition, which the top's case analysis on test_mode selects. A
+    # port that the model checks but no timed path reaches stops the merge.
+    def tables(measured, kind):
+        found = {}
+        for edge in ('rise', 'fall'):
+            table = measured.get(f'{kind}_{edge}', {})
+            if all(table.get(point) is None for point in grid):
+                continue
+            if any(table.get(point) is None for point in grid):
+                sys.exit(f"view_tables: {name} {kind} {edge} is timed at some slews only")
+            found[edge] = [[table[(clock, data)] for data in args.data_slews] for clock in args.clock_slews]
+        return found
+
+    def same(first, second):
+        return first.keys() == second.keys() and all(
+            abs(a - b) < 1e-5 for edge in first for row_a, row_b in zip(first[edge], second[edge])
+            for a, b in zip(row_a, row_b))
+
     replaced = 0
+    conditional = []
     for name, pin in pins[0].items():
         if attribute(pin, 'direction') != 'input' or name == args.clock:
             continue
-        model_checks = {attribute(timing, 'timing_type') for timing in groups(pin, 'timing')}
-        measured = checks.get(name, {})
-        timed = {kind for kind in ('setup', 'hold')
-                 if any(value is not None for field in ('rise', 'fall')
-                        for value in measured.get(f'{kind}_{field}', {}).values())}
-        if {kind.split('_')[0] for kind in model_checks} - timed:
-            sys.exit(f"view_tables: {name} has model checks {sorted(model_checks)} but timed {sorted(timed)}")
+        model_checks = {attribute(timing, 'timing_type').split('_')[0] for timing in groups(pin, 'timing')}
+        measured = checks.get(name, {'0': {}, '1': {}})
+        functional = {kind for kind in ('setup', 'hold') if tables(measured['0'], kind)}
+        if model_checks - functional:
+            sys.exit(f"view_tables: {name} has model checks {sorted(model_checks)} but timed {sorted(functional)}")
         new_items = [item for item in pin[2] if not (isinstance(item, list) and item[0] == 'timing')]
         for kind in ('hold', 'setup'):
-            if kind not in timed:
-                continue
-            items = [('related_pin', f'"{args.clock}"', 'simple'), ('timing_type', f'{kind}_rising', 'simple')]
-            for edge in ('rise', 'fall'):
-                table = measured.get(f'{kind}_{edge}', {})
-                if all(table.get(point) is None for point in grid):
+            cases = {mode: tables(measured[mode], kind) for mode in ('0', '1')}
+            if same(cases['0'], cases['1']):
+                cases = {None: cases['0']}
+            else:
+                conditional.append(f"{name} {kind}")
+            for mode, found in cases.items():
+                if not found:
                     continue
-                if any(table.get(point) is None for point in grid):
-                    sys.exit(f"view_tables: {name} {kind} {edge} is timed at some slews only")
-                rows = [quoted([table[(clock, data)] for data in args.data_slews]) for clock in args.clock_slews]
-                items.append([f'{edge}_constraint', 'check_clock_data', [('values', ', '.join(rows), 'complex')]])
-            new_items.append(['timing', '', items])
+                items = [('related_pin', f'"{args.clock}"', 'simple'), ('timing_type', f'{kind}_rising', 'simple')]
+                if mode is not None:
+                    condition = 'test_mode' if mode == '1' else '!test_mode'
+                    items += [('when', f'"{condition}"', 'simple'), ('sdf_cond', f'"{condition}"', 'simple')]
+                for edge, rows in found.items():
+                    values = ', '.join(quoted(row) for row in rows)
+                    items.append([f'{edge}_constraint', 'check_clock_data', [('values', values, 'complex')]])
+                new_items.append(['timing', '', items])
         pin[2] = new_items
         replaced += 1
     unknown = set(checks) - set(pins[0])
@@ -278,7 +303,8 @@ def main():
     with open(args.output, 'w') as handle:
         handle.write('\n'.join(write(library)) + '\n')
     print(f"view_tables: {args.output}: {arcs} output arcs over {len(args.clock_slews)} clock slews, "
-          f"{replaced} inputs with derated checks over {len(grid)} slew pairs")
+          f"{replaced} inputs with derated checks over {len(grid)} slew pairs, "
+          f"conditional on test_mode: {', '.join(conditional) or 'none'}")
 
 
 if __name__ == '__main__':
