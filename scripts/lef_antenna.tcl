@@ -6,14 +6,21 @@
 # layer is made.
 
 set abstract $::env(FLOW_VIEWS)/$::env(FLOW_DESIGN).lef
+if {[info exists ::env(FLOW_ABSTRACT_LEF)]} {
+  set abstract $::env(FLOW_ABSTRACT_LEF)
+}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # CELL FIGURES
-# Read from the kit's LEFs, the largest value a pin states on any layer.
+# Read from the kit's LEFs and the hardened blocks' abstracts, the largest
+# value a pin states on any layer.
 set kit_lefs [list $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef]
 foreach macro $::env(FLOW_MACROS) {
   lappend kit_lefs $::env(FLOW_SRAM)/lef/$macro.lef
+}
+foreach view $::env(FLOW_BLOCKS) {
+  lappend kit_lefs $::env(FLOW_VIEWS)/$view.lef
 }
 set gate_area [dict create]
 set diff_area [dict create]
