@@ -176,25 +176,164 @@ port-shares-bad:
 	  fi; done
 
 # PARTITION PORTS ON THE ABSTRACT
-# The top timed as its sign-off times it, partitions by their views: worst
-# setup at the slow corner and worst hold at the fast one at each partition
-# pin, for the comparison with flat timing in the integration notes.
-ABSTRACT_OUT := build/abstract
+# The top timed as its sign-off times it, partitions by their views, one
+# sta session for each corner and mode: the worst slack of every partition
+# pin bit in each copy. abstract-check sets each bit against the flat slack
+# at the same bit from port_shares.tcl, which is read at the pins on the
+# partition's side of the port: the loads of an input and the output buffer
+# of an output. Every path through the port passes one of them and every
+# path through them passes the port, so the two slacks are the same.
+ABSTRACT_OUT ?= build/abstract
 ABSTRACT_VIEWS ?= build/mar_despreader/views
+ABSTRACT_RUNS ?= $(FLAT_RUNS)
+ABSTRACT_TOLERANCE ?= 0.010
 
-.PHONY: abstract-ports
-abstract-ports: flat-always
-	@mkdir -p $(FLAT_PROJECT)/$(ABSTRACT_OUT)
-	@cd $(FLAT_PROJECT) && for run in slow:setup fast:hold; do corner=$${run%%:*}; check=$${run##*:}; \
-	  spef=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)); \
-	  for file in $(FLAT_TOP_NETLIST) $$spef $(ABSTRACT_VIEWS)/mar_despreader_$$corner.lib; do \
-	    test -f $$file || { echo "FAIL: abstract ports has no $$file"; exit 1; }; done; \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLAT_SRAM=$(FLAT_SRAM) FLAT_MACROS="$(FLAT_MACROS)" \
-	    FLAT_INSTANCES="$(FLAT_INSTANCES)" ABSTRACT_CORNER=$$corner ABSTRACT_CHECK=$$check \
-	    ABSTRACT_VIEWS=$(ABSTRACT_VIEWS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$$spef \
-	    FLAT_SDC=$(FLAT_SDC) SIGNOFF_MODE=func ABSTRACT_OUT=$(ABSTRACT_OUT)/$${corner}_func.csv \
-	    $(FLAT_STA) scripts/abstract_ports.tcl > $(ABSTRACT_OUT)/$${corner}_func.log 2>&1 \
-	    || { tail -5 $(ABSTRACT_OUT)/$${corner}_func.log; echo "FAIL: sta stopped on $$corner"; exit 1; }; \
-	  tail -1 $(ABSTRACT_OUT)/$${corner}_func.log; done
+# $(1) output folder, $(2) run, $(3) table folder, $(4) SDC, $(5) prerequisite,
+# $(6) resolved SDC to write or empty
+define abstract_run
+$(1)/$(3)/$(2).csv: $(5)
+	@cd $(FLAT_PROJECT) && for file in $(FLAT_TOP_NETLIST) $(call flat_at,$(FLAT_TOP_SPEF),$(2)) \
+	  $(ABSTRACT_VIEWS)/mar_despreader_$(call flat_corner,$(2)).lib $(4); do \
+	  test -f $$$$file || { echo "FAIL: abstract ports $(2) has no $$$$file"; exit 1; }; done
+	@mkdir -p $(1)/$(3)
+	@echo "abstract ports: $(2) on $(4), log in $(1)/$(3)/$(2).log"
+	@cd $(FLAT_PROJECT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLAT_SRAM=$(FLAT_SRAM) \
+	  FLAT_MACROS="$(FLAT_MACROS)" FLAT_INSTANCES="$(FLAT_INSTANCES)" \
+	  ABSTRACT_CORNER=$(call flat_corner,$(2)) SIGNOFF_MODE=$(call flat_mode,$(2)) ABSTRACT_CHECKS="$(call flat_checks,$(2))" \
+	  ABSTRACT_VIEWS=$(ABSTRACT_VIEWS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_at,$(FLAT_TOP_SPEF),$(2)) \
+	  FLAT_SDC=$(4) ABSTRACT_CSV=$$@ $(if $(6),ABSTRACT_RESOLVED_SDC=$(6)) \
+	  /usr/bin/time -f "abstract ports: $(2) on $(4) took %e s, %M kB at most" $(FLAT_STA) scripts/abstract_ports.tcl \
+	  > $(1)/$(3)/$(2).log 2>&1; status=$$$$?; tail -1 $(1)/$(3)/$(2).log; \
+	  if [ $$$$status -ne 0 ]; then grep -m5 '^Error' $(1)/$(3)/$(2).log; echo "FAIL: sta stopped on $(2)"; exit 1; fi
+endef
+
+# FLAT SIDE
+# The flat session reads the set that the view session resolved, rather
+# than the source set. at_mean_arrival there would pick the register nearest
+# the mean of every register on the chip, partitions included, and start the
+# paths from the chip's own ports 0.07 to 0.08 ns earlier than sign-off does
+# at the slow corner.
+# The arrival procs of sdc.tcl are read after the set, because port_shares.tcl
+# still reports each copy's mean, and the timing is updated after each read
+# so that the partitions' SPEF is not counted twice. rst_n's min is measured
+# as well, because the views check its removal in func.
+ABSTRACT_ARRIVAL_PROCS := /opt/signoff/sdc.tcl
+
+# $(1) output folder, $(2) run
+define abstract_flat_run
+$(1)/flat/$(2).csv: $(1)/views/$(2).csv
+	@cd $(FLAT_PROJECT) && for file in $(FLAT_TOP_NETLIST) $(call flat_at,$(FLAT_TOP_SPEF),$(2)) $(FLAT_PARTITION_NETLIST) \
+	  $(call flat_at,$(FLAT_PARTITION_SPEF),$(2)) $(1)/views/$(2).sdc $(ABSTRACT_ARRIVAL_PROCS); do \
+	  test -f $$$$file || { echo "FAIL: abstract flat side $(2) has no $$$$file"; exit 1; }; done
+	@mkdir -p $(1)/flat
+	@echo "port shares: flat $(2) on $(1)/views/$(2).sdc, log in $(1)/flat/$(2).log"
+	@cd $(FLAT_PROJECT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLAT_SRAM=$(FLAT_SRAM) \
+	  FLAT_MACROS="$(FLAT_MACROS)" FLAT_INSTANCES="$(FLAT_INSTANCES)" \
+	  FLAT_CORNER=$(call flat_corner,$(2)) SIGNOFF_MODE=$(call flat_mode,$(2)) SHARES_LEVEL=flat SHARES_RESET_HOLD=1 SHARES_SDC_UPDATE=1 \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_at,$(FLAT_TOP_SPEF),$(2)) \
+	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(call flat_at,$(FLAT_PARTITION_SPEF),$(2)) \
+	  FLAT_SDC=$(1)/views/$(2).sdc FLAT_SDC_OVERLAY=$(ABSTRACT_ARRIVAL_PROCS) SHARES_CSV=$$@ \
+	  /usr/bin/time -f "port shares: flat $(2) on the resolved set took %e s, %M kB at most" $(FLAT_STA) scripts/port_shares.tcl \
+	  > $(1)/flat/$(2).log 2>&1; status=$$$$?; tail -1 $(1)/flat/$(2).log; \
+	  if [ $$$$status -ne 0 ]; then grep -m5 '^Error' $(1)/flat/$(2).log; echo "FAIL: sta stopped on flat $(2)"; exit 1; fi
+endef
+
+# The views are timed twice, on the source set and on the set that the
+# first session wrote back, so that a constraint lost in writing shows.
+$(foreach run,$(ABSTRACT_RUNS),$(eval $(call abstract_run,$(ABSTRACT_OUT),$(run),views,$(FLAT_SDC),flat-always,$(ABSTRACT_OUT)/views/$(run).sdc)))
+$(foreach run,$(ABSTRACT_RUNS),$(eval $(call abstract_run,$(ABSTRACT_OUT),$(run),resolved,$(ABSTRACT_OUT)/views/$(run).sdc,$(ABSTRACT_OUT)/views/$(run).csv,)))
+$(foreach run,$(ABSTRACT_RUNS),$(eval $(call abstract_flat_run,$(ABSTRACT_OUT),$(run))))
+
+ABSTRACT_COMPARE = python3 scripts/abstract_check.py --runs "$(ABSTRACT_RUNS)" --instances "$(FLAT_INSTANCES)" \
+  --tolerance $(ABSTRACT_TOLERANCE)
+ABSTRACT_TABLES = $(foreach run,$(ABSTRACT_RUNS),$(ABSTRACT_OUT)/views/$(run).csv $(ABSTRACT_OUT)/resolved/$(run).csv \
+  $(ABSTRACT_OUT)/flat/$(run).csv)
+
+.PHONY: abstract-ports abstract-check abstract-check-bad
+abstract-ports: $(foreach run,$(ABSTRACT_RUNS),$(ABSTRACT_OUT)/views/$(run).csv)
+
+abstract-check: $(ABSTRACT_TABLES)
+	@cd $(FLAT_PROJECT) && test -f $(FLAT_PARTITION_NETLIST) || { echo "FAIL: abstract check has no $(FLAT_PARTITION_NETLIST)"; exit 1; }
+	@cd $(FLAT_PROJECT) && $(ABSTRACT_COMPARE) --partition-netlist $(FLAT_PARTITION_NETLIST) --views $(ABSTRACT_OUT)/views \
+	  --resolved $(ABSTRACT_OUT)/resolved --flat $(ABSTRACT_OUT)/flat --summary $(ABSTRACT_OUT)/summary.txt
+
+# BAD ABSTRACT
+# Built from the tables of the last abstract-check run. The control takes
+# every flat slack from the views, so it must pass. One flat slack lowered
+# by 0.05 ns, one bit left out of each side, a foreign line, a partition
+# netlist whose dump_valid buffer is disconnected, rst_n hold of one copy
+# untimed flat while the views time it, and one slack of the views on the
+# resolved set 2 ps off must each fail for their own reason. The reference
+# case times the views once more, on the first run's resolved set with
+# every -reference_pin taken out, and must fail where the chip's ports
+# launch or capture.
+ABSTRACT_BAD := $(ABSTRACT_OUT)/bad
+ABSTRACT_BAD_BIT := u_desp_se,dump_data[17]
+ABSTRACT_BAD_FLAT_BIT := u_desp_nw,elem_beat[5]
+ABSTRACT_BAD_RESET := u_desp_sw,rst_n
+ABSTRACT_BAD_RESOLVED_BIT := u_desp_ne,upd_data[9]
+ABSTRACT_BAD_CASES := control lowered removed dropped garbled netlist reset resolved reference
+ABSTRACT_REFERENCE := $(ABSTRACT_OUT)/bad_reference
+ABSTRACT_REFERENCE_RUN := $(firstword $(ABSTRACT_RUNS))
+
+$(ABSTRACT_REFERENCE)/$(ABSTRACT_REFERENCE_RUN).sdc: flat-always
+	@cd $(FLAT_PROJECT) && test -f $(ABSTRACT_OUT)/views/$(ABSTRACT_REFERENCE_RUN).sdc || \
+	  { echo "FAIL: no $(ABSTRACT_OUT)/views/$(ABSTRACT_REFERENCE_RUN).sdc, run make abstract-check first"; exit 1; }
+	@mkdir -p $(@D)
+	@cd $(FLAT_PROJECT) && sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $(ABSTRACT_OUT)/views/$(ABSTRACT_REFERENCE_RUN).sdc > $@ && \
+	  test $$(grep -c -- '-reference_pin' $@) -eq 0 && \
+	  test $$(diff $(ABSTRACT_OUT)/views/$(ABSTRACT_REFERENCE_RUN).sdc $@ | grep -c '^>') -gt 0 || \
+	  { echo "FAIL: no -reference_pin taken out of $@"; exit 1; }
+
+$(eval $(call abstract_run,$(ABSTRACT_REFERENCE),$(ABSTRACT_REFERENCE_RUN),resolved,$(ABSTRACT_REFERENCE)/$(ABSTRACT_REFERENCE_RUN).sdc,$(ABSTRACT_REFERENCE)/$(ABSTRACT_REFERENCE_RUN).sdc,))
+
+abstract-check-bad: $(ABSTRACT_REFERENCE)/resolved/$(ABSTRACT_REFERENCE_RUN).csv
+	@cd $(FLAT_PROJECT) && for run in $(ABSTRACT_RUNS); do for table in views resolved flat; do \
+	  test -f $(ABSTRACT_OUT)/$$table/$$run.csv || { echo "FAIL: no $(ABSTRACT_OUT)/$$table/$$run.csv, run make abstract-check first"; exit 1; }; \
+	  done; done
+	@cd $(FLAT_PROJECT) && test -f $(FLAT_PARTITION_NETLIST) || { echo "FAIL: abstract check has no $(FLAT_PARTITION_NETLIST)"; exit 1; }
+	@cd $(FLAT_PROJECT) && rm -rf $(ABSTRACT_BAD) && for case in $(ABSTRACT_BAD_CASES); do \
+	  mkdir -p $(ABSTRACT_BAD)/$$case/views $(ABSTRACT_BAD)/$$case/resolved $(ABSTRACT_BAD)/$$case/flat; done
+	@cd $(FLAT_PROJECT) && for run in $(ABSTRACT_RUNS); do \
+	  awk -F, 'NR == 1 { print "level,mode,corner,context,port,direction,side,pin,time_ns,slack_ns"; next } \
+	    { side = $$3 == "setup" ? "max" : "min"; \
+	      if ($$7 == "untimed") print "flat," $$1 "," $$2 "," $$4 "," $$5 "," $$6 "," side ",none,untimed,untimed"; \
+	      else print "flat," $$1 "," $$2 "," $$4 "," $$5 "," $$6 "," side ",copied,0," $$7 }' \
+	    $(ABSTRACT_OUT)/views/$$run.csv > $(ABSTRACT_BAD)/control/flat/$$run.csv; \
+	  for case in $(ABSTRACT_BAD_CASES); do \
+	    cp $(ABSTRACT_OUT)/views/$$run.csv $(ABSTRACT_BAD)/$$case/views/; cp $(ABSTRACT_OUT)/resolved/$$run.csv $(ABSTRACT_BAD)/$$case/resolved/; \
+	    [ $$case = control ] || cp $(ABSTRACT_BAD)/control/flat/$$run.csv $(ABSTRACT_BAD)/$$case/flat/; done; \
+	  awk -F, -v OFS=, '($$4 "," $$5) == "$(ABSTRACT_BAD_BIT)" && $$7 == "max" { $$10 = sprintf("%.4f", $$10 - 0.05) } { print }' \
+	    $(ABSTRACT_BAD)/control/flat/$$run.csv > $(ABSTRACT_BAD)/lowered/flat/$$run.csv; \
+	  for table in views resolved; do \
+	    grep -vF '$(ABSTRACT_BAD_BIT),' $(ABSTRACT_OUT)/$$table/$$run.csv > $(ABSTRACT_BAD)/removed/$$table/$$run.csv; done; \
+	  grep -vF '$(ABSTRACT_BAD_FLAT_BIT),' $(ABSTRACT_BAD)/control/flat/$$run.csv > $(ABSTRACT_BAD)/dropped/flat/$$run.csv; \
+	  awk -F, -v OFS=, '($$4 "," $$5) == "$(ABSTRACT_BAD_RESET)" && $$2 == "func" && $$7 == "min" { $$8 = "none"; $$9 = "untimed"; $$10 = "untimed" } { print }' \
+	    $(ABSTRACT_BAD)/control/flat/$$run.csv > $(ABSTRACT_BAD)/reset/flat/$$run.csv; \
+	  awk -F, -v OFS=, '($$4 "," $$5) == "$(ABSTRACT_BAD_RESOLVED_BIT)" && $$3 == "hold" { $$7 = sprintf("%.4f", $$7 + 0.002) } { print }' \
+	    $(ABSTRACT_OUT)/resolved/$$run.csv > $(ABSTRACT_BAD)/resolved/resolved/$$run.csv; done
+	@cd $(FLAT_PROJECT) && run=$(firstword $(ABSTRACT_RUNS)) && echo "report truncated here" >> $(ABSTRACT_BAD)/garbled/flat/$$run.csv
+	@cd $(FLAT_PROJECT) && sed -e 's/\.X(dump_valid)/.X(dump_valid_open)/' $(FLAT_PARTITION_NETLIST) > $(ABSTRACT_BAD)/netlist/mar_despreader.v
+	@cd $(FLAT_PROJECT) && cp $(ABSTRACT_REFERENCE)/resolved/$(ABSTRACT_REFERENCE_RUN).csv $(ABSTRACT_BAD)/reference/resolved/
+	@cd $(FLAT_PROJECT) && for case in $(ABSTRACT_BAD_CASES); do \
+	  netlist=$(FLAT_PARTITION_NETLIST); [ $$case = netlist ] && netlist=$(ABSTRACT_BAD)/netlist/mar_despreader.v; \
+	  $(ABSTRACT_COMPARE) --partition-netlist $$netlist --views $(ABSTRACT_BAD)/$$case/views \
+	    --resolved $(ABSTRACT_BAD)/$$case/resolved --flat $(ABSTRACT_BAD)/$$case/flat \
+	    > $(ABSTRACT_BAD)/$$case/out.txt 2>&1; echo $$? > $(ABSTRACT_BAD)/$$case/status; done
+	@cd $(FLAT_PROJECT) && if [ "$$(cat $(ABSTRACT_BAD)/control/status)" = 0 ]; then \
+	    echo "abstract-check-bad: the control with flat slacks equal to the views passes"; \
+	  else \
+	    tail -5 $(ABSTRACT_BAD)/control/out.txt; echo "FAIL: abstract check rejected equal slacks"; exit 1; \
+	  fi
+	@cd $(FLAT_PROJECT) && for case in lowered:'view slack exceeds flat' removed:'missing in the views' \
+	  dropped:'missing in flat timing' garbled:'cannot parse' netlist:'not driven by one cell alone' \
+	  reset:'rst_n .* untimed in flat timing, timed in the views' resolved:'upd_data.* differs on the resolved constraints' \
+	  reference:'scan_in.* differs on the resolved constraints'; do \
+	  name=$${case%%:*}; text=$${case#*:}; \
+	  if [ "$$(cat $(ABSTRACT_BAD)/$$name/status)" != 0 ] && grep -q "^FAIL: .*$$text" $(ABSTRACT_BAD)/$$name/out.txt; then \
+	    echo "abstract-check-bad: $$name failed as expected"; grep -m2 "^FAIL: .*$$text" $(ABSTRACT_BAD)/$$name/out.txt; \
+	  else \
+	    tail -5 $(ABSTRACT_BAD)/$$name/out.txt; echo "FAIL: abstract check accepted the $$name case"; exit 1; \
+	  fi; done
 
 .DEFAULT_GOAL := $(FLAT_SAVED_GOAL)

@@ -13,7 +13,14 @@ proc stamp {step} {
 # The flat level is loaded exactly as for flat timing. The partition alone
 # is read at its own SDC, so that its slack at each port is the one that the
 # budgets give it today.
+# SHARES_SDC_UPDATE=1 updates the timing after each SDC that flat_load.tcl
+# reads. at_mean_arrival does that inside the source set, but a set written
+# by write_sdc has none, and two reads of a partition SPEF with nothing timed
+# between them count its wire capacitance twice.
 if {$level eq "flat"} {
+  if {[info exists ::env(SHARES_SDC_UPDATE)] && $::env(SHARES_SDC_UPDATE)} {
+    trace add execution read_sdc leave {apply {{command code result operation} {sta::worst_slack_cmd max}}}
+  }
   source [file join [file dirname [info script]] flat_load.tcl]
   set contexts $instances
 } elseif {$level eq "partition"} {
@@ -132,6 +139,11 @@ proc extreme_arrival {vertex side} {
 # required time of its worst path, each from the context's mean. Antenna
 # diodes on a port wire have no arcs and are passed over. rst_n has no hold
 # check by its false path, so its min is left out.
+# SHARES_RESET_HOLD=1 measures rst_n's min all the same, because in func the
+# top drives rst_n from its own reset synchronizer, a clocked path with a
+# removal check. Where no path is timed, as in shift, the bit is written as
+# untimed instead of stopping the run.
+set reset_hold [expr {[info exists ::env(SHARES_RESET_HOLD)] && $::env(SHARES_RESET_HOLD)}]
 sta::find_requireds
 set rows {}
 set missing {}
@@ -140,7 +152,8 @@ foreach context $contexts {
   foreach entry [port_bits $context] {
     lassign $entry bit direction net
     foreach side $sides {
-      if {$side eq "min" && [string match rst_n* $bit]} continue
+      set reset_min [expr {$side eq "min" && [string match rst_n* $bit]}]
+      if {$reset_min && !$reset_hold} continue
       set timed 0
       foreach pin [inner_pins $context $bit $direction $net] {
         set vertex [lindex [$pin vertices] 0]
@@ -157,7 +170,9 @@ foreach context $contexts {
           [format %.4f [expr {$time - $reference}]] [format %.4f $slack]]
         incr timed
       }
-      if {!$timed} {
+      if {!$timed && $reset_min} {
+        lappend rows [list $context $bit $direction $side none untimed untimed]
+      } elseif {!$timed} {
         lappend missing "$context $bit $side"
       }
     }
