@@ -48,6 +48,8 @@ include mk/flat.mk
 include mk/gatesim.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/resolved_sdc.mk
+include mk/bank_views.mk
 
 # LAYOUT PICTURES
 # Committed under runs/pictures, drawn from the placed and final databases.

@@ -2,10 +2,13 @@ HANDOFF_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 # HAND-OFF VIEWS
 # The final files of both levels, the partition's abstract exactly as the
-# top's sign-off reads it (signoff/mar_bank.toml, [[macro]] mar_despreader)
-# and one SDC for each level and mode. The target only copies. Its sources
-# are checked by the recipe rather than named as prerequisites, because
-# make would otherwise rebuild a level through the flow's own rules.
+# top's sign-off reads it (signoff/mar_bank.toml, [[macro]] mar_despreader),
+# the bank's own abstract (mk/bank_views.mk), and for each level and mode
+# the source SDC and the resolved SDC of each corner (mk/resolved_sdc.mk).
+# The target only copies. The layout files are checked by the recipe rather
+# than named as prerequisites, because make would otherwise rebuild a level
+# through the flow's own rules. The bank's views and the resolved SDCs are
+# written from build/ first.
 HANDOFF_SOURCE ?= build
 HANDOFF_VIEWS ?= $(HANDOFF_SOURCE)/mar_despreader/views
 HANDOFF_OUT ?= build/handoff
@@ -18,14 +21,22 @@ handoff_level = $(HANDOFF_SOURCE)/$(1)/final.gds:$(1)/$(1).gds \
   $(HANDOFF_SOURCE)/$(1)/final.v:$(1)/$(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE)/$(1)/final_$(corner).spef:$(1)/$(1)_$(corner).spef)
 
-HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))) \
+HANDOFF_BANK_VIEWS ?= $(HANDOFF_SOURCE)/mar_bank/views
+handoff_bank_view = $(HANDOFF_BANK_VIEWS)/$(1):mar_bank/$(1)
+handoff_resolved = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_SOURCE)/$(1)/resolved/$(1)_$(mode)_$(corner).sdc:$(1)/$(1)_$(mode)_$(corner).sdc))
+
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level)) $(call handoff_resolved,$(level))) \
   $(HANDOFF_VIEWS)/mar_despreader.lef:mar_despreader/mar_despreader.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/mar_despreader_$(corner).lib:mar_despreader/mar_despreader_$(corner).lib)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/mar_despreader_$(corner).lib:mar_despreader/mar_despreader_$(corner).lib) \
+  $(call handoff_bank_view,mar_bank.lef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach stem,mar_bank mar_bank_shift,\
+    $(call handoff_bank_view,$(stem)_$(corner).lib) $(call handoff_bank_view,$(stem)_clocks_$(corner).txt)))
 HANDOFF_NAMES = $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair)))) \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc))
 
 .PHONY: handoff
-handoff:
+handoff: $(if $(filter build,$(HANDOFF_SOURCE)),bank-views resolved-sdc)
 	@missing=0; for pair in $(HANDOFF_FILES); do source=$${pair%%:*}; \
 	  test -s $$source || { echo "FAIL: hand-off source $$source does not exist"; missing=1; }; done; \
 	  for level in $(HANDOFF_LEVELS); do \

@@ -15,6 +15,7 @@ signoff-checks: signoff-despreader signoff-bank
 	$(MAKE) check-levels
 	$(MAKE) flat-timing
 	$(MAKE) scan-shift-despreader scan-shift-bank fourstate latency-netlist
+	$(MAKE) abstract-check bank-wrapper-check resolved-sdc-check
 
 signoff-despreader: final-despreader abstract-despreader
 	$(SIGNOFF) signoff/mar_despreader.toml $(SIGNOFF_FLAGS) --out build/signoff/full_despreader
