@@ -51,6 +51,23 @@ hand-off once both levels' sign-off runs have passed or ended OPEN.
    * - ``LEVEL/LEVEL_{func,shift}.sdc``
      - the level's constraint set with its mode fixed
      - ``constraints/LEVEL.sdc``
+   * - ``LEVEL/LEVEL_{func,shift}_{slow,typ,fast}.sdc``
+     - the same set resolved on the final database, numbers and object
+       names only (section Resolved constraints)
+     - ``build/LEVEL/resolved``
+   * - ``mar_bank/mar_bank.lef``
+     - bank abstract: outline, signal pins, supply pins, obstructions by
+       layer, antenna figures
+     - ``build/mar_bank/views``
+   * - ``mar_bank/mar_bank_{slow,typ,fast}.lib``,
+       ``mar_bank/mar_bank_shift_{slow,typ,fast}.lib``
+     - bank timing views in ``func`` and in ``shift``, one a corner
+     - ``build/mar_bank/views``
+   * - ``mar_bank/mar_bank_clocks_CORNER.txt``,
+       ``mar_bank/mar_bank_shift_clocks_CORNER.txt``
+     - the register that each clock's budgets count from and its early and
+       late arrival after the bank's clock pin
+     - ``build/mar_bank/views``
 
 The abstract and views are the files that the top's sign-off reads
 (``signoff/mar_bank.toml``, macro ``mar_despreader``). The top's SPEF holds
@@ -58,16 +75,212 @@ only the top's wires. A flat analysis reads the partition's SPEF once for
 each instance (``read_spef -path u_desp_nw`` and so on), as ``make
 flat-timing`` does.
 
-Both SDC files of a level are its constraint set from ``constraints/``
-with one line ahead of it, ``set ::env(SIGNOFF_MODE) func`` or ``shift``. Note that every
-set sources ``/opt/signoff/sdc.tcl``, the sign-off command's helper, for
-``at_mean_arrival``. That procedure returns ``-clock clk -reference_pin
-PIN`` for the register whose clock arrival is nearest the level's mean, so
-every port budget counts from the mean register clock, not from the clock
-port. A tool without the helper must give the same reference, for example
-by adding the mean clock arrival at the level's registers, measured on the
-same layout, to every input and output delay. ``SDC_FOR_VIEWS`` must stay
-unset, or the sets leave out their driving cells.
+The two source SDC files of a level are its constraint set from
+``constraints/`` with one line ahead of it, ``set ::env(SIGNOFF_MODE) func``
+or ``shift``. Every source set sources ``/opt/signoff/sdc.tcl``, the
+sign-off command's helper, for ``at_mean_arrival``. That procedure returns
+``-clock clk -reference_pin PIN`` for the register whose clock arrival is
+nearest the level's mean, so every port budget counts from the mean register
+clock, not from the clock port. The source sets can therefore be read only
+where the helper and the layout are. Integration reads the resolved sets,
+which carry the chosen reference pins as object names, and the source sets
+serve to rebuild a level. ``SDC_FOR_VIEWS`` must stay unset, or the source
+sets leave out their driving cells.
+
+Resolved constraints
+====================
+
+``make resolved-sdc`` writes each level's constraint set in each mode and
+corner as the timer holds it on the final database. Each file is written in
+an openroad session of its own with that corner's libraries, the level's
+``final.odb`` and its SPEF (the top also reads the partition's views). The
+source set is read as sign-off reads it, every clock is propagated, and
+``write_sdc -no_timestamp -digits 6`` writes it back. A ``set_units`` line
+goes ahead of the timer's text, because ``write_sdc`` gives values in the
+session's units without naming them. The first lines give the SHA-256 of the
+database and SPEF that a set was resolved on. After any change to the
+layout the sets are written again from the source, which also keeps the
+written reason of every exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Purpose
+     - Set
+   * - Timing a level alone, in a tool without the sign-off helper
+     - ``LEVEL_MODE_CORNER.sdc``
+   * - The register that each port budget counts from
+     - ``LEVEL_MODE_CORNER.sdc`` (``-reference_pin``)
+   * - Rebuilding a level, or timing a changed layout
+     - ``LEVEL_MODE.sdc``, the source set with its mode fixed
+
+The corners of a mode differ only in the register that each clock's budgets
+count from, because the register nearest the mean arrival is not the same
+at every corner. The generator counts every constraint command that the
+source set runs and stops if a kind is missing from what the timer wrote.
+``write_sdc`` keeps clocks, both uncertainties, case analysis,
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` as
+given. It merges the four derates into one early and one late line for cells
+and nets, and writes driving cells, loads and budgets one port at a time,
+each budget as ``-min`` and ``-max`` lines with its ``-reference_pin``. It
+drops clock gating checks, ideal networks and derates of exactly 1 on an
+object, which the source sets do not use and which the generator refuses.
+``make resolved-sdc-bad`` shows both refusals and a text check that fails on
+``source``, ``proc``, variables, expressions and file paths.
+
+``make resolved-sdc-check`` times each level's final database in both modes
+at the slow, typical and fast corners, once on the source set and once on
+the resolved set alone, in a session without the helper, and compares every
+endpoint's setup and hold slack, every port's slack, the worst slack of each
+path group, TNS and the counts of failing and timed endpoints to 1 fs. Each
+session runs on one thread, because with four one endpoint of the top read
+38.663462 ns in some sessions and 38.663437 ns in others (r17). On r17 all
+12 runs were equal in every figure. With one input delay 50 ps longer, every
+summary figure stays the same and the check fails at the one endpoint that
+moved, so ``make resolved-sdc-check-bad`` has that copy and one without the
+case analysis on ``test_mode``.
+
+The sets are resolved on the flow's SPEF, while sign-off extracts the layout
+again. The reference register can then differ from the one sign-off picks
+(on r17 in 8 of 12 sets, 1.5 ps apart in clock arrival at the top's slow
+corner and 4.7 ps at the partition's fast corner). Note that the
+``effective.sdc`` of a sign-off run is written after the command has set its
+units to fF, so its loads read ``20.000000`` with no unit line, and it must
+not be given to another tool.
+
+Bank abstract
+=============
+
+``make bank-views`` writes the bank's own abstract and timing views from the
+top's final database into ``build/mar_bank/views``, so that the terminal
+ASIC can place and time ``mar_bank`` as one hard block. The LEF gives the
+outline, the 195 signal pins on their layers and edges as in the section Top
+boundary, the supply pins, obstructions on Metal1 to TopMetal2 and the
+antenna figures of the top's own wires at each pin (``scripts/lef_antenna.tcl``,
+as for the partition). The obstructions that ``write_abstract_lef`` bloats
+past the north and south edges are cut back to the outline.
+
+Each Liberty file is written in an openroad session of its own with only
+that corner's libraries, from the top's ``final.v`` and SPEF, with
+``constraints/mar_bank.sdc`` in the view's mode. ``func`` holds ``scan_en``
+and ``test_mode`` at 0 and ``shift`` at 1 with ``clk`` at 40 ns, so the two
+modes get views of their own. The partitions enter by their views, the
+files that the top's sign-off reads, so that the bank's view times what the
+sign-off times, and the partition views are never better than flat timing
+(section Abstract against flat timing). ``write_timing_model`` gives the
+arcs, with three corrections:
+
+- The model leaves the constraints' derates out, and a parent never derates
+  a check. Every setup and hold check at an input is therefore measured in
+  the same session with the derates, the worst over every endpoint.
+- The constraints are read with their ``sg13g2_buf_4`` drivers, so that the
+  first cells see the slew that sign-off gives them. The clock figures count
+  from the first cell behind each clock pin, because a parent times its own
+  driver into the pin.
+- The constraints' 20 fF is taken off the outputs before the model is
+  written, or the model counts the load twice (27 ps at ``sym_valid``, slow
+  corner, r17).
+
+The clock-to-output arcs are nominal, and a parent derates them as it
+derates its own cells, 5% early and late on cells and nets. The checks
+already carry the bank's derates and must not be derated again. The views
+are taken from ``final.v``, because the flow's SPEF read onto ``final.odb``
+leaves the three cloned clock gates of ``u_loop`` unannotated (section
+Resolved constraints).
+
+The bank's budgets count from a reference register of each clock, while the
+views count from the bank's clock pins. Integration sets each budget against
+the bank's clock pin and adds that register's arrival from the clocks file of
+the same corner and mode: the late arrival to a maximum delay and the early
+one to a minimum delay, added for an input and subtracted for an output.
+``tests/cases/mar_bank_wrapper.sdc`` does this with ``-reference_pin`` on the
+macro's clock pin. ``rst_n`` and ``reg_rst_n`` keep the bank's bound of one
+core period from the pin, with the clock latency ignored and no hold check,
+and their checks in the views hold only under that exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` early / late (ns)
+     - ``reg_clk`` early / late (ns)
+   * - slow
+     - 3.3126 / 3.6613
+     - 1.7714 / 1.9578
+   * - typ
+     - 2.0736 / 2.2919
+     - 1.0991 / 1.2148
+   * - fast
+     - 1.3553 / 1.4980
+     - 0.7131 / 0.7882
+
+For example, ``fe_*`` at the slow corner in ``func`` takes a maximum input
+delay of 2.8 + 3.6613 ns and a minimum of 0.0 + 3.3126 ns from the bank's
+``clk`` pin (r17).
+
+``make bank-wrapper-check`` reads ``mar_bank.lef`` and one view as a single
+macro in ``tests/cases/mar_bank_wrapper.v``, times it with the bank's
+budgets (element input 2.8 ns, symbol output and ``sym_ready`` 3.0 ns,
+register port and scan ports half their clock's period) and sets the worst
+slack of every port against the top timed as its sign-off times it. It runs
+at the slow corner for setup and hold and at the fast corner for hold, in
+both modes, and fails on a port that one side times and the other not, or on
+a difference over 5 ps. ``make bank-wrapper-check-bad`` removes the setup arc
+of ``fe_valid`` from a copy of the slow view and must fail at that port.
+
+The table gives the worst slack over each group of ports and both modes,
+in ns, and the largest excess of the views over sign-off at any port (r17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slow, sign-off / views
+     - Hold slow, sign-off / views
+     - Hold fast, sign-off / views
+     - Largest excess of the views
+   * - ``fe_*``
+     - 2.057 / 2.056
+     - 0.265 / 0.266
+     - 0.043 / 0.042
+     - +2.3 ps
+   * - ``sym_*``
+     - 1.062 / 1.060
+     - 0.852 / 0.853
+     - 0.360 / 0.360
+     - +2.9 ps
+   * - ``reg_*``
+     - 17.452 / 17.453
+     - 0.470 / 0.470
+     - 0.111 / 0.111
+     - +0.9 ps
+   * - ``scan_in``
+     - 1.519 / 1.518
+     - 0.593 / 0.594
+     - 0.163 / 0.163
+     - +1.6 ps
+   * - ``scan_out``
+     - 1.577 / 1.579
+     - 1.117 / 1.115
+     - 0.370 / 0.368
+     - +2.5 ps
+   * - ``rst_n``
+     - 6.133 / 6.133
+     - not timed
+     - not timed
+     - +0.2 ps
+   * - ``reg_rst_n``
+     - 6.355 / 6.355
+     - not timed
+     - not timed
+     - +0.1 ps
+
+On r17 the check compared 1,138 port checks. The largest difference was
+2.9 ps (``sym_data[17]`` setup), and no input read better than sign-off by
+more than 2.3 ps. These differences come from the tables' interpolation in
+load and slew, and they lie inside the check's 5 ps. The typical views are
+written but not compared, because sign-off judges the slow and fast corners
+only.
 
 Partition
 =========
@@ -632,8 +845,8 @@ Every flip-flop is a scan flop, and the clock gates are open while
 - Where a chain leaves one clock tree for another, a lockup latch
   (``sg13g2_dllrq_1``, transparent while the launching clock is low) holds the
   data for half a cycle. The top has 19, named ``scan_lockup_*``, each with a
-``sg13g2_buf_8`` beside its output, because the latch alone drove the
-wire to the next partition's ``scan_in`` too slowly (r16).
+  ``sg13g2_buf_8`` beside its output, because the latch alone drove the
+  wire to the next partition's ``scan_in`` too slowly (r16).
 - ``make scan-shift-bank`` shifts through all five chains of the final
   netlists of both levels and passes (r13, r17). Chains 0 to 3 hold 4,940, 4,940,
   4,940 and 4,928 flops, and chain 4 holds 87.
@@ -692,99 +905,158 @@ for the bank (r17).
 Abstract against flat timing
 ============================
 
-The top's sign-off times the partitions through their views, and ``make
-flat-timing`` times the same layouts with every partition netlist and SPEF
-in place. ``make abstract-ports`` gives the sign-off's view of every
-partition pin, timed the same way as the sign-off, so that both can be set
-side by side. Slack is the worst over the four copies, in ns, on the r17
-layouts.
+The top's sign-off times the four partition copies through the partition's
+views, and ``make flat-timing`` times the same layouts with the partition
+netlist and SPEF in place. The views are written so that no partition pin
+reads better on them than flat.
 
-In r13 the two disagreed by 3.60 ns at ``rst_n``: the views were written
-with ``test_mode`` free, so the model turned the recovery of every clear pin
-behind the test-mode reset bypass into a 2.80 ns setup at the pin. The views
-are now written with ``test_mode`` held at 0 (``flow/views.tcl``), and the
-pin carries the synchroniser's own check (-1.00 ns at the slow corner).
+How the views are written
+-------------------------
+
+``flow/views.tcl`` writes each corner in an openroad session of its own,
+from the routed partition with its extracted SPEF, with ``test_mode`` held
+and the constraints read without driving cells. ``write_timing_model`` gives
+the clock-to-output arcs, one model for each of four clock slews at ``clk``
+(0.02, 0.12, 0.25 and 0.40 ns). These arcs are nominal, and the top derates
+them as it derates its own cells. The model also leaves the constraints'
+derates out of its checks, and the top never derates a check, so the checks
+at the inputs are measured in the same session instead: for each pair of
+clock slew and data slew (0.02, 0.10, 0.20 and 0.40 ns at the pin), the
+check is the constraint that gives the session's derated slack from an
+arrival at the pin, without clock uncertainty. ``scripts/view_tables.py``
+merges both into one view:
+
+- checks as tables over the slew at ``clk`` and at the pin, up to the
+  ``max_transition`` of 0.40 ns that every input declares;
+- clock-to-output arcs as tables over the slew at ``clk`` and the load;
+- checks that differ with ``test_mode`` as two arcs with ``when`` conditions,
+  which the top's case analysis selects. ``rst_n`` and ``scan_en`` are the
+  only such pins. With ``test_mode`` at 1 the top drives ``rst_n`` from its
+  port through the reset bypass under a bound that ignores clock latency, so
+  that check is the reset tree's delay and recovery from the pin. With
+  ``test_mode`` at 0 the top drives ``rst_n`` from its reset synchroniser,
+  and the check is a clocked recovery and removal check;
+- the wire from ``clk`` to the first clock buffers counted once. The top
+  times its clock buffer into the pin as a lumped load of the whole internal
+  net, which gives about the arrival that flat timing has at the first buffer
+  inside (7 to 14 ps at the slow corner, r18);
+- one scalar insertion delay at 0.12 ns of clock slew, which the top's clock
+  trunk balances against (1.797 ns at the slow corner, r18).
+
+The top's flow reads the same views. Its SDC holds the partitions'
+``test_mode`` pins at 0 in the flow's own mode, so that repair works on the
+functional reset checks.
+
+The r17 views came from ``write_timing_model`` alone, with scalar checks
+at ideal edges. They read 0.10 to 0.16 ns better than flat at every input
+and 0.06 ns better at the outputs, which this section once put down to the
+input slew. A run that wrote the view again with every derate at 1.0 gave
+the identical file, and at ``u_desp_ne/elem_beat[37]`` the missing derates
+explained 0.102 ns of the 0.124 ns (r18). At the outputs the offset was the
+clock slew at ``clk``. ``rst_n`` in ``shift`` read 5.9 ns better than flat,
+because those views knew only the functional reset.
+
+The check
+---------
+
+``make abstract-check`` sets the top timed on the views, as its sign-off
+times it, against flat timing at every partition pin bit of every copy, in
+``func`` and ``shift``, for setup and hold at the slow corner and hold at
+the fast corner. It fails when a view slack is more than 0.010 ns better
+than the flat slack of the same bit, when a bit is timed on one side only or
+missing, or when a line cannot be read.
+
+- The view side is ``scripts/abstract_ports.tcl``, one sta session for each
+  corner and mode, with the analysis switches of the sign-off command. Its
+  slack at every partition input equals the sign-off command's own within
+  1.6 ps at the slow corner (r17).
+- The flat side is ``scripts/port_shares.tcl``, which reads the slack at the
+  pins on the partition's side of each port: the loads of an input and the
+  output buffer of an output. Every path through the port passes one of
+  them, and every path through them passes the port. For an output this
+  holds only while the buffer drives nothing but the port, and the check
+  reads the partition netlist to make sure of it.
+- Both sides read the same top netlist and SPEF.
+- The top's budgets count from the register nearest the mean clock arrival.
+  In a flat session that mean includes the partitions' registers, so paths
+  from the chip's own ports start earlier there (0.073 ns at the chip's
+  ``scan_in`` at the slow corner, r18). The flat side therefore reads the
+  constraints as the view session resolved them (section Resolved
+  constraints), which changes no other flat slack by more than 0.1 ps. The
+  check times the views a second time on those resolved constraints and
+  requires every slack to be equal. ``make flat-timing`` keeps the flat mean.
+
+``make abstract-check-bad`` builds its cases from the tables of the last
+run. A control whose flat slacks are copied from the views must pass. One
+flat slack lowered by 0.05 ns, one bit left out of each side, a foreign
+line, a partition netlist with ``dump_valid`` disconnected, ``rst_n`` hold of
+one copy untimed flat, a view slack 2 ps off on the resolved constraints,
+and resolved constraints without their reference pins must each fail.
+
+Result
+------
+
+The r17 views failed the check at 3,794 of 4,904 bit checks, by up to
+0.224 ns. The views of r18, written from the same partition layout, passed
+at all 4,912 bit checks on the r17 top, with the largest excess of a view
+over flat at any bit +0.007 ns. The table gives the worst slack over bits
+and copies in ``func``, in ns, views / flat (r18). ``shift`` reads the same
+except at ``rst_n``.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Setup slow, abstract
-     - Setup slow, flat
-     - Difference
-     - Hold fast, abstract
-     - Hold fast, flat
+     - Setup slow
+     - Hold slow
+     - Hold fast
    * - ``elem_beat``
-     - 4.042
-     - 3.918
-     - 0.124
-     - 0.337
-     - 0.302
+     - 3.915 / 3.918
+     - 0.969 / 0.979
+     - 0.295 / 0.302
    * - ``elem_valid``
-     - 4.268
-     - 4.148
-     - 0.120
-     - 0.487
-     - 0.448
+     - 4.144 / 4.148
+     - 1.309 / 1.319
+     - 0.441 / 0.448
    * - ``elem_first``
-     - 4.504
-     - 4.400
-     - 0.104
-     - 0.431
-     - 0.394
+     - 4.397 / 4.400
+     - 1.155 / 1.166
+     - 0.388 / 0.394
    * - ``upd_data``
-     - 3.983
-     - 3.826
-     - 0.157
-     - 0.170
-     - 0.138
+     - 3.822 / 3.826
+     - 0.485 / 0.494
+     - 0.132 / 0.138
    * - ``upd_valid``
-     - 5.185
-     - 5.083
-     - 0.102
-     - 0.196
-     - 0.166
-   * - ``rst_n``
-     - 2.491
-     - 2.364
-     - 0.127
-     - not checked
-     - not checked
+     - 5.079 / 5.083
+     - 0.577 / 0.587
+     - 0.160 / 0.166
+   * - ``rst_n`` (``func``)
+     - 2.361 / 2.364
+     - 2.769 / 2.781
+     - 0.875 / 0.882
+   * - ``rst_n`` (``shift``)
+     - 30.704 / 30.717
+     - untimed on both sides
+     - untimed on both sides
    * - ``scan_in``
-     - 0.699
-     - 0.604
-     - 0.095
-     - 0.163
-     - 0.106
+     - 0.602 / 0.604
+     - 0.474 / 0.485
+     - 0.120 / 0.127
    * - ``dump_data``
-     - 4.352
-     - 4.293
-     - 0.059
-     - 0.189
-     - 0.197
+     - 4.293 / 4.293
+     - 0.648 / 0.644
+     - 0.198 / 0.197
    * - ``dump_valid``
-     - 3.881
-     - 3.817
-     - 0.064
-     - 0.240
-     - 0.252
+     - 3.822 / 3.817
+     - 0.954 / 0.956
+     - 0.249 / 0.252
    * - ``scan_out``
-     - 1.869
-     - 1.816
-     - 0.053
-     - 0.054
-     - 0.062
+     - 1.811 / 1.816
+     - 0.266 / 0.263
+     - 0.062 / 0.062
 
-Every input reads 0.10 to 0.16 ns better on the abstract than flat, and
-every output about 0.06 ns better. The inputs' checks in the view are
-scalars, characterized with the buf_4 drive that the partition's
-constraints assume, while the top may drive a pin up to the view's
-``max_transition`` of 0.40 ns, which slows the partition's first cell. We
-take this to be the cause of the uniform input offset; it was not isolated
-by a separate run. The view's hold checks read up to 0.06 ns better than
-flat at the inputs, on the same account. Integration should hold 0.16 ns of
-setup and 0.06 ns of hold margin at the partition inputs when it times on
-the views.
+Integration needs no margin of its own on the views beyond the 10 ps of
+the check.
 
 Not run or estimated
 ====================
@@ -792,14 +1064,32 @@ Not run or estimated
 - Every timing figure of the top's own sign-off rests on the partition's
   views, so on paths through a partition pin it is an estimate. Flat timing
   times the partitions from their netlists, at the slow and fast corners
-  only, and reads up to 0.16 ns worse at the inputs (see above).
-- The views' checks at the inputs are scalars; they hold for input slews up
-  to the ``max_transition`` of 0.40 ns that each view carries.
+  only, and ``make abstract-check`` holds the views to it within 10 ps at
+  every partition pin.
+- The partition views' checks hold for slews up to the ``max_transition`` of
+  0.40 ns that each input declares, the last point of their tables. Their
+  clock-to-output arcs are measured with ``test_mode`` at 0 only, and read
+  within 0.005 ns of flat timing in ``shift`` (r18).
+- The bank's views carry scalar checks, measured with the ``sg13g2_buf_4``
+  drive that the bank's constraints assume, so a slower edge at a bank input
+  costs time that they cannot show.
+- Flat timing, the abstract check and the views read the flow's SPEF. At the
+  fast corner it gives up to 0.052 ns less hold at the partition inputs and
+  10 to 22 ps less at the bank's ports than the sign-off command's own
+  extraction (r17).
+- ``scripts/flat_load.tcl`` reads the partition SPEF before and after the
+  constraints. With nothing timed in between, OpenSTA counts the partition's
+  wire capacitance twice, which the source SDCs avoid only because
+  ``at_mean_arrival`` times the design while they are read. The abstract
+  check updates the timing after each SDC instead.
 - IR drop is static only, and no dynamic IR-drop analysis has been run.
   The power figures come from the bench's workload activity.
 - The stricter antenna deck of the IHP closing notes, which sign-off does
   not run, marks eight gates of the top between cumulative ratios of 200.1
   and 209.5, under the 220 that may stand (r17). One of them is inside the
   partition. Sign-off's own antenna check passes.
-- No abstract or timing view of the top itself is written. The terminal
-  ASIC takes the bank as GDS, netlists, SPEF and SDC.
+- The top's SPEF, read onto ``final.odb``, cannot place the three cloned
+  clock gates of ``u_loop`` and their gated clock nets, whose flat names hold
+  the hierarchy divider (152 lines a corner are dropped, r17). The flow's
+  ECO and final stages read it so. Sign-off extracts the layout itself, and
+  flat timing, the bank's views and the abstract check read ``final.v``.
