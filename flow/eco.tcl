@@ -48,7 +48,9 @@ global_route -start_incremental
 # The repair sizes the gates of a path but does not split a long two-pin
 # net behind a small driver (a decode gate placed by its inputs, far from
 # the register next to the SRAM that it feeds). Such nets on paths below the
-# margin get a repeater halfway.
+# margin get a repeater halfway. A driver of strength 8 or more keeps its
+# net whole: a buf_4 behind a buf_16 added 0.22 ns to a 0.106 pF net of the
+# top, and that path missed sign-off by 0.014 ns (r19).
 set setup_margin 0.05
 set dbu [$block getDbUnitsPerMicron]
 set repeaters 0
@@ -60,6 +62,9 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -gr
     }
     set pins [get_pins -of_objects $net]
     if {[llength $pins] != 2 || [sta::Net_capacitance $net [sta::cmd_scene] max] < 60e-15} {
+      continue
+    }
+    if {[regexp {_([0-9]+)$} [get_property [$pin instance] ref_name] -> strength] && $strength >= 8} {
       continue
     }
     set load [lindex [lsearch -inline -all -not $pins $pin] 0]
