@@ -205,18 +205,18 @@ and their checks in the views hold only under that exception.
      - ``clk`` early / late (ns)
      - ``reg_clk`` early / late (ns)
    * - slow
-     - 3.3126 / 3.6613
-     - 1.7714 / 1.9578
+     - 3.0796 / 3.4038
+     - 1.8158 / 2.0070
    * - typ
-     - 2.0736 / 2.2919
-     - 1.0991 / 1.2148
+     - 1.9239 / 2.1264
+     - 1.1256 / 1.2441
    * - fast
-     - 1.3553 / 1.4980
-     - 0.7131 / 0.7882
+     - 1.2644 / 1.3975
+     - 0.7280 / 0.8047
 
-For example, ``fe_*`` at the slow corner in ``func`` takes a maximum input
-delay of 2.8 + 3.6613 ns and a minimum of 0.0 + 3.3126 ns from the bank's
-``clk`` pin (r17).
+The figures are the same in both modes (r19). For example, ``fe_*`` at
+the slow corner in ``func`` takes a maximum input delay of 2.8 + 3.4038 ns
+and a minimum of 0.0 + 3.0796 ns from the bank's ``clk`` pin.
 
 ``make bank-wrapper-check`` reads ``mar_bank.lef`` and one view as a single
 macro in ``tests/cases/mar_bank_wrapper.v``, times it with the bank's
@@ -229,7 +229,7 @@ a difference over 5 ps. ``make bank-wrapper-check-bad`` removes the setup arc
 of ``fe_valid`` from a copy of the slow view and must fail at that port.
 
 The table gives the worst slack over each group of ports and both modes,
-in ns, and the largest excess of the views over sign-off at any port (r17).
+in ns, and the largest excess of the views over sign-off at any port (r19).
 
 .. list-table::
    :header-rows: 1
@@ -240,47 +240,47 @@ in ns, and the largest excess of the views over sign-off at any port (r17).
      - Hold fast, sign-off / views
      - Largest excess of the views
    * - ``fe_*``
-     - 2.057 / 2.056
-     - 0.265 / 0.266
-     - 0.043 / 0.042
-     - +2.3 ps
+     - 1.991 / 1.991
+     - 0.288 / 0.289
+     - 0.054 / 0.053
+     - +2.1 ps
    * - ``sym_*``
-     - 1.062 / 1.060
-     - 0.852 / 0.853
-     - 0.360 / 0.360
-     - +2.9 ps
+     - 1.051 / 1.051
+     - 0.881 / 0.882
+     - 0.390 / 0.390
+     - +3.3 ps
    * - ``reg_*``
-     - 17.452 / 17.453
-     - 0.470 / 0.470
-     - 0.111 / 0.111
-     - +0.9 ps
+     - 17.234 / 17.234
+     - 0.482 / 0.483
+     - 0.120 / 0.120
+     - +1.2 ps
    * - ``scan_in``
-     - 1.519 / 1.518
-     - 0.593 / 0.594
-     - 0.163 / 0.163
-     - +1.6 ps
+     - 1.475 / 1.474
+     - 0.467 / 0.468
+     - 0.111 / 0.112
+     - +1.5 ps
    * - ``scan_out``
-     - 1.577 / 1.579
-     - 1.117 / 1.115
-     - 0.370 / 0.368
-     - +2.5 ps
+     - 1.811 / 1.813
+     - 1.095 / 1.093
+     - 0.362 / 0.360
+     - +2.4 ps
    * - ``rst_n``
-     - 6.133 / 6.133
+     - 6.316 / 6.317
      - not timed
      - not timed
      - +0.2 ps
    * - ``reg_rst_n``
-     - 6.355 / 6.355
+     - 6.425 / 6.425
      - not timed
      - not timed
-     - +0.1 ps
+     - +0.0 ps
 
-On r17 the check compared 1,138 port checks. The largest difference was
-2.9 ps (``sym_data[17]`` setup), and no input read better than sign-off by
-more than 2.3 ps. These differences come from the tables' interpolation in
-load and slew, and they lie inside the check's 5 ps. The typical views are
-written but not compared, because sign-off judges the slow and fast corners
-only.
+On r19 the check compared 1,138 port checks. The largest difference was
+3.3 ps (``sym_data`` setup at the slow corner, the views better), and no
+input read better than sign-off by more than 2.1 ps. These differences come
+from the tables' interpolation in load and slew, and they lie inside the
+check's 5 ps. The typical views are written but not compared, because
+sign-off judges the slow and fast corners only.
 
 Partition
 =========
@@ -997,11 +997,13 @@ Result
 ------
 
 The r17 views failed the check at 3,794 of 4,904 bit checks, by up to
-0.224 ns. The views of r18, written from the same partition layout, passed
-at all 4,912 bit checks on the r17 top, with the largest excess of a view
-over flat at any bit +0.007 ns. The table gives the worst slack over bits
-and copies in ``func``, in ns, views / flat (r18). ``shift`` reads the same
-except at ``rst_n``.
+0.224 ns. The same partition layout with the rebuilt views passed at all
+4,912 bit checks on the r17 top (r18) and on the release top built against
+them (r19). On r19 the largest excess of a view over flat at any bit is
++0.007 ns (``u_desp_nw/dump_data[29]``, slow hold), and 8 checks of
+``rst_n`` hold in ``shift`` are untimed on both sides. The table gives the
+worst slack over bits and copies in ``func``, in ns, views / flat (r19).
+``shift`` reads the same except at ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -1011,49 +1013,49 @@ except at ``rst_n``.
      - Hold slow
      - Hold fast
    * - ``elem_beat``
-     - 3.915 / 3.918
-     - 0.969 / 0.979
-     - 0.295 / 0.302
+     - 4.027 / 4.031
+     - 0.932 / 0.942
+     - 0.281 / 0.287
    * - ``elem_valid``
-     - 4.144 / 4.148
-     - 1.309 / 1.319
-     - 0.441 / 0.448
+     - 4.239 / 4.243
+     - 1.308 / 1.318
+     - 0.436 / 0.442
    * - ``elem_first``
-     - 4.397 / 4.400
-     - 1.155 / 1.166
+     - 4.375 / 4.378
+     - 1.179 / 1.189
      - 0.388 / 0.394
    * - ``upd_data``
-     - 3.822 / 3.826
-     - 0.485 / 0.494
-     - 0.132 / 0.138
+     - 3.669 / 3.675
+     - 0.459 / 0.468
+     - 0.112 / 0.118
    * - ``upd_valid``
-     - 5.079 / 5.083
-     - 0.577 / 0.587
-     - 0.160 / 0.166
+     - 5.103 / 5.107
+     - 0.584 / 0.593
+     - 0.155 / 0.161
    * - ``rst_n`` (``func``)
-     - 2.361 / 2.364
-     - 2.769 / 2.781
-     - 0.875 / 0.882
+     - 2.442 / 2.445
+     - 2.743 / 2.754
+     - 0.866 / 0.873
    * - ``rst_n`` (``shift``)
-     - 30.704 / 30.717
+     - 30.909 / 30.922
      - untimed on both sides
      - untimed on both sides
    * - ``scan_in``
-     - 0.602 / 0.604
-     - 0.474 / 0.485
-     - 0.120 / 0.127
+     - 0.492 / 0.494
+     - 0.467 / 0.477
+     - 0.111 / 0.118
    * - ``dump_data``
-     - 4.293 / 4.293
-     - 0.648 / 0.644
-     - 0.198 / 0.197
+     - 4.197 / 4.195
+     - 0.685 / 0.681
+     - 0.239 / 0.238
    * - ``dump_valid``
-     - 3.822 / 3.817
-     - 0.954 / 0.956
-     - 0.249 / 0.252
+     - 3.776 / 3.772
+     - 0.982 / 0.984
+     - 0.270 / 0.273
    * - ``scan_out``
-     - 1.811 / 1.816
-     - 0.266 / 0.263
-     - 0.062 / 0.062
+     - 1.822 / 1.827
+     - 0.315 / 0.312
+     - 0.085 / 0.084
 
 Integration needs no margin of its own on the views beyond the 10 ps of
 the check.

@@ -134,8 +134,13 @@ GDS, writes the partition's timing views one corner a session, runs the
 sign-off command on each level and then the project's own checks:
 `make check-levels` (utilization, channels, clock arrival across the
 levels, IR-drop share), `make flat-timing` (both final netlists and SPEF in
-sta), `make scan-shift-despreader`, `make scan-shift-bank`, `make fourstate`
-and `make latency-netlist`. Each own check has a `-bad` twin that must fail.
+sta), `make scan-shift-despreader`, `make scan-shift-bank`, `make fourstate`,
+`make latency-netlist`, `make abstract-check` (every partition pin on the
+views against flat timing, within 10 ps), `make bank-wrapper-check` (the
+bank's own LEF and Liberty as one macro against the top's sign-off timing of
+every port) and `make resolved-sdc-check` (the resolved SDCs against the
+source SDCs at every endpoint). Each own check has a `-bad` twin that must
+fail.
 Other targets: `make final-despreader`, `make final-bank`, `make pictures`,
 `make port-shares` (the top's share of every partition port budget from
 flat timing) and `make abstract-ports` (the partition pins as the top's
@@ -149,11 +154,15 @@ SIGNOFF_FLAGS=--record` on the same databases.
 
 `make handoff` copies the hand-off views into `build/handoff`: GDS,
 netlists and SPEF (slow, typ, fast) of both levels, the partition's LEF
-and Liberty as the top's sign-off reads them, one SDC per level and mode,
-and `manifest.txt` with SHA-256 sums. It never runs a flow stage;
-`HANDOFF_SOURCE=FOLDER` takes the final files from a saved copy. `make
-signoff` writes it after both levels' sign-off runs. The integration notes
-(`doc/integration.rst`) describe what chip integration needs.
+and Liberty as the top's sign-off reads them, the bank's own LEF and
+Liberty in `func` and `shift` at each corner with the reference arrivals of
+its clocks (`make bank-views`), for each level and mode the source SDC and
+one resolved SDC a corner (`make resolved-sdc`), and `manifest.txt` with
+SHA-256 sums. It writes the bank's views and the resolved SDCs from
+`build/` and runs no other flow stage; `HANDOFF_SOURCE=FOLDER` takes the
+final files from a saved copy. `make signoff` writes it after both levels'
+sign-off runs. The integration notes (`doc/integration.rst`) describe what
+chip integration needs, and which SDC it reads.
 
 The sign-off command `signoff` is the project's sign-off; only SIGNOFF PASS
 counts as signed off.
