@@ -10,8 +10,8 @@ integration needs to place and time both without further questions. Each
 figure names the run that made it. The runs are listed in the run table.
 
 Both levels are signed off by the sign-off command on the layouts of the
-release build (r17), one ``make signoff`` from a clean checkout of release
-1.0, with the partition on the revised port budgets. Flat timing across both
+release build (r19), one ``make signoff`` from a clean clone of release
+1.1, with the partition on the revised port budgets. Flat timing across both
 levels passes in both modes at both corners on the same layouts.
 
 Hand-off files
@@ -532,9 +532,9 @@ closes inside that bound with 6.75 ns to spare. The measured shares are in
      - 4.579 (sw) / -0.077 (ne)
 
 The partition was implemented again on this set and signed off alone
-(r14), and again in the release build (r17). The tables below give, for
-every port, the worst flat slack over the four copies before the revision
-(r13) and after it in the release build (r17), in ns, from ``make
+(r14), and again in the release builds (r17, r19). The tables below give,
+for every port, the worst flat slack over the four copies before the
+revision (r13) and after it in the release build (r19), in ns, from ``make
 flat-timing``.
 
 .. list-table:: Mode ``func``, worst slack over the four copies (ns)
@@ -546,90 +546,90 @@ flat-timing``.
      - Setup slow, r13
      - Hold slow, r13
      - Hold fast, r13
-     - Setup slow, r17
-     - Hold slow, r17
-     - Hold fast, r17
+     - Setup slow, r19
+     - Hold slow, r19
+     - Hold fast, r19
    * - ``elem_beat``
      - 4.81 / 0.0
      - 3.60 / 0.10
      - 2.998 (ne)
      - 1.006 (se)
      - 0.308 (se)
-     - 3.918 (ne)
-     - 0.979 (sw)
-     - 0.302 (sw)
+     - 4.031 (ne)
+     - 0.942 (sw)
+     - 0.287 (sw)
    * - ``elem_valid``
      - 4.81 / 0.0
      - 3.60 / 0.10
      - 4.733 (ne)
      - 0.822 (se)
      - 0.243 (se)
-     - 4.148 (ne)
-     - 1.319 (sw)
-     - 0.448 (sw)
+     - 4.243 (ne)
+     - 1.318 (sw)
+     - 0.442 (sw)
    * - ``elem_first``
      - 4.81 / 0.0
      - 3.60 / 0.10
      - 4.087 (ne)
      - 1.399 (se)
      - 0.476 (se)
-     - 4.400 (ne)
-     - 1.166 (se)
-     - 0.394 (se)
+     - 4.378 (ne)
+     - 1.189 (sw)
+     - 0.394 (sw)
    * - ``upd_data``
      - 3.3 / 0.0
      - 2.90 / 0.0
      - 3.751 (nw)
      - 0.511 (ne)
      - 0.141 (ne)
-     - 3.826 (ne)
-     - 0.494 (nw)
-     - 0.138 (nw)
+     - 3.674 (ne)
+     - 0.468 (nw)
+     - 0.118 (sw)
    * - ``upd_valid``
      - 3.3 / 0.0
      - 2.90 / 0.0
      - 5.632 (se)
      - 0.347 (sw)
      - 0.066 (sw)
-     - 5.083 (se)
-     - 0.587 (ne)
-     - 0.166 (ne)
+     - 5.107 (se)
+     - 0.592 (sw)
+     - 0.161 (ne)
    * - ``dump_data``
      - 3.3 / 0.0
      - 1.90 / -0.25
      - 4.391 (se)
      - 0.460 (sw)
      - 0.143 (sw)
-     - 4.293 (se)
-     - 0.644 (ne)
-     - 0.197 (sw)
+     - 4.195 (se)
+     - 0.681 (ne)
+     - 0.238 (sw)
    * - ``dump_valid``
      - 3.3 / 0.0
      - 1.90 / -0.25
      - 4.029 (se)
      - 0.932 (sw)
      - 0.267 (sw)
-     - 3.817 (se)
-     - 0.956 (se)
-     - 0.252 (se)
+     - 3.773 (se)
+     - 0.984 (se)
+     - 0.273 (se)
    * - ``scan_in``
      - 3.704 / 0.0
      - 5.65 / 0.0
      - 0.279 (sw)
      - 0.381 (nw)
      - 0.088 (nw)
-     - 0.604 (ne)
-     - 0.411 (nw)
-     - 0.106 (nw)
+     - 0.494 (se)
+     - 0.439 (nw)
+     - 0.113 (nw)
    * - ``scan_out``
      - 3.704 / 0.0
      - 4.90 / -0.15
      - 1.640 (nw)
      - 0.454 (nw)
      - 0.156 (nw)
-     - 1.816 (se)
-     - 0.263 (sw)
-     - 0.062 (sw)
+     - 1.826 (se)
+     - 0.312 (sw)
+     - 0.084 (sw)
 
 .. list-table:: Mode ``shift``, worst slack over the four copies (ns)
    :header-rows: 1
@@ -640,90 +640,90 @@ flat-timing``.
      - Setup slow, r13
      - Hold slow, r13
      - Hold fast, r13
-     - Setup slow, r17
-     - Hold slow, r17
-     - Hold fast, r17
+     - Setup slow, r19
+     - Hold slow, r19
+     - Hold fast, r19
    * - ``elem_beat``
      - 20.0 / 0.0
      - 20.0 / 0.10
      - 35.591 (ne)
      - 1.006 (se)
      - 0.308 (se)
-     - 36.511 (ne)
-     - 0.979 (sw)
-     - 0.302 (sw)
+     - 36.624 (ne)
+     - 0.942 (sw)
+     - 0.287 (sw)
    * - ``elem_valid``
      - 20.0 / 0.0
      - 20.0 / 0.10
      - 37.326 (ne)
      - 0.822 (se)
      - 0.243 (se)
-     - 36.741 (ne)
-     - 1.319 (sw)
-     - 0.448 (sw)
+     - 36.836 (ne)
+     - 1.318 (sw)
+     - 0.442 (sw)
    * - ``elem_first``
      - 20.0 / 0.0
      - 20.0 / 0.10
      - 36.680 (ne)
      - 1.399 (se)
      - 0.476 (se)
-     - 36.993 (ne)
-     - 1.166 (se)
-     - 0.394 (se)
+     - 36.971 (ne)
+     - 1.189 (sw)
+     - 0.394 (sw)
    * - ``upd_data``
      - 20.0 / 0.0
      - 20.0 / 0.0
      - 36.344 (nw)
      - 0.512 (ne)
      - 0.141 (ne)
-     - 36.419 (ne)
-     - 0.494 (nw)
-     - 0.138 (nw)
+     - 36.268 (ne)
+     - 0.468 (nw)
+     - 0.118 (sw)
    * - ``upd_valid``
      - 20.0 / 0.0
      - 20.0 / 0.0
      - 38.225 (se)
      - 0.347 (sw)
      - 0.066 (sw)
-     - 37.676 (se)
-     - 0.587 (ne)
-     - 0.166 (ne)
+     - 37.700 (se)
+     - 0.592 (sw)
+     - 0.161 (ne)
    * - ``dump_data``
      - 20.0 / 0.0
      - 20.0 / -0.25
      - 36.984 (se)
      - 0.460 (sw)
      - 0.143 (sw)
-     - 36.886 (se)
-     - 0.644 (ne)
-     - 0.197 (sw)
+     - 36.788 (se)
+     - 0.681 (ne)
+     - 0.238 (sw)
    * - ``dump_valid``
      - 20.0 / 0.0
      - 20.0 / -0.25
      - 36.622 (se)
      - 0.932 (sw)
      - 0.267 (sw)
-     - 36.410 (se)
-     - 0.956 (se)
-     - 0.252 (se)
+     - 36.366 (se)
+     - 0.984 (se)
+     - 0.273 (se)
    * - ``scan_in``
      - 20.0 / 0.0
      - 22.25 / 0.0
      - 16.575 (sw)
      - 0.381 (nw)
      - 0.088 (nw)
-     - 16.900 (ne)
-     - 0.411 (nw)
-     - 0.106 (nw)
+     - 16.791 (se)
+     - 0.439 (nw)
+     - 0.113 (nw)
    * - ``scan_out``
      - 20.0 / 0.0
      - 21.20 / -0.15
      - 17.937 (nw)
      - 0.454 (nw)
      - 0.156 (nw)
-     - 18.113 (se)
-     - 0.263 (sw)
-     - 0.062 (sw)
+     - 18.123 (se)
+     - 0.312 (sw)
+     - 0.084 (sw)
 
 Clocks
 ======
@@ -743,24 +743,27 @@ its own extracted layout.
      - Top ``clk`` at the partition pins (ns)
      - Top register mean (ns)
    * - slow
-     - 1.280 to 1.740
+     - 1.337 to 1.797
      - 1.795
-     - 1.793 to 1.798
-     - 3.510
+     - 1.596 to 1.603
+     - 3.264
    * - typ
-     - 0.809 to 1.085
+     - 0.856 to 1.131
      - 1.112
-     - 1.131 to 1.135
-     - 2.198
+     - 1.012 to 1.016
+     - 2.040
    * - fast
-     - 0.537 to 0.714
+     - 0.573 to 0.750
      - 0.716
-     - 0.748 to 0.751
-     - 1.437
+     - 0.675 to 0.678
+     - 1.341
 
 Each view is written from the partition's final database in a session of
-its own, with only that corner loaded. The figures are from the layouts of
-r17 (``make check-levels``).
+its own, with only that corner loaded, at 0.12 ns of slew at ``clk``. The
+figures are from the layouts of r19 (``make check-levels``). The r17 views
+gave the insertion at an ideal clock edge, 1.740 ns at the slow corner
+against the registers' 1.795 ns, so the top then clocked the partitions'
+registers about 0.06 ns later than it planned.
 
 At the top, ``clk`` enters on the north edge of the spine. A
 ``sg13g2_buf_16`` at the port feeds the top's own tree and a trunk of
@@ -785,12 +788,11 @@ that cell's clock input (292 in r15). The registers then arrive between
 A top that uses this partition must bring ``clk`` to every partition pin at
 the same time, and at about the top's register mean less the insertion
 delay. The levels check allows 500 ps between the top's port registers and
-the partition pin plus insertion. On the routed bank the top's port
-registers lie between -0.305 ns and +0.258 ns from that sum at the slow
-corner, between -0.182 ns and +0.172 ns at the typical corner and between
--0.114 ns and +0.102 ns at the fast corner (r17). The late end is one
-register of ``u_desp_se``'s dump cluster (``dump_beat[7]``); in r16 every
-copy lay between -0.290 ns and -0.067 ns.
+the partition pin plus insertion. On the routed bank the worst port
+register of each copy lies between -0.377 ns and -0.251 ns from that sum at
+the slow corner, between -0.235 ns and -0.158 ns at the typical corner and
+between -0.145 ns and -0.097 ns at the fast corner (r19). In r17 one
+register of ``u_desp_se``'s dump cluster arrived 0.258 ns late.
 
 Resets
 ======
@@ -848,10 +850,10 @@ Every flip-flop is a scan flop, and the clock gates are open while
   ``sg13g2_buf_8`` beside its output, because the latch alone drove the
   wire to the next partition's ``scan_in`` too slowly (r16).
 - ``make scan-shift-bank`` shifts through all five chains of the final
-  netlists of both levels and passes (r13, r17). Chains 0 to 3 hold 4,940, 4,940,
+  netlists of both levels and passes (r13, r17, r19). Chains 0 to 3 hold 4,940, 4,940,
   4,940 and 4,928 flops, and chain 4 holds 87.
 - ``make scan-shift-despreader`` passes on the partition's final netlist
-  (r17).
+  (r17, r19).
 
 The chains are stitched by the flow after placement, so the final netlists
 differ from the synthesized ones at every scan pin. In particular the
@@ -889,18 +891,18 @@ because the drops add.
    * - partition
      - 0.07%
      - 1.5%
-     - r17
+     - r19
    * - top, fed at the strap ends
-     - 0.37%
+     - 0.36%
      - 1.5%
-     - r17
+     - r19
    * - both added
-     - 0.44%
+     - 0.43%
      - 3%
-     - ``make check-levels`` on the r17 layouts
+     - ``make check-levels`` on the r19 layouts
 
-The power on the workload run is 33.7 mW for one partition and 147.6 mW
-for the bank (r17).
+The power on the workload run is 33.7 mW for one partition and 147.5 mW
+for the bank (r19).
 
 Abstract against flat timing
 ============================

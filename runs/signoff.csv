@@ -1,19 +1,19 @@
 name,figure,value
 mar_bank,bench_cycles_per_sample,40
 mar_bank,bench_users_tracked,16
-mar_bank,cell_area_um2,589502
+mar_bank,cell_area_um2,589598
 mar_bank,core_area_um2,6.63675e+06
 mar_bank,die_area_um2,6.63675e+06
 mar_bank,excepted_endpoints,1270
 mar_bank,exceptions,10
-mar_bank,hold_slack_ns,0.030549
+mar_bank,hold_slack_ns,0.03887
 mar_bank,max_delays_ns,47.407
 mar_bank,period_ns,7.407
-mar_bank,power_mw,147.576
-mar_bank,setup_slack_ns,0.096045
+mar_bank,power_mw,147.537
+mar_bank,setup_slack_ns,0.084813
 mar_bank,synth_cells,24389
 mar_bank,timed_endpoints,21927
-mar_bank,wire_length_um,3.21495e+06
+mar_bank,wire_length_um,3.21494e+06
 mar_despreader,bench_cycles_per_sample,40
 mar_despreader,bench_users_tracked,16
 mar_despreader,cell_area_um2,521883
