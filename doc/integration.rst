@@ -1089,9 +1089,9 @@ Not run or estimated
 - IR drop is static only, and no dynamic IR-drop analysis has been run.
   The power figures come from the bench's workload activity.
 - The stricter antenna deck of the IHP closing notes, which sign-off does
-  not run, marks eight gates of the top between cumulative ratios of 200.1
-  and 209.5, under the 220 that may stand (r17). One of them is inside the
-  partition. Sign-off's own antenna check passes.
+  not run, marks four gates of the top between cumulative ratios of 200.6
+  and 206.2, under the 220 that may stand (r19). Sign-off's own antenna
+  check passes.
 - The top's SPEF, read onto ``final.odb``, cannot place the three cloned
   clock gates of ``u_loop`` and their gated clock nets, whose flat names hold
   the hierarchy divider (152 lines a corner are dropped, r17). The flow's

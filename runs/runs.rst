@@ -239,3 +239,33 @@ the clock tree. Area is the standard-cell area without macros.
      - 0
      - 589,502
      - ``r17_release_build.rst``
+   * - 2026-12-25 08:25, commit 132fe96 on the r17 layouts
+     - partition views
+     - views written again; every partition pin within 0.007 ns of flat timing
+     - not judged (views only)
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 521,883
+     - ``r18_partition_views.rst``
+   * - 2026-12-25 09:49, commit d9fc131
+     - partition
+     - release build 1.1 from a clean clone, full sign-off: SIGNOFF PASS
+     - +0.122
+     - 0.00
+     - +0.043
+     - 0
+     - 0
+     - 521,883
+     - ``r19_release_build.rst``
+   * - 2026-12-25 11:16, commit d9fc131
+     - top
+     - release build 1.1 from a clean clone, full sign-off: SIGNOFF PASS
+     - +0.085
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - 589,598
+     - ``r19_release_build.rst``

@@ -22,55 +22,73 @@ partition is in `runs/pictures/mar_despreader_final.png`.
 
 ## Status
 
-**Release 1.0** is the RTL and flow of commit dcdf805. One `make signoff`
-from a clean checkout of that commit (r17, run record
-`runs/r17_release_build.rst`) rebuilt both levels from synthesis to GDS,
-ECOs included, and ended in SIGNOFF PASS on the partition and on the top,
-with every own check passing. `signoff run --release` then passed on both
-levels against the figures that run recorded in `runs/signoff.csv`.
-The commits after dcdf805 add tests, documents, records and the `make
-release` target, and change no stage of the flow. `signoff/pending` is
-empty. The RTL is frozen at commit 4bef5dd (specification, section RTL
-freeze).
+**Release 1.1** is the RTL and flow of commit d9fc131. One `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of the repository placed beside
+the checkout (r19, run record `runs/r19_release_build.rst`) rebuilt both
+levels from synthesis to GDS, ECOs included, and ended in SIGNOFF PASS on
+the partition and on the top, with `lock` judged in both runs and every own
+check passing. The two runs of `make release`, started side by side, then
+passed on both levels against the figures that run recorded in
+`runs/signoff.csv`. `signoff/pending` is empty.
+The RTL is frozen at commit 4bef5dd (specification, section RTL freeze).
+
+Changes since release 1.0 (commit dcdf805, r17):
+- The partition's timing views carry the derates. `write_timing_model`
+  leaves them out of its checks, so the 1.0 views read 0.10 to 0.16 ns
+  better than flat timing at every partition input (r18). The checks are now
+  measured from the derated slack, as tables over clock and data slew and
+  conditional on `test_mode`, and `make abstract-check` holds every
+  partition pin of every copy to flat timing within 10 ps. The partition's
+  layout is the 1.0 layout bit for bit.
+- The top was rebuilt against those views. Its clock trunk balances to the
+  views' insertion delay at the real clock slew (1.797 ns, was 1.740 ns), and
+  the ECO no longer puts a repeater behind a driver of strength 8 or more.
+- `make handoff` also writes the bank's own LEF and Liberty in `func` and
+  `shift` at each corner (`make bank-views`, checked as one macro by `make
+  bank-wrapper-check`) and a resolved SDC for each level, mode and corner
+  that reads without the sign-off command's helper (`make resolved-sdc`,
+  checked by `make resolved-sdc-check`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, 28 checks (lock not applicable in the clone), DRC and LVS clean; release bars PASS, 30 checks ([excerpt](runs/excerpts/signoff_mar_despreader.txt)) | r17 |
-| Core clock, partition | 135 MHz (7.407 ns), every mode and corner | setup +0.122 ns, hold +0.043 ns | r17 |
-| Top sign-off | SIGNOFF PASS | PASS, 30 checks, DRC and LVS clean; release bars PASS, 31 checks ([excerpt](runs/excerpts/signoff_mar_bank.txt)) | r17 |
-| Core clock, top | 135 MHz | setup +0.096 ns, hold +0.031 ns, 21,927 endpoints | r17 |
-| Flat timing across the levels | met in both modes at both corners | top inside +0.096 ns setup, partitions inside +0.135 ns, worst boundary +0.604 ns (into `u_desp_ne`); worst hold +0.022 ns (fast, top inputs) | `make flat-timing` in r17 ([summary](runs/excerpts/flat_timing_summary.rst)) |
-| Partition port budgets | revised once from flat timing | rule, revised set and flat slack of every port before (r13) and after (r17) in the integration notes, section Port budgets | r13, r14, r17 |
-| Top routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations after the ECO, antenna clean | r17 |
-| Top clock | clock-pin slew at most 150 ps (typical); port registers near the mean | clocks check passes, clock slew 127 ps; top port registers -0.305 to +0.258 ns from partition pin plus insertion (slow) | r17, `make check-levels` |
-| Static IR drop | at most 1.5% a level, 3% in all | partition 0.07%, top 0.37%, 0.44% added | r17, `make check-levels` ([excerpt](runs/excerpts/check_levels.txt)) |
-| Utilization | partition 52% at start | partition 51.9% at start, 57.7% final with macros; top 40.1% at start, 48.0% final with macros | `make check-levels` in r17 |
-| Power | reported | partition 33.7 mW; top 147.6 mW on the workload run | r17 |
-| Cycles per sample | at most 40 | 40 | r17 bench |
-| Users tracked | at least 16 | 16 | r17 bench |
-| Bench runs | all pass | 16 of 16 on the RTL; 24 of 24 on the top's synthesized and final netlists from all ones and three random starts, with the partition's final netlist in its four places | r17 |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks with `lock`, DRC and LVS clean; release bars PASS, 30 checks ([excerpt](runs/excerpts/signoff_mar_despreader.txt)) | r19 |
+| Core clock, partition | 135 MHz (7.407 ns), every mode and corner | setup +0.122 ns, hold +0.043 ns | r19 |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks, DRC and LVS clean; release bars PASS, 31 checks ([excerpt](runs/excerpts/signoff_mar_bank.txt)) | r19 |
+| Core clock, top | 135 MHz | setup +0.085 ns, hold +0.039 ns, 21,927 endpoints | r19 |
+| Flat timing across the levels | met in both modes at both corners | top inside +0.085 ns setup, partitions inside +0.135 ns, worst boundary +0.494 ns (into `u_desp_se`); worst hold +0.038 ns (fast, inside the top) | `make flat-timing` in r19 ([summary](runs/excerpts/flat_timing_summary.rst)) |
+| Partition views against flat timing | no better at any partition pin (10 ps) | 4,912 bit checks in both modes at both corners, largest excess +0.007 ns; the 1.0 views read up to 0.224 ns better | `make abstract-check` in r19, r18 |
+| Bank views against sign-off | no arc better, over 20 ps explained | 1,138 port checks, within 3.3 ps | `make bank-wrapper-check` in r19 |
+| Resolved SDCs | time the layout as the source SDCs | every endpoint equal in 12 runs (2 levels, 2 modes, 3 corners) | `make resolved-sdc-check` in r19 |
+| Partition port budgets | revised once from flat timing | rule, revised set and flat slack of every port before (r13) and after (r19) in the integration notes, section Port budgets | r13, r14, r19 |
+| Top routing | no overflow, no violation | detailed route 0 violations after the ECO, antenna clean | r19 |
+| Top clock | clock-pin slew at most 150 ps (typical); port registers near the mean | clocks check passes, clock slew 121 ps; top port registers -0.377 to -0.097 ns from partition pin plus insertion | r19, `make check-levels` |
+| Static IR drop | at most 1.5% a level, 3% in all | partition 0.07%, top 0.36%, 0.43% added | r19, `make check-levels` ([excerpt](runs/excerpts/check_levels.txt)) |
+| Utilization | partition 52% at start | partition 51.9% at start, 57.7% final with macros; top 40.1% at start, 48.0% final with macros | `make check-levels` in r19 |
+| Power | reported | partition 33.7 mW; top 147.5 mW on the workload run | r19 |
+| Cycles per sample | at most 40 | 40 | r19 bench |
+| Users tracked | at least 16 | 16 | r19 bench |
+| Bench runs | all pass | 16 of 16 on the RTL; 24 of 24 on the top's synthesized and final netlists from all ones and three random starts, with the partition's final netlist in its four places | r19 |
 | Resets from random starts | all pass | 32 of 32 (four reset runs, eight random starts each, RTL) | `make test-reset-random` |
-| Coverage | 90% of lines and branches | top bench 99.4% and 97.7%; partition 99.7% and 98.4% | r17 |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; partition 28 of 30 and 19 of 20; each of the four survivors proved to change no output | r17, `make test-proofs` |
-| Loop latency without contention | at most 16 cycles | 11 on the RTL and on the final netlist | `make test-latency`, `make latency-netlist` in r17 |
-| Scan chains | every flop on a chain, flushed | partition 940, 940, 940, 937 flops; top 5 chains (4,940, 4,940, 4,940, 4,928, 87) flushed on the final netlists | `make scan-shift-despreader`, `make scan-shift-bank` in r17 |
-| Four-state reset | no control output unknown after reset | 18 of 18 known after each reset (final netlist) | `make fourstate` in r17 |
-| Partition cells | 32,000 planned | 28,610 synthesized | r17 |
-| Top cells of its own | 24,000 planned | 24,389 synthesized | r17 |
-| Outlines | fixed at RTL freeze | partition 923.04 x 1379.70 um, top 2372.64 x 2797.20 um | r17 |
-| Channels between partitions | at most 40 um | 37.80 um | `make check-levels` in r17 |
+| Coverage | 90% of lines and branches | top bench 99.4% and 97.7%; partition 99.7% and 98.4% | r19 |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; partition 28 of 30 and 19 of 20; each of the four survivors proved to change no output | r19, `make test-proofs` |
+| Loop latency without contention | at most 16 cycles | 11 on the RTL and on the final netlist | `make test-latency`, `make latency-netlist` in r19 |
+| Scan chains | every flop on a chain, flushed | partition 940, 940, 940, 937 flops; top 5 chains (4,940, 4,940, 4,940, 4,928, 87) flushed on the final netlists | `make scan-shift-despreader`, `make scan-shift-bank` in r19 |
+| Four-state reset | no control output unknown after reset | 18 of 18 known after each reset (final netlist) | `make fourstate` in r19 |
+| Partition cells | 32,000 planned | 28,610 synthesized | r19 |
+| Top cells of its own | 24,000 planned | 24,389 synthesized | r19 |
+| Outlines | fixed at RTL freeze | partition 923.04 x 1379.70 um, top 2372.64 x 2797.20 um | r19 |
+| Channels between partitions | at most 40 um | 37.80 um | `make check-levels` in r19 |
 
-Every figure in the table is from the release build r17 (commit dcdf805),
+Every figure in the table is from the release build r19 (commit d9fc131),
 its sign-off runs recorded in `runs/signoff.csv` and its own checks, except
 what the `make test-*` targets give, which run in CI on every commit. Where the cells
 go, unit by unit, is in the specification, section Sizing.
 
 Open items:
 - The stricter antenna deck of the IHP closing notes (not part of
-  sign-off) marks eight gates of the release top between cumulative ratios
-  of 200.1 and 209.5, under the 220 that may stand. The worst are SRAM
-  `A_DIN` pins of the loop state, whose declared internal Metal2 and the
-  gate cell's Metal1 the router's check leaves out (r17).
+  sign-off) marks four gates of the release top between cumulative ratios
+  of 200.6 and 206.2, under the 220 that may stand (r19; eight up to 209.5
+  on the 1.0 top, r17).
 - Twenty of the 4,793 register points of the top's RTL comparison rest on
   random runs: 16 upper bits of the code discriminator's sums and the
   merged `code_low[19]` are beyond the command's conflict limit, and three
@@ -83,12 +101,15 @@ Open items:
   update bus rule that a user's command follows a dump of that user, and
   the lane arithmetic behind `element_valid` rests on an argument, since the
   solver did not finish comparing the multipliers.
-- Integration timing on the views reads 0.10 to 0.16 ns better than flat
-  timing at the partition inputs (integration notes, Abstract against flat
-  timing).
-- One register of `u_desp_se`'s dump cluster arrives 0.258 ns after the
-  partition pin plus insertion at the slow corner (limit 0.5 ns), and two of
-  the top's registers sit behind a repeated leaf clock net.
+- The flow's top SPEF, read onto `final.odb`, leaves the three cloned
+  clock gates of `u_loop` unannotated (their flat names hold the hierarchy
+  divider), so the ECO and final stages time those nets without wires.
+  Sign-off extracts the layout itself, and flat timing, the bank's views and
+  the abstract check read `final.v`.
+- The bank's views carry scalar checks at the `sg13g2_buf_4` drive that the
+  bank's constraints assume, and read up to 3.3 ps better than sign-off at a
+  port, inside the wrapper check's 5 ps.
+- Two of the top's registers sit behind a repeated leaf clock net.
 - Ties are shared at most eight pins within 50 um when they are placed;
   legalization leaves some up to 96 um from a pin.
 - The die is larger than the plan's 2.0 x 2.5 mm, because both levels have
