@@ -29,7 +29,8 @@ levels from synthesis to GDS, ECOs included, and ended in SIGNOFF PASS on
 the partition and on the top, with `lock` judged in both runs and every own
 check passing. The two runs of `make release`, started side by side, then
 passed on both levels against the figures that run recorded in
-`runs/signoff.csv`. `signoff/pending` is empty.
+`runs/signoff.csv`. The commits after d9fc131 add records and documents
+only. `signoff/pending` is empty.
 The RTL is frozen at commit 4bef5dd (specification, section RTL freeze).
 
 Changes since release 1.0 (commit dcdf805, r17):
