@@ -50,6 +50,7 @@ include mk/signoff.mk
 include mk/handoff.mk
 include mk/resolved_sdc.mk
 include mk/bank_views.mk
+include mk/eco.mk
 
 # LAYOUT PICTURES
 # Committed under runs/pictures, drawn from the placed and final databases.

@@ -319,8 +319,9 @@ been performed, and a read returns the value at the time of its access.
    * - 0x002
      - ``STATUS``
      - RW1C
-     - [0] UNDERRUN, [1] OVERRUN, [2] FRAMING, [3] SYMBOL_OVERFLOW, [8]
-       RUNNING (read only, frame timing active)
+     - [0] UNDERRUN, [1] OVERRUN, [2] FRAMING, [3] SYMBOL_OVERFLOW, [4]
+       LOCK_LOST (release 1.2; reads 0 in 1.1), [8] RUNNING (read only,
+       frame timing active)
    * - 0x003
      - ``LOOP_GAINS``
      - RW
@@ -353,6 +354,11 @@ been performed, and a read returns the value at the time of its access.
      - ``SYMBOLS_DROPPED``
      - RO, a write clears
      - [15:0] saturating count
+   * - 0x00B
+     - ``LOCKED`` (release 1.2; unlisted in 1.1, reads zero)
+     - RO
+     - one bit per global user, [4U-1:0]: 1 while the lock count L last
+       written for that user is 8 or more; bits 4U and up read 0
    * - 0x100 + 8u + r
      - loop state of global user u
      - RW
@@ -368,6 +374,35 @@ been performed, and a read returns the value at the time of its access.
      - [27:16] I, [11:0] Q; reads return each part sign-extended to 16 bits
 
 Unlisted addresses, and user numbers s >= U, read as zero and ignore writes.
+
+Release 1.2 adds ``LOCKED`` and ``STATUS.LOCK_LOST`` and changes nothing else
+in the map, so software written for release 1.1 runs unchanged on 1.2; on a
+1.1 bank ``LOCKED`` and ``LOCK_LOST`` read zero.
+
+Lock status (release 1.2)
+-------------------------
+
+``LOCKED`` bit u is bit 3 of the lock count L last written to the lock word
+of global user u, whether the loop wrote it back after a dump or software
+wrote it at 0x100 + 8u + 2. It therefore reads 1 while that L is at least 8,
+the same test that sets the ``locked`` bit of the user's symbols. A core
+reset clears every bit, since the lock macro holds no defined value after a
+reset and software reloads the lock words; a register port reset alone
+leaves it. Writes to ``LOCKED`` are ignored.
+
+``STATUS.LOCK_LOST`` is set when a loop write-back takes a user's L from 8 or
+more to below 8, that is when a dump that fails the lock test finds L at 8
+or 9. A register write of a lock word never sets it, whatever the old and
+new values. Writing 1 to bit 4 of ``STATUS`` clears it; a loss in the cycle
+of the clearing write is kept, as for the other status bits. A core reset
+clears it. Software that polls ``STATUS`` learns of every loss between two
+polls and reads ``LOCKED`` once for the state of all users.
+
+While ``RUN`` is clear the partitions take no samples and send no new dumps.
+The dumps already sent when ``RUN`` cleared still pass the loop: their
+write-backs update ``LOCKED`` and can set ``LOCK_LOST`` as at any other time.
+After them neither bit changes but by software: a write of a lock word
+updates that user's ``LOCKED`` bit, and a write of 1 clears ``LOCK_LOST``.
 
 .. list-table:: User registers (r)
    :header-rows: 1
@@ -429,6 +464,13 @@ Where requests meet
      - loop reads and writes go first. A register access uses a cycle in
        which neither macro is read or written, and a register write to user
        u waits while u's update is between its state read and write-back.
+   * - read of ``LOCKED`` or ``STATUS`` and a lock word write (release 1.2)
+     - the lock word reaches the macro, ``LOCKED`` and ``LOCK_LOST`` at one
+       clock edge. A read whose value is taken at that edge (the edge that
+       ends the cycle in which the read is decoded) returns the bits from
+       before the write; a read taken at a later edge returns the new bits.
+   * - clearing write of ``LOCK_LOST`` and a loss
+     - the loss is kept, as for the other status bits.
    * - register access to the symbol buffer
      - none. ``SYMBOL_LEVEL`` reads the pointers.
    * - symbol buffer full, ``sym_ready`` low

@@ -577,6 +577,16 @@ The lock word holds a 4-bit count L. If |PI| >= 2*|PQ| and
 |PI| >= ``LOCK_THRESHOLD``, L = min(L+1, 15), otherwise L = max(L-2, 0). The
 user is locked while L >= 8. The lock word is always written back.
 
+Release 1.2 keeps the lock state visible to software without reading every
+lock word (interface specification, section Lock status). Beside the lock
+macro the loop holds one ``LOCKED`` bit per user, which takes bit 3 of every
+lock word written to that user's row, by the loop or by a register write,
+at the edge that writes the macro. At the result stage, where L' is formed,
+the loop also notes whether a failed lock test found L at 8 or 9; the
+write-back of that dump then raises ``STATUS.LOCK_LOST`` at the same edge.
+Both are cleared by the core reset. Release 1.2 is made as an engineering
+change on the routed release 1.1 top (section Release 1.2 below).
+
 The decision is ``A*sgn(PI)`` in I and 0 in Q, with A from ``REFERENCE``. The
 error is ``eI = A*sgn(PI) - PI`` and ``eQ = -PQ``, and its signs go to the
 partition as a weight-update command with the exponent from ``ADAPT_STEP``.
@@ -748,3 +758,22 @@ message names it. At freeze the top's die is 2372.64 um by 2797.20 um: two
 partition outlines of 923.04 um by 1379.70 um on each side of a 526.56 um
 spine, with a 37.80 um channel between the north and south partitions, as
 derived in the floorplan notes.
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with the lock status of the interface
+specification (``LOCKED`` at 0x00B and ``STATUS.LOCK_LOST``), made as a
+functional engineering change on the routed 1.1 top; the partition is not
+changed. The change is kept as patches to the RTL, the model and the bench
+under ``eco/``; the sources of 1.1 stay as they are, so that both releases
+build from one checkout. The behaviour stated here for release 1.2 is that
+of the ECO netlist, which the sign-off command proves equal to the patched
+RTL synthesized with the top's settings.
+
+The patch adds, in the loop, 16 ``LOCKED`` flops, each behind a clock gate
+enabled by a lock word write to its row, one flop at the result stage and
+one that marks the write-back of a loss, and in the register block the
+``LOCK_LOST`` status flop and the read of 0x00B. Every new flop is a scan
+flop on the top's core chain that passes nearest.
+
