@@ -25,6 +25,8 @@
     "build/mar_bank_eco/src/rtl/mar_bank_cluster.sv",
     "build/mar_bank_eco/src/rtl/mar_bank_discriminator.sv",
     "build/mar_bank_eco/src/rtl/mar_bank_filter.sv",
+    "build/mar_bank_eco/src/rtl/mar_bank_lock_flags.sv",
+    "build/mar_bank_eco/src/rtl/mar_bank_lock_status.sv",
     "build/mar_bank_eco/src/rtl/mar_bank_loop.sv",
     "build/mar_bank_eco/src/rtl/mar_bank_queue.sv",
     "build/mar_bank_eco/src/rtl/mar_bank_register_port.sv",

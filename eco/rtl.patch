@@ -1,12 +1,12 @@
-diff -ru a/rtl/mar_bank.sv b/rtl/mar_bank.sv
+diff -ruN a/rtl/mar_bank.sv b/rtl/mar_bank.sv
 --- a/rtl/mar_bank.sv
 +++ b/rtl/mar_bank.sv
 @@ -246,6 +246,8 @@
    logic [5:0]  lock_address;
    logic [3:0]  lock_write_data;
    logic [63:0] lock_read_data;
-+  logic [USERS-1:0] locked_users;   // LOCKED register
-+  logic        lock_lost;           // STATUS.LOCK_LOST event
++  logic [USERS-1:0] locked_users;
++  logic        lock_lost;
    logic        symbol_valid;
    logic [31:0] symbol_word;
  
@@ -19,6 +19,15 @@ diff -ru a/rtl/mar_bank.sv b/rtl/mar_bank.sv
      .rate_valid(rate_valid),
      .rate_beat(rate_beat),
      .command_valid(command_valid),
+@@ -398,7 +402,7 @@
+     .held_data(held_data),
+     .core_ack(core_ack),
+     .core_busy(core_busy),
+-    .answer(answer),
++    .answer_out(answer),
+     .run(run),
+     .kp_carrier(kp_carrier),
+     .ki_carrier(ki_carrier),
 @@ -414,6 +418,8 @@
      .framing(framing),
      .symbol_dropped(symbol_dropped),
@@ -28,64 +37,61 @@ diff -ru a/rtl/mar_bank.sv b/rtl/mar_bank.sv
      .state_request(state_request),
      .state_write(state_write),
      .state_user(state_user),
-diff -ru a/rtl/mar_bank_loop.sv b/rtl/mar_bank_loop.sv
---- a/rtl/mar_bank_loop.sv
-+++ b/rtl/mar_bank_loop.sv
-@@ -40,6 +40,8 @@
-   output logic [5:0]                     lock_address,
-   output logic [3:0]                     lock_write_data,
-   input  logic [3:0]                     lock_read_data,
-+  output logic [USERS-1:0]               locked_users,  // L >= 8 as last written, per global user
-+  output logic                           lock_lost,     // a write-back takes L from 8 or more to below 8
-   output logic [PARTITIONS-1:0]          rate_valid,
-   output logic [63:0]                    rate_beat,
-   output logic [PARTITIONS-1:0]          command_valid,
-@@ -325,6 +327,7 @@
-   logic       result_clk;
-   logic [3:0] lock_next;
-   logic       locked;
-+  logic       lock_fell;
-   logic [1:0] result_error;
-   logic [11:0] result_symbol_i;
-   logic [11:0] result_symbol_q;
-@@ -344,6 +347,8 @@
-       lock_next <= (lock_count < 4'd2) ? 4'd0 : lock_count - 4'd2;
-       locked <= lock_count >= 4'd10;
-     end
-+    // Only a step down from 8 or 9 crosses below 8.
+diff -ruN a/rtl/mar_bank_lock_flags.sv b/rtl/mar_bank_lock_flags.sv
+--- a/rtl/mar_bank_lock_flags.sv
++++ b/rtl/mar_bank_lock_flags.sv
+@@ -0,0 +1,60 @@
++// Per-user lock flags and lock-loss event beside the loop's lock macro.
++module mar_bank_lock_flags
++  import mar_pkg::*;
++(
++  input  logic             clk,
++  input  logic             rst_n,
++  input  logic             test_enable,
++  input  logic             result_clk,     // loop result stage
++  input  logic             lock_up,
++  input  logic [3:0]       lock_count,
++  input  logic             issue,
++  input  logic             write_back,     // loop stage 6
++  input  logic             lock_enable,
++  input  logic             lock_write,
++  input  logic [5:0]       lock_address,
++  input  logic [3:0]       lock_write_data,
++  output logic [USERS-1:0] locked_users,
++  output logic             lock_lost
++);
++
++  // RESULT STAGE
++  // Only a step down from 8 or 9 ends below 8.
++  logic lock_fell;
++
++  always_ff @(posedge result_clk) begin
 +    lock_fell <= !lock_up && lock_count[3:1] == 3'b100;
-     result_error <= held_error;
-     result_symbol_i <= held_symbol_i;
-     result_symbol_q <= held_symbol_q;
-@@ -508,6 +513,39 @@
-     end
-   end
- 
-+  // LOCK STATUS
-+  // lock_lost is high in the cycle in which a loop write-back is on the lock
-+  // macro's pins, so LOCK_LOST and LOCKED change at the edge that writes the
-+  // macro. Each user's LOCKED bit takes bit 3 of every lock word written to
-+  // that user's row, by the loop or by a register write, behind a clock gate
-+  // of its own.
++  end
++
++  // WRITE-BACK
++  // lock_lost is high while the write-back is on the macro pins, so that
++  // LOCK_LOST and LOCKED change at the edge that writes the macro.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      lock_lost <= 1'b0;
 +    end else begin
-+      lock_lost <= !issue && stage_valid[6] && lock_fell;
++      lock_lost <= !issue && write_back && lock_fell;
 +    end
 +  end
 +
-+  for (genvar u = 0; u < USERS; u++) begin : g_locked
-+    logic locked_clk;
++  // LOCKED
++  for (genvar u = 0; u < USERS; u++) begin : g_user
++    logic user_clk;
 +
-+    mar_clock_gate u_locked_gate (
++    mar_clock_gate u_gate (
 +      .clk(clk),
 +      .enable(lock_enable && lock_write && lock_address == 6'(u)),
 +      .test_enable(test_enable),
-+      .gated_clk(locked_clk)
++      .gated_clk(user_clk)
 +    );
 +
-+    always_ff @(posedge locked_clk or negedge rst_n) begin
++    always_ff @(posedge user_clk or negedge rst_n) begin
 +      if (!rst_n) begin
 +        locked_users[u] <= 1'b0;
 +      end else begin
@@ -94,12 +100,111 @@ diff -ru a/rtl/mar_bank_loop.sv b/rtl/mar_bank_loop.sv
 +    end
 +  end
 +
-   // UPDATE BEATS
-   logic [3:0] step;
-   logic       track_write;
-diff -ru a/rtl/mar_bank_registers.sv b/rtl/mar_bank_registers.sv
++endmodule
+diff -ruN a/rtl/mar_bank_lock_status.sv b/rtl/mar_bank_lock_status.sv
+--- a/rtl/mar_bank_lock_status.sv
++++ b/rtl/mar_bank_lock_status.sv
+@@ -0,0 +1,51 @@
++// Lock-loss status bit and LOCKED read of the register block.
++module mar_bank_lock_status
++  import mar_pkg::*;
++(
++  input  logic             clk,
++  input  logic             rst_n,
++  input  logic             answer_clk,     // gated clock of the answer register
++  input  logic             decode,         // access in its decode cycle
++  input  logic             write,
++  input  logic [11:0]      address,
++  input  logic             clear,          // write data bit 4
++  input  logic             lock_lost,
++  input  logic [USERS-1:0] locked_users,
++  input  logic [31:0]      answer,
++  output logic [31:0]      answer_out
++);
++
++  localparam logic [11:0] STATUS_ADDRESS = 12'h002;
++  localparam logic [11:0] LOCKED_ADDRESS = 12'h00b;
++
++  logic status_access;
++  logic status_read;
++  logic locked_read;
++  logic lost;
++
++  assign status_access = decode && address == STATUS_ADDRESS;
++  assign status_read = status_access && !write;
++  assign locked_read = decode && !write && address == LOCKED_ADDRESS;
++
++  // A loss in the cycle of a clearing write is kept.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      lost <= 1'b0;
++    end else begin
++      lost <= (lost && !(status_access && write && clear)) || lock_lost;
++    end
++  end
++
++  // READ
++  // Both fields read zero in the rest of the register block, so they are
++  // held beside the answer, loaded with it, and joined after it. The answer's
++  // own read path is the slowest in the block and is left as it is.
++  logic [USERS-1:0] held;
++
++  always_ff @(posedge answer_clk) begin
++    held <= (locked_read ? locked_users : '0) | USERS'({status_read && lost, 4'd0});
++  end
++
++  assign answer_out = answer | 32'(held);
++
++endmodule
+diff -ruN a/rtl/mar_bank_loop.sv b/rtl/mar_bank_loop.sv
+--- a/rtl/mar_bank_loop.sv
++++ b/rtl/mar_bank_loop.sv
+@@ -40,6 +40,8 @@
+   output logic [5:0]                     lock_address,
+   output logic [3:0]                     lock_write_data,
+   input  logic [3:0]                     lock_read_data,
++  output logic [USERS-1:0]               locked_users,
++  output logic                           lock_lost,
+   output logic [PARTITIONS-1:0]          rate_valid,
+   output logic [63:0]                    rate_beat,
+   output logic [PARTITIONS-1:0]          command_valid,
+@@ -349,6 +351,24 @@
+     result_symbol_q <= held_symbol_q;
+   end
+ 
++  // LOCK STATUS
++  mar_bank_lock_flags u_lock_flags (
++    .clk(clk),
++    .rst_n(rst_n),
++    .test_enable(test_enable),
++    .result_clk(result_clk),
++    .lock_up(lock_up),
++    .lock_count(lock_count),
++    .issue(issue),
++    .write_back(stage_valid[6]),
++    .lock_enable(lock_enable),
++    .lock_write(lock_write),
++    .lock_address(lock_address),
++    .lock_write_data(lock_write_data),
++    .locked_users(locked_users),
++    .lock_lost(lock_lost)
++  );
++
+   // SYMBOL
+   assign symbol_valid = stage_valid[6];
+   assign symbol_word = {locked, 2'b00, stage_row[6], result_symbol_i, result_symbol_q};
+diff -ruN a/rtl/mar_bank_registers.sv b/rtl/mar_bank_registers.sv
 --- a/rtl/mar_bank_registers.sv
 +++ b/rtl/mar_bank_registers.sv
+@@ -11,7 +11,7 @@
+   input  logic [31:0]                 held_data,
+   output logic                        core_ack,
+   output logic                        core_busy,
+-  output logic [31:0]                 answer,
++  output logic [31:0]                 answer_out,
+   output logic                        run,
+   output logic [4:0]                  kp_carrier,
+   output logic [4:0]                  ki_carrier,
 @@ -27,6 +27,8 @@
    input  logic                        framing,
    input  logic                        symbol_dropped,
@@ -109,52 +214,31 @@ diff -ru a/rtl/mar_bank_registers.sv b/rtl/mar_bank_registers.sv
    output logic                        state_request,
    output logic                        state_write,
    output logic [4:0]                  state_user,
-@@ -102,7 +104,7 @@
-   logic [2:0] weight_set;
+@@ -334,10 +336,27 @@
+     .gated_clk(answer_clk)
+   );
  
-   assign global_user = address[7:3];
--  assign top_area = address < 12'h00b;
-+  assign top_area = address <= 12'h00b;
-   assign state_area = address[11:8] == 4'h1 && global_user < 5'(USERS) && address[2:0] <= 3'd2;
-   assign user_area = address[11:9] == 3'b001 && address[3:0] <= 4'd5;
-   assign weight_area = address[11:10] == 2'b10;
-@@ -210,11 +212,11 @@
- 
-   // STATUS AND DROP COUNT
-   // An event in the cycle of a clearing write is kept.
--  logic [3:0] status_events;
-+  logic [4:0] status_events;
-   logic       status_clear;
-   logic       dropped_clear;
- 
--  assign status_events = {symbol_dropped, framing, overrun, underrun};
-+  assign status_events = {lock_lost, symbol_dropped, framing, overrun, underrun};
-   assign status_clear = top_write && address[3:0] == 4'h2;
-   assign dropped_clear = top_write && address[3:0] == 4'ha;
- 
-@@ -223,7 +225,7 @@
-       status <= '0;
-       symbols_dropped <= '0;
-     end else begin
--      status <= (status & ~(status_clear ? data[3:0] : 4'd0)) | status_events;
-+      status <= (status & ~(status_clear ? data[4:0] : 5'd0)) | status_events;
-       if (dropped_clear) begin
-         symbols_dropped <= 16'(symbol_dropped);
-       end else if (symbol_dropped && symbols_dropped != 16'hffff) begin
-@@ -238,7 +240,7 @@
-     case (address[3:0])
-       4'h0: top_value = IDENTITY;
-       4'h1: top_value = {31'd0, run};
--      4'h2: top_value = {23'd0, running, 4'd0, status};
-+      4'h2: top_value = {23'd0, running, 3'd0, status};
-       4'h3: top_value = {3'd0, ki_code, 3'd0, kp_code, 3'd0, ki_carrier, 3'd0, kp_carrier};
-       4'h4: top_value = {16'd0, reference};
-       4'h5: top_value = {16'd0, lock_threshold};
-@@ -247,6 +249,7 @@
-       4'h8: top_value = {29'd0, weight_set};
-       4'h9: top_value = {23'd0, symbol_level};
-       4'ha: top_value = {16'd0, symbols_dropped};
-+      4'hb: top_value = 32'(locked_users);
-       default: top_value = '0;
-     endcase
++  logic [31:0] answer;
++
+   always_ff @(posedge answer_clk) begin
+     answer <= answer_next;
    end
+ 
++  // LOCK STATUS
++  mar_bank_lock_status u_lock_status (
++    .clk(clk),
++    .rst_n(rst_n),
++    .answer_clk(answer_clk),
++    .decode(access == DECODE),
++    .write(write),
++    .address(address),
++    .clear(data[4]),
++    .lock_lost(lock_lost),
++    .locked_users(locked_users),
++    .answer(answer),
++    .answer_out(answer_out)
++  );
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       access <= IDLE;

@@ -47,4 +47,82 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs $(ECO_SRC)/patched
 .PHONY: synth-eco
 synth-eco: $(ECO_DIR)/synth.v
 
+# PATCH
+# Both designs are dumped as connectivity, and scripts/eco_patch.py copies
+# the cones of the changed and new registers from the new netlist, reusing
+# every routed net of equal function.
+ECO_START ?= build/mar_bank/final.odb
+ECO_LIBERTY = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_ENV = $(call flow_env,bank) FLOW_CORNERS=slow
+
+$(ECO_DIR)/new.tsv: $(ECO_DIR)/synth.v scripts/eco_dump.tcl
+	$(ECO_ENV) ECO_NETLIST=$< ECO_DUMP=$@.tmp $(FLOW_OPENROAD) scripts/eco_dump.tcl > $(ECO_DIR)/new_dump.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/new_dump.log; exit 1; }
+	mv $@.tmp $@
+
+$(ECO_DIR)/old.tsv: $(ECO_START) scripts/eco_dump.tcl
+	mkdir -p $(@D)
+	$(ECO_ENV) ECO_DB=$< ECO_DUMP=$@.tmp $(FLOW_OPENROAD) scripts/eco_dump.tcl > $(ECO_DIR)/old_dump.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/old_dump.log; exit 1; }
+	mv $@.tmp $@
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/old.tsv $(ECO_DIR)/new.tsv scripts/eco_patch.py
+	python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --old $(ECO_DIR)/old.tsv --new $(ECO_DIR)/new.tsv \
+	  --tcl $@.tmp --summary $(ECO_DIR)/patch.json
+	mv $@.tmp $@
+
+# ECO STAGE
+# Restartable on its own from the release 1.1 top's final database.
+$(ECO_DIR)/eco.inputs: flow-always | $(ECO_START) $(ECO_DIR)/patch.tcl
+	$(call flow_inputs,$@,$(FLOW_PROJECT)/flow/lock_eco.tcl $(FLOW_PROJECT)/flow/libraries.tcl \
+	  $(FLOW_PROJECT)/flow/wire_rc.tcl $(FLOW_PROJECT)/flow/checks.tcl $(FLOW_PROJECT)/flow/routing.tcl \
+	  $(FLOW_PROJECT)/flow/extract.tcl $(FLOW_PROJECT)/constraints/mar_bank.sdc $(ECO_START) $(ECO_DIR)/patch.tcl \
+	  $(call FLOW_BLOCK_LEFS,bank) $(call FLOW_BLOCK_LIBS,bank,slow) $(call FLOW_BLOCK_LIBS,bank,fast),$(call flow_env,bank))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.inputs
+	$(call flow_env,bank) FLOW_IN=$(ECO_START) FLOW_OUT=$@.tmp FLOW_REPORTS=$(ECO_DIR)/reports \
+	  ECO_PATCH=$(ECO_DIR)/patch.tcl $(FLOW_OPENROAD) $(FLOW_PROJECT)/flow/lock_eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  || { grep -v ODB-0227 $(ECO_DIR)/eco.log | tail -30; rm -f $@.tmp; exit 1; }
+	@test -f $@.tmp || { echo "ECO: no database written"; tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	mv $@.tmp $@
+
+# FINAL FILES
+# The release 1.1 final stage, unchanged, on the ECO database.
+$(ECO_DIR)/final.inputs: flow-always | $(ECO_DIR)/eco.odb
+	$(call flow_inputs,$@,$(FLOW_PROJECT)/flow/final.tcl $(FLOW_PROJECT)/flow/extract.tcl $(FLOW_PROJECT)/flow/libraries.tcl \
+	  $(FLOW_PROJECT)/flow/checks.tcl $(FLOW_PROJECT)/constraints/mar_bank.sdc $(ECO_DIR)/eco.odb,$(call flow_env,bank))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.inputs
+	$(call flow_env,bank) FLOW_IN=$(ECO_DIR)/eco.odb FLOW_OUT=$@.tmp FLOW_REPORTS=$(ECO_DIR)/reports \
+	  $(FLOW_OPENROAD) $(FLOW_PROJECT)/flow/final.tcl > $(ECO_DIR)/final.log 2>&1 \
+	  || { grep -v ODB-0227 $(ECO_DIR)/final.log | tail -30; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
+$(foreach corner,slow typ fast,$(ECO_DIR)/final_$(corner).spef): $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/klayout.lyt: $(FLOW_PLATFORM)/sg13g2.lyt
+	mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(call backend_lefs,bank) --reference-dir $(@D) \
+	  --map-files $(FLOW_PLATFORM)/sg13g2.map
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/klayout.lyt build/mar_despreader/final.gds
+	GDS_ALLOW_EMPTY='$(BACKEND_GDS_EMPTY)' klayout -zz -rd design_name=mar_bank \
+	  -rd in_def=$(FLOW_PROJECT)/$(ECO_DIR)/final.def \
+	  -rd in_files="$(foreach file,$(call backend_gds_in,bank),$(abspath $(file)))" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(FLOW_PROJECT)/$(ECO_DIR)/final.tmp.gds \
+	  -rd tech_file=$(FLOW_PROJECT)/$(ECO_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/gds.log; rm -f $(ECO_DIR)/final.tmp.gds; exit 1; }
+	@if grep -v "No mapping for purpose 'BLOCKAGE'" $(ECO_DIR)/gds.log | grep -q "^Warning\|ERROR"; then \
+	  grep -v "No mapping for purpose 'BLOCKAGE'" $(ECO_DIR)/gds.log | grep "^Warning\|ERROR" | head; \
+	  rm -f $(ECO_DIR)/final.tmp.gds; exit 1; fi
+	mv $(ECO_DIR)/final.tmp.gds $@
+
+.PHONY: patch-eco eco-eco final-eco
+patch-eco: $(ECO_DIR)/patch.tcl
+eco-eco: $(ECO_DIR)/eco.odb
+final-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+
 .DEFAULT_GOAL := $(ECO_SAVED_GOAL)

@@ -15,6 +15,37 @@ synth = "build/mar_bank_eco/synth.v"
 odb = "build/mar_bank_eco/final.odb"
 gds = "build/mar_bank_eco/final.gds"
 
+# FROZEN LAYOUT
+# The ECO starts from the release 1.1 top's final database, which make
+# rebuilds unchanged. Its ports, outline, placement and clock tree stay as
+# they were, except for the cells that the patch adds: the lock flags and
+# their clock gates, the copied gates of the read and enable logic, and the
+# ECO's own fanout and hold buffers (all named after the patch), which join
+# the clock tree as new sinks. The three clock gates that the 1.1 flow
+# cloned under a name with the hierarchy divider are renamed by the ECO so
+# that their extracted wires can be read, and so leave the start's names.
+[frozen]
+start = "build/mar_bank/final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_loop/u_lock_flags/*", "u_registers/u_lock_status/*", "eco_lock_*", "clone_1_u_loop*"]
+reason = "cells added by the lock status patch and its repair, and the three renamed clock gate clones"
+
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "cells_moved"
+
+[[goal]]
+figure = "nets_rerouted"
+
 # MODES
 [[mode]]
 name = "func"
