@@ -771,9 +771,19 @@ build from one checkout. The behaviour stated here for release 1.2 is that
 of the ECO netlist, which the sign-off command proves equal to the patched
 RTL synthesized with the top's settings.
 
-The patch adds, in the loop, 16 ``LOCKED`` flops, each behind a clock gate
-enabled by a lock word write to its row, one flop at the result stage and
-one that marks the write-back of a loss, and in the register block the
-``LOCK_LOST`` status flop and the read of 0x00B. Every new flop is a scan
-flop on the top's core chain that passes nearest.
+The change sits in two modules of its own, so that synthesis leaves the
+logic around them as it was and the engineering change can reuse it:
+
+- ``mar_bank_lock_flags`` in the loop holds the 16 ``LOCKED`` flops, each
+  behind a clock gate enabled by a lock word write to its row, the flop at
+  the result stage that notes a failed test at L of 8 or 9, and the flop that
+  marks the write-back of such a dump.
+- ``mar_bank_lock_status`` in the register block holds ``LOCK_LOST`` and 16
+  flops that take the lock part of a read (``LOCKED``, or bit 4 of
+  ``STATUS``) at the edge that loads the answer register, from the answer's
+  own gated clock. Their bits are ORed onto the answer on its way to the
+  register port, where both fields read zero in release 1.1. The answer's
+  read multiplexer, the slowest path of the register block, is not touched.
+
+Every new flop is a scan flop on the top's core chain that passes nearest.
 

@@ -22,93 +22,6 @@ proc report_stage {file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
-# Extraction in a session of its own, since it drops the router's patches
-# from the database that it reads. Every net with wires must come back
-# annotated.
-proc extracted_timing {db spef_stem report} {
-  set ::env(FLOW_EXTRACT_DB) $db
-  set ::env(FLOW_SPEF_STEM) $spef_stem
-  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $::env(PROJECT_DIR)/flow/extract.tcl \
-    > $spef_stem.extract.log 2>@1
-  unset ::env(FLOW_EXTRACT_DB)
-  read_spef -corner slow ${spef_stem}_slow.spef
-  read_spef -corner fast ${spef_stem}_fast.spef
-  report_parasitic_annotation -report_unannotated > $report.annotation
-  set unannotated 0
-  set section ""
-  set file [open $report.annotation]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
-      continue
-    }
-    if {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
-      # an output left open (macro outputs, the tree's dummy loads) has no wire
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] != 1} {
-        error "annotation report names $name, which is not one pin"
-      }
-      set net [sta::sta_to_db_pin $pin]
-      if {$net ne "NULL" && [$net getNet] ne "NULL" && [llength [[$net getNet] getITerms]] > 1} {
-        incr unannotated
-        puts "unannotated: $line"
-      }
-    }
-  }
-  close $file
-  if {$unannotated} {
-    error "$unannotated drivers without parasitics after reading $spef_stem, see $report.annotation"
-  }
-  report_stage $report
-}
-
-# NAMES WITH THE HIERARCHY DIVIDER
-# The flow's clock gate cloning named three gates and their nets after the
-# hierarchical name of the original (clone_1_u_loop/...). The SPEF reader
-# takes the divider in those names as hierarchy and leaves the nets
-# unannotated, so the divider is replaced here.
-set renamed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match clone_* $name] && [string first / $name] >= 0} {
-    $inst rename [string map {/ _} $name]
-    lappend renamed $name
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[string match clonenet_* $name] && [string first / $name] >= 0} {
-    $net rename [string map {/ _} $name]
-    lappend renamed $name
-  }
-}
-puts "ECO: renamed [llength $renamed] instances and nets: $renamed"
-write_db $work/eco_start.odb
-extracted_timing $work/eco_start.odb $work/eco_start $stem.before.rpt
-
-# START STATE
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-remove_fillers
-global_route -start_incremental
-
-# PATCH
-# scripts/eco_patch.py gives the cells to add with their estimated places,
-# their connections and the rewired inputs. New flops are taken as their
-# scan twins.
-set added {}
-set touched {}
-set clock_requests {}
-
-proc find_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    error "ECO patch names net $name, which does not exist"
-  }
-  return $net
-}
-
 # The database keeps the netlist's hierarchy, and the timer finds an
 # instance of a hierarchical name only inside its module instances, so a
 # new cell goes into the module instance that its name gives, made where
@@ -134,6 +47,59 @@ proc eco_module {path} {
     set module [$child getMaster]
   }
   return $module
+}
+
+source $::env(PROJECT_DIR)/flow/lock_eco_annotation.tcl
+
+# NAMES WITH THE HIERARCHY DIVIDER
+# The flow's clock gate cloning named three gates and their nets after the
+# hierarchical name of the original (clone_1_u_loop/...), but left them in
+# the top module. The SPEF reader looks such a name up through the module
+# instances and leaves the nets unannotated. The gates keep their names and
+# go into module instances of that path, and their nets lose the divider.
+set moved_clones {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clone_* $name] && [string first / $name] >= 0} {
+    [eco_module [file dirname $name]] addInst $inst
+    lappend moved_clones $name
+  }
+}
+set renamed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match clonenet_* $name] && [string first / $name] >= 0} {
+    $net rename [string map {/ _} $name]
+    lappend renamed $name
+  }
+}
+puts "ECO: [llength $moved_clones] gates into module instances of their names: $moved_clones"
+puts "ECO: [llength $renamed] nets renamed: $renamed"
+write_db $work/eco_start.odb
+extracted_timing $work/eco_start.odb $work/eco_start $stem.before.rpt
+
+# START STATE
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+
+# PATCH
+# scripts/eco_patch.py gives the cells to add with their estimated places,
+# their connections and the rewired inputs. New flops are taken as their
+# scan twins.
+set added {}
+set touched {}
+set clock_requests {}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO patch names net $name, which does not exist"
+  }
+  return $net
 }
 
 proc eco_cell {name master x y} {
@@ -247,7 +213,24 @@ puts "ECO: [llength $removed] cells swept: $removed"
 
 # PLACEMENT
 # New cells go to free sites near their estimated places, every start cell
-# locked.
+# locked. A new clock gate first joins the flops that it drives, so that its
+# gated net stays short.
+foreach inst $added {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set points {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [[$iterm getInst] getLocation]
+    }
+  }
+  if {[llength $points]} {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    $inst setLocation $x $y
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
@@ -597,7 +580,7 @@ puts $summary "cells removed $gone (swept [llength $removed])"
 puts $summary "cells resized $resized"
 puts $summary "cells moved $moved"
 puts $summary "nets rerouted $rerouted"
-puts $summary "renamed [llength $renamed]"
+puts $summary "nets renamed [llength $renamed]"
 close $summary
 puts "ECO: [read [open $stem.summary.txt]]"
 

@@ -74,7 +74,8 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/old.tsv $(ECO_DIR)/new.tsv scripts/eco_patch.py
 # ECO STAGE
 # Restartable on its own from the release 1.1 top's final database.
 $(ECO_DIR)/eco.inputs: flow-always | $(ECO_START) $(ECO_DIR)/patch.tcl
-	$(call flow_inputs,$@,$(FLOW_PROJECT)/flow/lock_eco.tcl $(FLOW_PROJECT)/flow/libraries.tcl \
+	$(call flow_inputs,$@,$(FLOW_PROJECT)/flow/lock_eco.tcl $(FLOW_PROJECT)/flow/lock_eco_annotation.tcl \
+	  $(FLOW_PROJECT)/flow/libraries.tcl \
 	  $(FLOW_PROJECT)/flow/wire_rc.tcl $(FLOW_PROJECT)/flow/checks.tcl $(FLOW_PROJECT)/flow/routing.tcl \
 	  $(FLOW_PROJECT)/flow/extract.tcl $(FLOW_PROJECT)/constraints/mar_bank.sdc $(ECO_START) $(ECO_DIR)/patch.tcl \
 	  $(call FLOW_BLOCK_LEFS,bank) $(call FLOW_BLOCK_LIBS,bank,slow) $(call FLOW_BLOCK_LIBS,bank,fast),$(call flow_env,bank))
@@ -124,5 +125,18 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/klayout.lyt build/mar_desp
 patch-eco: $(ECO_DIR)/patch.tcl
 eco-eco: $(ECO_DIR)/eco.odb
 final-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+
+# ANNOTATION CHECK, BAD INPUT
+# The release 1.1 top with its flow SPEF leaves the three cloned clock gates
+# of u_loop unannotated, so the ECO stage's check must stop on it.
+.PHONY: eco-annotation-bad
+eco-annotation-bad:
+	@mkdir -p $(ECO_DIR)/annotation_bad
+	@$(call flow_env,bank) ECO_START=$(ECO_START) ECO_REPORT=$(ECO_DIR)/annotation_bad/annotation.rpt \
+	  $(FLOW_OPENROAD) tests/cases/eco_annotation_release11.tcl > $(ECO_DIR)/annotation_bad/check.log 2>&1; \
+	  status=$$?; grep "pins without parasitics" $(ECO_DIR)/annotation_bad/check.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "pins without parasitics" $(ECO_DIR)/annotation_bad/check.log; then \
+	    echo "FAIL: the annotation check passed the release 1.1 SPEF"; exit 1; fi; \
+	  echo "eco-annotation-bad: the check stopped on the release 1.1 SPEF, as it must"
 
 .DEFAULT_GOAL := $(ECO_SAVED_GOAL)

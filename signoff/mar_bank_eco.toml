@@ -21,14 +21,12 @@ gds = "build/mar_bank_eco/final.gds"
 # they were, except for the cells that the patch adds: the lock flags and
 # their clock gates, the copied gates of the read and enable logic, and the
 # ECO's own fanout and hold buffers (all named after the patch), which join
-# the clock tree as new sinks. The three clock gates that the 1.1 flow
-# cloned under a name with the hierarchy divider are renamed by the ECO so
-# that their extracted wires can be read, and so leave the start's names.
+# the clock tree as new sinks.
 [frozen]
 start = "build/mar_bank/final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_loop/u_lock_flags/*", "u_registers/u_lock_status/*", "eco_lock_*", "clone_1_u_loop*"]
-reason = "cells added by the lock status patch and its repair, and the three renamed clock gate clones"
+except = ["u_loop/u_lock_flags/*", "u_registers/u_lock_status/*"]
+reason = "flops and clock gates added by the lock status patch, new sinks of the clock tree"
 
 [[goal]]
 figure = "cells_added"
@@ -144,8 +142,8 @@ reason = "register write held in reg_clk while the request is pending, taken in 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.answer"]
-reason = "read answer held in clk until the synchronised acknowledge takes it into reg_clk"
+from = ["u_registers.answer", "u_registers.u_lock_status.held"]
+reason = "read answer and its lock status part, loaded together and held in clk until the synchronised acknowledge takes their OR into reg_clk"
 
 # Each reset is asserted asynchronously and released through a two-stage
 # synchroniser in its own domain; with test_mode = 1 it is driven straight
