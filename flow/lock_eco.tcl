@@ -242,6 +242,36 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# The legalizer spreads the new cells, so each new gate is then moved to its
+# flops' legal places and legalized again with everything else held.
+set gates {}
+foreach inst $added {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set points {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [[$iterm getInst] getLocation]
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  $inst setLocation $x $y
+  lappend gates $inst
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $gates $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # CLOCKS
@@ -298,10 +328,61 @@ foreach net [$block getNets] {
   dict lappend leaves $root [list $net $x $y $loads]
 }
 
+# Leaves of one root differ in insertion by up to a nanosecond (the port
+# registers are balanced to the partitions), so a new clock pin takes the
+# leaf nearest in place whose arrival is nearest that of the registers that
+# feed the new cell's data, at 0.1 ns for every 20 um.
+proc leaf_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      return [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]
+    }
+  }
+  return ""
+}
+
+proc feeding_arrival {inst added} {
+  set seen {}
+  set arrivals {}
+  set frontier [list $inst]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE RESET_B}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+          continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {[dict exists $seen [$driver getName]]} {
+          continue
+        }
+        dict set seen [$driver getName] 1
+        if {[lsearch -exact $added $driver] >= 0} {
+          lappend next $driver
+        } elseif {[string match sg13g2_sdf* [[$driver getMaster] getName]]} {
+          lappend arrivals [get_property [get_pins "[$driver getName]/CLK"] arrival_max_rise]
+        } elseif {![[$driver getMaster] isBlock]} {
+          lappend next $driver
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 set clock_loads {}
 foreach request $clock_requests {
   lassign $request name pin kind source
   set inst [$block findInst $name]
+  set target [feeding_arrival $inst $added]
   lassign [$inst getLocation] x y
   set key [list $kind $source]
   if {$kind eq "gate" && ![dict exists $leaves $key]} {
@@ -322,6 +403,9 @@ foreach request $clock_requests {
     lassign $option net nx ny loads
     set extra [expr {[dict exists $clock_loads [$net getName]] ? [dict get $clock_loads [$net getName]] : 0}]
     set cost [expr {hypot($nx - $x, $ny - $y) / $dbu + (($loads + $extra) >= 8 ? 1e6 : 0)}]
+    if {$target ne ""} {
+      set cost [expr {$cost + 200.0 * abs([leaf_arrival $net] - $target)}]
+    }
     if {$best_cost eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
@@ -330,7 +414,8 @@ foreach request $clock_requests {
   [$inst findITerm $pin] connect $best
   dict incr clock_loads [$best getName]
   dict set touched [$best getName] 1
-  puts [format "ECO: %s/%s on %s, %.1f um from its driver" $name $pin [$best getName] [expr {fmod($best_cost, 1e6)}]]
+  puts [format "ECO: %s/%s on %s (arrival %s, feeding registers %s), cost %.1f" $name $pin [$best getName] \
+    [leaf_arrival $best] $target [expr {fmod($best_cost, 1e6)}]]
 }
 
 # SCAN
@@ -547,6 +632,7 @@ foreach inst [$block getInsts] {
 }
 
 # SUMMARY
+set cells [open $stem.cells.txt w]
 set now_names {}
 set resized 0
 set moved 0
@@ -559,6 +645,7 @@ foreach inst [$block getInsts] {
   dict set now_names $name 1
   if {![dict exists $before $name]} {
     incr new_cells
+    puts $cells "added\t$name\t[[$inst getMaster] getName]"
     continue
   }
   lassign [dict get $before $name] master location orient
@@ -572,8 +659,10 @@ set gone 0
 dict for {name state} $before {
   if {![string match sg13g2_fill_* [lindex $state 0]] && ![dict exists $now_names $name]} {
     incr gone
+    puts $cells "removed\t$name\t[lindex $state 0]"
   }
 }
+close $cells
 set summary [open $stem.summary.txt w]
 puts $summary "cells added $new_cells (patch [llength $added])"
 puts $summary "cells removed $gone (swept [llength $removed])"

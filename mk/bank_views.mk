@@ -1,14 +1,15 @@
 BANK_VIEWS_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 # PATHS AND TOOLS
-# BANK_VIEWS_SOURCE holds mar_bank/final.odb, final.v and final_CORNER.spef,
-# and BANK_PARTITION_VIEWS the partition's views as the top's sign-off reads
-# them (signoff/mar_bank.toml, [[macro]] mar_despreader). Both may name a
-# saved run, for example /var/cache/mar/r17.
+# The views are written from the top that is handed off (BANK_TOP,
+# mk/levels.mk, holding final.odb, final.v and final_CORNER.spef) and kept
+# beside it. BANK_PARTITION_VIEWS holds the partition's views as the top's
+# sign-off reads them (signoff/mar_bank_eco.toml, [[macro]] mar_despreader).
+# Both may name a saved run, for example /var/cache/mar/r17/mar_bank and
+# /var/cache/mar/r17/mar_despreader/views.
 BANK_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BANK_VIEWS_SOURCE ?= build
-BANK_PARTITION_VIEWS ?= $(BANK_VIEWS_SOURCE)/mar_despreader/views
-BANK_VIEWS_OUT ?= build/mar_bank/views
+BANK_PARTITION_VIEWS ?= build/mar_despreader/views
+BANK_VIEWS_OUT ?= $(BANK_TOP)/views
 BANK_CHECK_OUT ?= build/bank_check
 BANK_THREADS ?= 4
 BANK_CORNERS := slow typ fast
@@ -29,16 +30,16 @@ define bank_sources
 endef
 
 # ABSTRACT
-BANK_LEF_INPUTS = $(BANK_VIEWS_SOURCE)/mar_bank/final.odb $(BANK_PARTITION_VIEWS)/mar_despreader.lef \
+BANK_LEF_INPUTS = $(BANK_TOP)/final.odb $(BANK_PARTITION_VIEWS)/mar_despreader.lef \
   $(BANK_PROJECT)/flow/bank_views.tcl $(BANK_PROJECT)/flow/libraries.tcl $(BANK_PROJECT)/scripts/lef_antenna.tcl
 
 $(BANK_VIEWS_OUT)/lef.inputs: flow-always
 	$(call bank_sources,$(BANK_LEF_INPUTS),the bank's abstract)
-	$(call flow_inputs,$@,$(BANK_LEF_INPUTS),$(BANK_VIEWS_SOURCE) $(BANK_PARTITION_VIEWS))
+	$(call flow_inputs,$@,$(BANK_LEF_INPUTS),$(BANK_TOP) $(BANK_PARTITION_VIEWS))
 
 $(BANK_VIEWS_OUT)/mar_bank.lef: $(BANK_VIEWS_OUT)/lef.inputs
 	$(call flow_env,bank) FLOW_VIEWS=$(BANK_PARTITION_VIEWS) FLOW_CORNERS=slow \
-	  FLOW_IN=$(BANK_VIEWS_SOURCE)/mar_bank/final.odb BANK_VIEWS_OUT=$(BANK_VIEWS_OUT) BANK_VIEWS_LEF=1 \
+	  FLOW_IN=$(BANK_TOP)/final.odb BANK_VIEWS_OUT=$(BANK_VIEWS_OUT) BANK_VIEWS_LEF=1 \
 	  /usr/bin/time -f "bank views: abstract took %e s, %M kB at most" $(BANK_OPENROAD) $(BANK_PROJECT)/flow/bank_views.tcl \
 	  > $(BANK_VIEWS_OUT)/lef.log 2>&1 || { grep -v ODB-0227 $(BANK_VIEWS_OUT)/lef.log | tail -20; exit 1; }
 	@grep -v ODB-0227 $(BANK_VIEWS_OUT)/lef.log | tail -2
@@ -49,18 +50,18 @@ $(BANK_VIEWS_OUT)/mar_bank.lef: $(BANK_VIEWS_OUT)/lef.inputs
 # clocks beside the view (STEM_clocks_CORNER.txt).
 # $(1) corner, $(2) mode
 define bank_view
-BANK_VIEW_INPUTS_$(1)_$(2) = $(BANK_VIEWS_SOURCE)/mar_bank/final.v $(BANK_VIEWS_SOURCE)/mar_bank/final_$(1).spef \
+BANK_VIEW_INPUTS_$(1)_$(2) = $(BANK_TOP)/final.v $(BANK_TOP)/final_$(1).spef \
   $(BANK_PARTITION_VIEWS)/mar_despreader_$(1).lib $(BANK_PARTITION_VIEWS)/mar_despreader.lef \
   $(BANK_PROJECT)/flow/bank_views.tcl $(BANK_PROJECT)/flow/libraries.tcl $(BANK_PROJECT)/flow/checks.tcl \
   $(BANK_PROJECT)/constraints/mar_bank.sdc /opt/signoff/sdc.tcl
 
 $(BANK_VIEWS_OUT)/views_$(1)_$(2).inputs: flow-always
 	$$(call bank_sources,$$(BANK_VIEW_INPUTS_$(1)_$(2)),the bank's $(1) $(2) view)
-	$$(call flow_inputs,$$@,$$(BANK_VIEW_INPUTS_$(1)_$(2)),$(1) $(2) $(BANK_VIEWS_SOURCE) $(BANK_PARTITION_VIEWS))
+	$$(call flow_inputs,$$@,$$(BANK_VIEW_INPUTS_$(1)_$(2)),$(1) $(2) $(BANK_TOP) $(BANK_PARTITION_VIEWS))
 
 $(BANK_VIEWS_OUT)/$(call bank_stem,$(2))_$(1).lib: $(BANK_VIEWS_OUT)/views_$(1)_$(2).inputs
 	$(call flow_env,bank) FLOW_VIEWS=$(BANK_PARTITION_VIEWS) FLOW_CORNERS=$(1) SIGNOFF_MODE=$(2) \
-	  BANK_VIEWS_NETLIST=$(BANK_VIEWS_SOURCE)/mar_bank/final.v BANK_VIEWS_SPEF=$(BANK_VIEWS_SOURCE)/mar_bank/final_$(1).spef \
+	  BANK_VIEWS_NETLIST=$(BANK_TOP)/final.v BANK_VIEWS_SPEF=$(BANK_TOP)/final_$(1).spef \
 	  BANK_VIEWS_OUT=$(BANK_VIEWS_OUT) \
 	  /usr/bin/time -f "bank views: $(1) $(2) took %e s, %M kB at most" $(BANK_OPENROAD) $(BANK_PROJECT)/flow/bank_views.tcl \
 	  > $(BANK_VIEWS_OUT)/views_$(1)_$(2).log 2>&1 || { grep -v ODB-0227 $(BANK_VIEWS_OUT)/views_$(1)_$(2).log | tail -20; exit 1; }
@@ -86,12 +87,12 @@ bank-views: $(BANK_VIEW_FILES)
 # $(1) output folder, $(2) run
 define bank_signoff_run
 $(1)/$(2).csv: flat-always
-	$$(call bank_sources,$(BANK_VIEWS_SOURCE)/mar_bank/final.v $(BANK_VIEWS_SOURCE)/mar_bank/final_$(call bank_corner,$(2)).spef \
+	$$(call bank_sources,$(BANK_TOP)/final.v $(BANK_TOP)/final_$(call bank_corner,$(2)).spef \
 	  $(BANK_PARTITION_VIEWS)/mar_despreader_$(call bank_corner,$(2)).lib,the sign-off timing of $(2))
 	@mkdir -p $(1)
 	@cd $(BANK_PROJECT) && PLATFORM_DIR=$(FLOW_PLATFORM) BANK_CORNER=$(call bank_corner,$(2)) SIGNOFF_MODE=$(call bank_mode,$(2)) \
 	  BANK_CHECK_DESIGN=mar_bank BANK_SRAMS="$(bank_MACROS)" BANK_SRAM_DIR=$(FLOW_SRAM) BANK_PARTITION_VIEWS=$(BANK_PARTITION_VIEWS) \
-	  BANK_TOP_NETLIST=$(BANK_VIEWS_SOURCE)/mar_bank/final.v BANK_TOP_SPEF=$(BANK_VIEWS_SOURCE)/mar_bank/final_$(call bank_corner,$(2)).spef \
+	  BANK_TOP_NETLIST=$(BANK_TOP)/final.v BANK_TOP_SPEF=$(BANK_TOP)/final_$(call bank_corner,$(2)).spef \
 	  BANK_SDC=constraints/mar_bank.sdc BANK_CHECK_CSV=$$@.part \
 	  /usr/bin/time -f "bank wrapper check: sign-off $(2) took %e s, %M kB at most" $(BANK_STA) scripts/bank_wrapper_check.tcl \
 	  > $(1)/$(2).log 2>&1 || { grep -m5 '^Error' $(1)/$(2).log; echo "FAIL: sta stopped on the sign-off timing of $(2)"; exit 1; }

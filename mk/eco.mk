@@ -27,13 +27,13 @@ $(ECO_SRC)/patched: $(ECO_DIR)/src.inputs
 # SYNTHESIS
 # The patched RTL goes through the top's own synthesis settings
 # (flow/mar_bank.mk, flow/synthesis.mk) with the same partition views.
-ECO_SYNTH_INPUTS = $(ECO_PATCHES) $(ECO_SOURCES) $(FLOW_PROJECT)/flow/mar_bank.mk \
+ECO_SYNTH_INPUTS = eco/rtl.patch $(sort $(wildcard rtl/*.sv)) $(FLOW_PROJECT)/flow/mar_bank.mk \
   $(FLOW_PROJECT)/flow/synthesis.mk $(FLOW_PROJECT)/constraints/mar_bank.sdc $(call FLOW_BLOCK_LIBS,bank,slow)
 
 $(ECO_DIR)/synth.inputs: flow-always | $(call FLOW_BLOCK_LIBS,bank,slow) $(call FLOW_BLOCK_LEFS,bank)
 	$(call flow_inputs,$@,$(ECO_SYNTH_INPUTS),eco)
 
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs $(ECO_SRC)/patched
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs | $(ECO_SRC)/patched
 	rm -rf $(ECO_DIR)/orfs
 	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_PROJECT)/flow/mar_bank.mk \
 	  PROJECT_DIR=$(FLOW_PROJECT) RTL_DIR=$(FLOW_PROJECT)/$(ECO_SRC)/rtl SRAM_DIR=$(FLOW_SRAM) \

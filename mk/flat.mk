@@ -9,16 +9,18 @@ FLAT_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_
 FLAT_INSTANCES := u_desp_nw u_desp_sw u_desp_ne u_desp_se
 
 # INPUTS
-# CORNER in a SPEF path is replaced by slow or fast. An empty top SPEF times
-# the top's wires without parasitics, for development runs only.
-FLAT_TOP_NETLIST ?= build/mar_bank/final.v
-FLAT_TOP_SPEF ?= build/mar_bank/final_CORNER.spef
+# The top is the one handed off (BANK_TOP, mk/levels.mk). CORNER in a SPEF
+# path is replaced by slow or fast. An empty top SPEF times the top's wires
+# without parasitics, for development runs only.
+FLAT_TOP_NETLIST ?= $(BANK_TOP)/final.v
+FLAT_TOP_SPEF ?= $(BANK_TOP)/final_CORNER.spef
 FLAT_PARTITION_NETLIST ?= build/mar_despreader/final.v
 FLAT_PARTITION_SPEF ?= build/mar_despreader/final_CORNER.spef
 FLAT_SDC ?= constraints/mar_bank.sdc
 FLAT_SDC_OVERLAY ?=
 FLAT_RUNS ?= slow_func slow_shift fast_func fast_shift
 FLAT_LABEL ?=
+FLAT_OUT ?= build/flat
 
 # One sta session for each corner and mode, so that no other corner is loaded.
 # Setup is timed at the slow corner only, hold at both.
@@ -65,13 +67,13 @@ endef
 .PHONY: flat-timing flat-timing-dev flat-timing-bad
 
 # SIGN-OFF INPUTS
-$(eval $(call flat_target,flat-timing,build/flat,$(FLAT_RUNS),$(FLAT_LABEL),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_PARTITION_NETLIST),$(FLAT_PARTITION_SPEF),$(FLAT_SDC_OVERLAY)))
+$(eval $(call flat_target,flat-timing,$(FLAT_OUT),$(FLAT_RUNS),$(FLAT_LABEL),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_PARTITION_NETLIST),$(FLAT_PARTITION_SPEF),$(FLAT_SDC_OVERLAY)))
 
 # DEVELOPMENT INPUTS
 # The top's netlist comes from its placed database, with parasitics
 # estimated from placement and no clock tree, and the partition's from its
 # nominal SPEF. Its slacks say nothing about sign-off.
-FLAT_DEV := build/flat/dev
+FLAT_DEV := $(FLAT_OUT)/dev
 FLAT_DEV_LABEL := Development run: top netlist and estimated parasitics from build/mar_bank/placed.odb (no clock tree), partition with its nominal SPEF.
 
 $(FLAT_DEV)/mar_bank.v: flat-always
@@ -94,7 +96,7 @@ $(eval $(call flat_target,flat-timing-dev,$(FLAT_DEV),$(FLAT_RUNS),$(FLAT_DEV_LA
 # The sign-off inputs at the slow corner in func, with 1 ns more setup
 # uncertainty, must fail on a negative setup slack. A copy of that report
 # with one section removed and a foreign line added must fail on both.
-FLAT_BAD := build/flat/bad
+FLAT_BAD := $(FLAT_OUT)/bad
 
 $(foreach run,slow_func,$(eval $(call flat_run,$(FLAT_BAD),$(run),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_PARTITION_NETLIST),$(FLAT_PARTITION_SPEF),tests/cases/flat_tight_clock.sdc)))
 
@@ -123,7 +125,7 @@ flat-timing-bad: $(FLAT_BAD)/slow_func.rpt
 # the mean clock arrival of each copy's own registers, beside the slack that
 # the partition alone has at its SDC. One sta session for each level, mode
 # and corner.
-SHARES := build/flat_shares
+SHARES ?= build/flat_shares
 SHARES_SDC ?= constraints/mar_despreader.sdc
 
 .PHONY: port-shares port-shares-bad
@@ -214,9 +216,8 @@ endef
 # paths from the chip's own ports 0.07 to 0.08 ns earlier than sign-off does
 # at the slow corner.
 # The arrival procs of sdc.tcl are read after the set, because port_shares.tcl
-# still reports each copy's mean, and the timing is updated after each read
-# so that the partitions' SPEF is not counted twice. rst_n's min is measured
-# as well, because the views check its removal in func.
+# still reports each copy's mean. rst_n's min is measured as well, because
+# the views check its removal in func.
 ABSTRACT_ARRIVAL_PROCS := /opt/signoff/sdc.tcl
 
 # $(1) output folder, $(2) run
@@ -229,7 +230,7 @@ $(1)/flat/$(2).csv: $(1)/views/$(2).csv
 	@echo "port shares: flat $(2) on $(1)/views/$(2).sdc, log in $(1)/flat/$(2).log"
 	@cd $(FLAT_PROJECT) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLAT_SRAM=$(FLAT_SRAM) \
 	  FLAT_MACROS="$(FLAT_MACROS)" FLAT_INSTANCES="$(FLAT_INSTANCES)" \
-	  FLAT_CORNER=$(call flat_corner,$(2)) SIGNOFF_MODE=$(call flat_mode,$(2)) SHARES_LEVEL=flat SHARES_RESET_HOLD=1 SHARES_SDC_UPDATE=1 \
+	  FLAT_CORNER=$(call flat_corner,$(2)) SIGNOFF_MODE=$(call flat_mode,$(2)) SHARES_LEVEL=flat SHARES_RESET_HOLD=1 \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_at,$(FLAT_TOP_SPEF),$(2)) \
 	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(call flat_at,$(FLAT_PARTITION_SPEF),$(2)) \
 	  FLAT_SDC=$(1)/views/$(2).sdc FLAT_SDC_OVERLAY=$(ABSTRACT_ARRIVAL_PROCS) SHARES_CSV=$$@ \

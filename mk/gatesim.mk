@@ -2,7 +2,7 @@ GATESIM_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 # PATHS AND TOOLS
 GATESIM_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-GATESIM_BUILD := $(GATESIM_PROJECT)/build/gatesim
+GATESIM_BUILD ?= $(GATESIM_PROJECT)/build/gatesim
 GATESIM_THREADS ?= 4
 GATESIM_COMMA := ,
 GATESIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -12,13 +12,17 @@ GATESIM_MACROS := $(GATESIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(GATESIM_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $(GATESIM_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
-# Final netlists by default. Until the top is routed, a stand-in written
+# Final netlists by default, the top's from the top that is handed off
+# (BANK_TOP, mk/levels.mk). Until the top is routed, a stand-in written
 # from its placed database can be given (make gatesim-bank-placed, then
-# GATESIM_BANK=build/gatesim/bank_placed.v).
+# GATESIM_BANK=build/gatesim/bank_placed.v). Benches that compile the top's
+# RTL take it from that top's sources.
 GATESIM_DESPREADER ?= $(GATESIM_PROJECT)/build/mar_despreader/final.v
-GATESIM_BANK ?= $(GATESIM_PROJECT)/build/mar_bank/final.v
+GATESIM_BANK ?= $(BANK_TOP)/final.v
 GATESIM_DESPREADER_FILE = $(abspath $(GATESIM_DESPREADER))
 GATESIM_BANK_FILE = $(abspath $(GATESIM_BANK))
+GATESIM_SOURCES ?= $(BANK_TOP_SOURCES)
+GATESIM_PACKAGE = $(abspath $(GATESIM_SOURCES))/rtl/mar_pkg.sv
 
 GATESIM_ICARUS = iverilog -g2012 -DFUNCTIONAL
 GATESIM_VERILATOR = verilator --binary --timing --assert -DFUNCTIONAL --timescale 1ns/1ps \
@@ -132,6 +136,7 @@ scan-shift-bank: $(GATESIM_BUILD)/cells_kit.v $(GATESIM_BUILD)/cells_nba.v
 	$(call gatesim_run,$(call gatesim_trace,$(GATESIM_SCAN_BANK),mar_bank,5,$(GATESIM_BANK_NETLISTS)),$(GATESIM_SCAN_BANK)/trace.log,SCAN TRACE PASS,120)
 	$(call gatesim_scan_bank_build,$(GATESIM_SCAN_BANK),$(GATESIM_BANK_NETLISTS))
 	$(call gatesim_run,$(GATESIM_SCAN_BANK)/obj/scan_tb $$(cat $(GATESIM_SCAN_BANK)/chains.plusargs),$(GATESIM_SCAN_BANK)/run.log,SCAN PASS,600)
+	@echo "scan-shift-bank: chains of $$(grep -o 'length[0-9]*=[0-9]*' $(GATESIM_SCAN_BANK)/chains.plusargs | cut -d= -f2 | paste -sd ' ') flops in $(GATESIM_BANK_FILE)"
 
 # The trace must reject a top netlist with core chain 0 cut in its top
 # segment, and the shift must reject one whose top flop in the middle of
@@ -178,9 +183,9 @@ GATESIM_LATENCY := $(GATESIM_BUILD)/latency
 GATESIM_LATENCY_BENCH := $(GATESIM_PROJECT)/tests/mar_latency_tb.sv $(GATESIM_PROJECT)/tests/mar_harness.svh \
   $(GATESIM_PROJECT)/tests/netlist_latency/mar_netlist_probes.svh $(GATESIM_PROJECT)/scripts/gatesim_latency_bench.py
 
-$(GATESIM_LATENCY)/sources: gatesim-always $(GATESIM_BUILD)/cells_nba.v
-	$(call gatesim_need,$(GATESIM_BANK_NETLISTS))
-	$(call gatesim_stamp,$@,$(GATESIM_LATENCY_BENCH) $(GATESIM_PROJECT)/rtl/mar_pkg.sv $(GATESIM_PROJECT)/tests/cases/workload/meta.hex \
+$(GATESIM_LATENCY)/sources: gatesim-always $(GATESIM_BUILD)/cells_nba.v $(GATESIM_SOURCES)/patched
+	$(call gatesim_need,$(GATESIM_BANK_NETLISTS) $(GATESIM_PACKAGE))
+	$(call gatesim_stamp,$@,$(GATESIM_LATENCY_BENCH) $(GATESIM_PACKAGE) $(GATESIM_PROJECT)/tests/cases/workload/meta.hex \
 	  $(GATESIM_BUILD)/cells_nba.v $(GATESIM_MACROS) $(GATESIM_BANK_NETLISTS))
 
 $(GATESIM_LATENCY)/obj/mar_latency_tb: $(GATESIM_LATENCY)/sources
@@ -188,7 +193,7 @@ $(GATESIM_LATENCY)/obj/mar_latency_tb: $(GATESIM_LATENCY)/sources
 	  --probes tests/netlist_latency/mar_netlist_probes.svh --output $(GATESIM_LATENCY)/bench
 	@echo "verilator: netlist latency bench, log in $(GATESIM_LATENCY)/build.log"
 	@cd $(GATESIM_PROJECT) && $(GATESIM_VERILATOR) -I$(GATESIM_LATENCY)/bench --Mdir $(GATESIM_LATENCY)/obj --top-module mar_latency_tb \
-	  -o mar_latency_tb rtl/mar_pkg.sv $(GATESIM_LATENCY)/bench/mar_latency_tb.sv $(GATESIM_BUILD)/cells_nba.v $(GATESIM_MACROS) \
+	  -o mar_latency_tb $(GATESIM_PACKAGE) $(GATESIM_LATENCY)/bench/mar_latency_tb.sv $(GATESIM_BUILD)/cells_nba.v $(GATESIM_MACROS) \
 	  $(GATESIM_BANK_NETLISTS) > $(GATESIM_LATENCY)/build.log 2>&1 \
 	  || { tail -30 $(GATESIM_LATENCY)/build.log; echo "FAIL: netlist latency bench does not build"; exit 1; }
 

@@ -1,30 +1,38 @@
 HANDOFF_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 # HAND-OFF VIEWS
-# The final files of both levels, the partition's abstract exactly as the
-# top's sign-off reads it (signoff/mar_bank.toml, [[macro]] mar_despreader),
-# the bank's own abstract (mk/bank_views.mk), and for each level and mode
-# the source SDC and the resolved SDC of each corner (mk/resolved_sdc.mk).
+# Release 1.2: the final files of the ECO top and of the partition, the
+# partition's abstract exactly as the top's sign-off reads it
+# (signoff/mar_bank_eco.toml, [[macro]] mar_despreader), the bank's own
+# abstract (mk/bank_views.mk), and for each level and mode the source SDC
+# and the resolved SDC of each corner (mk/resolved_sdc.mk). The ECO leaves
+# the partition as it is, so its files are those of release 1.1, and the
+# manifest gives the release of each file.
 # The target only copies. The layout files are checked by the recipe rather
 # than named as prerequisites, because make would otherwise rebuild a level
 # through the flow's own rules. The bank's views and the resolved SDCs are
 # written from build/ first.
 HANDOFF_SOURCE ?= build
+HANDOFF_TOP ?= $(if $(filter build,$(HANDOFF_SOURCE)),$(BANK_TOP),$(HANDOFF_SOURCE)/$(notdir $(BANK_TOP)))
 HANDOFF_VIEWS ?= $(HANDOFF_SOURCE)/mar_despreader/views
 HANDOFF_OUT ?= build/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := mar_despreader mar_bank
+mar_despreader_HANDOFF_FROM = $(HANDOFF_SOURCE)/mar_despreader
+mar_despreader_HANDOFF_RELEASE := 1.1
+mar_bank_HANDOFF_FROM = $(HANDOFF_TOP)
+mar_bank_HANDOFF_RELEASE := 1.2
 
 # Each word is a source and its name in the hand-off, joined by a colon.
-handoff_level = $(HANDOFF_SOURCE)/$(1)/final.gds:$(1)/$(1).gds \
-  $(HANDOFF_SOURCE)/$(1)/final.v:$(1)/$(1).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE)/$(1)/final_$(corner).spef:$(1)/$(1)_$(corner).spef)
+handoff_level = $($(1)_HANDOFF_FROM)/final.gds:$(1)/$(1).gds \
+  $($(1)_HANDOFF_FROM)/final.v:$(1)/$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$($(1)_HANDOFF_FROM)/final_$(corner).spef:$(1)/$(1)_$(corner).spef)
 
-HANDOFF_BANK_VIEWS ?= $(HANDOFF_SOURCE)/mar_bank/views
+HANDOFF_BANK_VIEWS ?= $(HANDOFF_TOP)/views
 handoff_bank_view = $(HANDOFF_BANK_VIEWS)/$(1):mar_bank/$(1)
 handoff_resolved = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF_SOURCE)/$(1)/resolved/$(1)_$(mode)_$(corner).sdc:$(1)/$(1)_$(mode)_$(corner).sdc))
+  $($(1)_HANDOFF_FROM)/resolved/$(1)_$(mode)_$(corner).sdc:$(1)/$(1)_$(mode)_$(corner).sdc))
 
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level)) $(call handoff_resolved,$(level))) \
   $(HANDOFF_VIEWS)/mar_despreader.lef:mar_despreader/mar_despreader.lef \
@@ -34,6 +42,9 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))
     $(call handoff_bank_view,$(stem)_$(corner).lib) $(call handoff_bank_view,$(stem)_clocks_$(corner).txt)))
 HANDOFF_NAMES = $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair)))) \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc))
+
+# Each word is a file's release and its name, joined by a colon.
+HANDOFF_RELEASES = $(foreach name,$(HANDOFF_NAMES),$($(firstword $(subst /, ,$(name)))_HANDOFF_RELEASE):$(name))
 
 .PHONY: handoff
 handoff: $(if $(filter build,$(HANDOFF_SOURCE)),bank-views resolved-sdc)
@@ -61,18 +72,29 @@ handoff: $(if $(filter build,$(HANDOFF_SOURCE)),bank-views resolved-sdc)
 	  echo "handoff: $$copy from constraints/$$level.sdc"; done; done
 
 # The views' input records name the database that each view was written
-# from. A view from an older database than the final one is noted, because
-# the top was timed against it.
-	@database=$$(sha256sum < $(HANDOFF_SOURCE)/mar_despreader/final.odb 2>/dev/null | cut -d' ' -f1); { \
+# from. A partition view from an older database than the final one is
+# noted, because the top was timed against it. A bank view written from
+# another top than the one handed off stops the hand-off.
+	@database=$$(sha256sum < $(HANDOFF_SOURCE)/mar_despreader/final.odb 2>/dev/null | cut -d' ' -f1); \
+	  top=$$(sha256sum < $(HANDOFF_TOP)/final.odb | cut -d' ' -f1); netlist=$$(sha256sum < $(HANDOFF_TOP)/final.v | cut -d' ' -f1); ( \
 	  echo "# hand-off of commit $$(git -C $(FLOW_PROJECT) rev-parse --short HEAD)$$(git -C $(FLOW_PROJECT) diff --quiet HEAD -- constraints \
-	    || echo ' with uncommitted changes to constraints/'), layout files from $(HANDOFF_SOURCE)"; \
+	    || echo ' with uncommitted changes to constraints/'), release 1.2"; \
+	  echo "# mar_bank: release 1.2, the ECO top, layout files from $(HANDOFF_TOP)"; \
+	  echo "# mar_despreader: release 1.1, unchanged in release 1.2, layout files from $(HANDOFF_SOURCE)/mar_despreader"; \
 	  for corner in $(HANDOFF_CORNERS); do record=$(HANDOFF_SOURCE)/mar_despreader/views_$$corner.inputs; \
 	    if [ ! -f $$record ]; then echo "# view $$corner: no record of the database it was written from"; \
 	    elif [ -n "$$database" ] && grep -q "^$$database " $$record; then echo "# view $$corner: written from this final.odb"; \
 	    else echo "# view $$corner: written from a database other than this final.odb"; fi; done; \
-	  echo "# check with: grep -v '^#' manifest.txt | sha256sum -c"; \
-	  ( cd $(HANDOFF_OUT) && sha256sum $(HANDOFF_NAMES) ); } > $(HANDOFF_OUT)/manifest.txt.tmp \
-	  && mv $(HANDOFF_OUT)/manifest.txt.tmp $(HANDOFF_OUT)/manifest.txt
+	  records=$$(ls $(HANDOFF_BANK_VIEWS)/lef.inputs $(HANDOFF_BANK_VIEWS)/views_*_*.inputs 2>/dev/null | wc -l); \
+	  matching=$$( { grep -ls "^$$top " $(HANDOFF_BANK_VIEWS)/lef.inputs; grep -ls "^$$netlist " $(HANDOFF_BANK_VIEWS)/views_*_*.inputs; } | wc -l); \
+	  if [ $$records -eq 0 ]; then echo "# bank views: no record of the top they were written from"; \
+	  elif [ $$records -eq 7 ] && [ $$matching -eq 7 ]; then echo "# bank views: written from this top's final.odb and final.v"; \
+	  else echo "FAIL: $$((records - matching)) of the $$records records in $(HANDOFF_BANK_VIEWS) name another top than $(HANDOFF_TOP)" >&2; exit 1; fi; \
+	  echo "# columns: release, SHA-256, file"; \
+	  echo "# check with: grep -v '^#' manifest.txt | cut -d' ' -f2- | sha256sum -c"; \
+	  for entry in $(HANDOFF_RELEASES); do sum=$$(cd $(HANDOFF_OUT) && sha256sum $${entry#*:}) || exit 1; \
+	    echo "$${entry%%:*} $$sum"; done ) > $(HANDOFF_OUT)/manifest.txt.tmp \
+	  && mv $(HANDOFF_OUT)/manifest.txt.tmp $(HANDOFF_OUT)/manifest.txt || { rm -f $(HANDOFF_OUT)/manifest.txt.tmp; exit 1; }
 	@echo "handoff: $(HANDOFF_OUT)/manifest.txt, $$(grep -vc '^#' $(HANDOFF_OUT)/manifest.txt) files"
 
 .DEFAULT_GOAL := $(HANDOFF_SAVED_GOAL)

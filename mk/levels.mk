@@ -1,17 +1,26 @@
+# TOP OF THE RELEASE
+# The own checks of the top run on the top that is handed off, the ECO top
+# of release 1.2, with its sign-off report and its patched sources. The
+# partition is that of release 1.1, unchanged by the ECO.
+BANK_TOP ?= build/mar_bank_eco
+BANK_TOP_REPORT ?= build/signoff/full_bank_eco/report.json
+BANK_TOP_SOURCES ?= build/mar_bank_eco/src
+
 # LEVELS CHECK
 # Both levels against the floorplan, channel, clock and IR-drop targets that
-# span them. Final databases by default, each overridable.
+# span them. Final databases by default, each overridable. The ECO top keeps
+# the placement of release 1.1, so its placed figures come from there.
 LEVELS_DESPREADER_DB ?= build/mar_despreader/final.odb
 LEVELS_DESPREADER_PLACED ?= build/mar_despreader/placed.odb
 LEVELS_DESPREADER_SPEF ?= build/mar_despreader/final_%.spef
 LEVELS_DESPREADER_REPORT ?= build/signoff/full_despreader/report.json
-LEVELS_BANK_DB ?= build/mar_bank/final.odb
+LEVELS_BANK_DB ?= $(BANK_TOP)/final.odb
 LEVELS_BANK_PLACED ?= build/mar_bank/placed.odb
-LEVELS_BANK_SPEF ?= build/mar_bank/final_%.spef
-LEVELS_BANK_REPORT ?= build/signoff/full_bank/report.json
+LEVELS_BANK_SPEF ?= $(BANK_TOP)/final_%.spef
+LEVELS_BANK_REPORT ?= $(BANK_TOP_REPORT)
 LEVELS_CORNERS ?= slow typ fast
 LEVELS_THREADS ?= 2
-LEVELS_OUT := build/levels
+LEVELS_OUT ?= build/levels
 
 # $(1) level, $(2) database, $(3) mode to time in or empty, $(4) SPEF, $(5) output stem, $(6) extra environment
 levels_session = $(call flow_env,$(1)) FLOW_CORNERS="$(if $(3),$(LEVELS_CORNERS),slow)" SIGNOFF_MODE=$(3) \

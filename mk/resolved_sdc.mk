@@ -10,9 +10,12 @@ RESOLVED_THREADS ?= 1
 RESOLVED_OPENROAD = openroad -no_init -no_splash -threads $(RESOLVED_THREADS) -exit
 
 # INPUTS
-# RESOLVED_SOURCE holds LEVEL/final.odb and LEVEL/final_CORNER.spef, for
-# example a saved run. The top also reads the partition's views from
-# RESOLVED_VIEWS, as its sign-off does.
+# RESOLVED_SOURCE holds mar_despreader/final.odb and final_CORNER.spef, for
+# example a saved run, and the top is the one handed off (BANK_TOP,
+# mk/levels.mk). The top also reads the partition's views from
+# RESOLVED_VIEWS, as its sign-off does. The resolved files go to
+# RESOLVED_OUT/LEVEL/resolved, except that the top's go beside the top when
+# RESOLVED_OUT is build.
 RESOLVED_SOURCE ?= build
 RESOLVED_VIEWS ?= $(RESOLVED_SOURCE)/mar_despreader/views
 RESOLVED_OUT ?= build
@@ -23,12 +26,16 @@ RESOLVED_CHECK_CORNERS ?= slow typ fast
 
 mar_despreader_RESOLVED_MACROS := $(despreader_MACROS)
 mar_despreader_RESOLVED_BLOCKS :=
+mar_despreader_RESOLVED_FROM = $(RESOLVED_SOURCE)/mar_despreader
+mar_despreader_RESOLVED_TO = $(RESOLVED_OUT)/mar_despreader
 mar_bank_RESOLVED_MACROS := $(bank_MACROS)
 mar_bank_RESOLVED_BLOCKS := $(bank_BLOCKS)
+mar_bank_RESOLVED_FROM = $(BANK_TOP)
+mar_bank_RESOLVED_TO = $(if $(filter build,$(RESOLVED_OUT)),$(BANK_TOP),$(RESOLVED_OUT)/mar_bank)
 
-resolved_file = $(RESOLVED_OUT)/$(1)/resolved/$(1)_$(2)_$(3).sdc
-resolved_db = $(RESOLVED_SOURCE)/$(1)/final.odb
-resolved_spef = $(RESOLVED_SOURCE)/$(1)/final_$(2).spef
+resolved_file = $($(1)_RESOLVED_TO)/resolved/$(1)_$(2)_$(3).sdc
+resolved_db = $($(1)_RESOLVED_FROM)/final.odb
+resolved_spef = $($(1)_RESOLVED_FROM)/final_$(2).spef
 resolved_views = $(foreach block,$($(1)_RESOLVED_BLOCKS),$(RESOLVED_VIEWS)/$(block).lef $(RESOLVED_VIEWS)/$(block)_$(2).lib)
 
 # $(1) level, $(2) mode, $(3) corner
@@ -78,7 +85,7 @@ RESOLVED_FILES := $(foreach level,$(RESOLVED_LEVELS),$(foreach mode,$(RESOLVED_M
 
 .PHONY: resolved-sdc resolved-sdc-bad resolved-sdc-check resolved-sdc-check-bad
 resolved-sdc: $(RESOLVED_FILES)
-	@echo "resolved sdc: $(words $(RESOLVED_FILES)) files under $(RESOLVED_OUT)/LEVEL/resolved"
+	@echo "resolved sdc: $(words $(RESOLVED_FILES)) files under $(foreach level,$(RESOLVED_LEVELS),$($(level)_RESOLVED_TO)/resolved)"
 
 # TIMING CHECK
 # Each level, mode and corner is timed twice on the final database, once

@@ -331,8 +331,9 @@ def ir_drop(args, total_limit):
             continue
         database = getattr(args, f"{level}_final_db")
         made_from = None
+        # A stand-in folder may link to the database, so links are followed.
         for name, digest in report.get("inputs", {}).items():
-            if os.path.abspath(os.path.join(args.root, name)) == os.path.abspath(database):
+            if os.path.realpath(os.path.join(args.root, name)) == os.path.realpath(database):
                 made_from = digest
         if made_from is None:
             fail(item, f"{path} was not made from {database}")

@@ -21,29 +21,41 @@ foreach instance $instances {
 stamp linked
 
 # PARASITICS
-# Read ahead of the SDC, so that the mean clock arrival behind the port
-# budgets is measured on extracted wires, and again after it, because a
-# set_load given after the SPEF is timed wrongly until the SPEF is read
-# again. The partitions follow the top each time: reading the top again
-# drops their side of every net that crosses an edge.
+# Each SPEF is read once, ahead of the SDC, so that the mean clock arrival
+# behind the port budgets is measured on extracted wires. The partitions
+# follow the top, because reading the top drops their side of every net that
+# crosses an edge. A partition SPEF is never read a second time: read_spef
+# -path adds to the wires that a net already holds, so unless the design was
+# timed in between, the second read doubles the partition's wire capacitance.
 set top_spef $::env(FLAT_TOP_SPEF)
-proc read_parasitics {} {
-  if {$::top_spef ne ""} {
-    read_spef $::top_spef
-  }
-  foreach instance $::instances {
-    read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
-  }
+if {$top_spef ne ""} {
+  read_spef $top_spef
 }
-read_parasitics
+foreach instance $instances {
+  read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+}
 stamp "parasitics read"
 
 # CONSTRAINTS
+# A set_load on a net that has been timed takes the net's wire capacitance out
+# of its delay without a message, so a load given after the constraints have
+# timed the design stops the run. The source sets give their loads ahead of
+# their first at_mean_arrival, and a set written by write_sdc times nothing.
 set ::clock_tree_built 1
+set constraints_timed 0
+set timing_trace {apply {args {set ::constraints_timed 1}}}
+set load_trace {apply {args {
+  if {$::constraints_timed} {
+    error "set_load after the constraints have timed the design"
+  }
+}}}
+trace add execution sta::worst_slack_cmd enter $timing_trace
+trace add execution set_load enter $load_trace
 read_sdc $::env(FLAT_SDC)
 foreach overlay $::env(FLAT_SDC_OVERLAY) {
   read_sdc $overlay
 }
+trace remove execution sta::worst_slack_cmd enter $timing_trace
+trace remove execution set_load enter $load_trace
 set_propagated_clock [all_clocks]
-read_parasitics
 stamp "constraints read"

@@ -13,14 +13,7 @@ proc stamp {step} {
 # The flat level is loaded exactly as for flat timing. The partition alone
 # is read at its own SDC, so that its slack at each port is the one that the
 # budgets give it today.
-# SHARES_SDC_UPDATE=1 updates the timing after each SDC that flat_load.tcl
-# reads. at_mean_arrival does that inside the source set, but a set written
-# by write_sdc has none, and two reads of a partition SPEF with nothing timed
-# between them count its wire capacitance twice.
 if {$level eq "flat"} {
-  if {[info exists ::env(SHARES_SDC_UPDATE)] && $::env(SHARES_SDC_UPDATE)} {
-    trace add execution read_sdc leave {apply {{command code result operation} {sta::worst_slack_cmd max}}}
-  }
   source [file join [file dirname [info script]] flat_load.tcl]
   set contexts $instances
 } elseif {$level eq "partition"} {

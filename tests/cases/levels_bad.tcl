@@ -1,7 +1,7 @@
 # STARTING AREA
-# A quarter above the floorplan's, at both levels.
+# Half as much again as the floorplan's, at both levels.
 set start_area [odb::dbDoubleProperty_find $block floorplan_cell_area]
-$start_area setValue [expr {[$start_area getValue] * 1.25}]
+$start_area setValue [expr {[$start_area getValue] * 1.5}]
 set east_partition [$block findInst u_desp_ne]
 if {$east_partition eq "NULL"} {
   return
