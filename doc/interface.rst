@@ -398,11 +398,17 @@ of the clearing write is kept, as for the other status bits. A core reset
 clears it. Software that polls ``STATUS`` learns of every loss between two
 polls and reads ``LOCKED`` once for the state of all users.
 
-While ``RUN`` is clear the partitions take no samples and send no new dumps.
-The dumps already sent when ``RUN`` cleared still pass the loop: their
-write-backs update ``LOCKED`` and can set ``LOCK_LOST`` as at any other time.
-After them neither bit changes but by software: a write of a lock word
-updates that user's ``LOCKED`` bit, and a write of 1 clears ``LOCK_LOST``.
+While ``RUN`` is clear the bank takes no new samples. The frame in progress
+when ``RUN`` cleared still ends, and its dumps and those already sent pass
+the loop: their write-backs update ``LOCKED`` and can set ``LOCK_LOST`` as at
+any other time. After them neither bit changes but by software: a write of a
+lock word updates that user's ``LOCKED`` bit, and a write of 1 clears
+``LOCK_LOST``.
+
+``LOCK_LOST`` follows the lock count that the loop reads, and ``LOCKED`` the
+last word written. Until software reloads the lock words after a core reset,
+a failed test on a word that the reset left at 8 or 9 can therefore set
+``LOCK_LOST`` while the user's ``LOCKED`` bit reads 0.
 
 .. list-table:: User registers (r)
    :header-rows: 1

@@ -5,14 +5,16 @@ SIGNOFF_SAVED_GOAL := $(.DEFAULT_GOAL)
 # level and the project's own checks across the levels. Release 1.1 is
 # built and signed off first, then the ECO of release 1.2 is made on its
 # routed top and signed off, and the hand-off and the own checks take the
-# ECO top (BANK_TOP, mk/levels.mk). A level whose misses all stand in
-# signoff/pending ends OPEN and lets the run go on.
+# ECO top (BANK_TOP, mk/levels.mk). Under make -j2 the ECO is built while
+# the partition is signed off, and both tops are signed off side by side.
+# A level whose misses all stand in signoff/pending ends OPEN and lets the
+# run go on.
 .PHONY: signoff signoff-despreader signoff-bank signoff-eco signoff-checks release
 
 # A release build records its figures (SIGNOFF_FLAGS=--record).
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-despreader signoff-bank .WAIT final-eco signoff-eco .WAIT handoff signoff-checks
+signoff: signoff-despreader signoff-bank signoff-eco .WAIT handoff signoff-checks
 
 signoff-checks: signoff-despreader signoff-eco
 	$(MAKE) check-levels
