@@ -78,7 +78,7 @@ include mk/flat_load.mk
 # Committed under runs/pictures, drawn from the placed and final databases.
 .PHONY: pictures
 pictures: runs/pictures/mar_despreader_placed.png runs/pictures/mar_bank_placed.png runs/pictures/mar_bank_final.png \
-  runs/pictures/mar_despreader_final.png
+  runs/pictures/mar_despreader_final.png runs/pictures/mar_bank_eco_final.png
 
 define draw_layout
 	mkdir -p build/pictures $(@D)
@@ -91,3 +91,11 @@ runs/pictures/%_placed.png: build/%/placed.odb scripts/layout_boxes.tcl scripts/
 
 runs/pictures/%_final.png: build/%/final.odb scripts/layout_boxes.tcl scripts/layout_picture.py
 	$(draw_layout)
+
+# The ECO top with the cells that the ECO added marked.
+runs/pictures/mar_bank_eco_final.png: build/mar_bank_eco/final.odb build/mar_bank_eco/reports/mar_bank_eco.cells.txt \
+  scripts/layout_boxes.tcl scripts/layout_picture.py
+	mkdir -p build/pictures $(@D)
+	PICTURE_DB=$< PICTURE_MARK=build/mar_bank_eco/reports/mar_bank_eco.cells.txt PICTURE_BOXES=build/pictures/$(@F).boxes \
+	  openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > build/pictures/$(@F).log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd boxes=build/pictures/$(@F).boxes -rd out=$@ -rd width=460 -rd height=600

@@ -39,8 +39,29 @@ proc group_of {inst} {
 # DIE
 box_line die [$block getDieArea]
 
+# MARKED CELLS
+# PICTURE_MARK names a file whose 'added' lines list cells to draw as marks
+# (the ECO stage's cell list).
+set marked {}
+if {[info exists ::env(PICTURE_MARK)]} {
+  set file [open $::env(PICTURE_MARK)]
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] change name
+    if {$change eq "added"} {
+      dict set marked $name 1
+    }
+  }
+  close $file
+  if {![dict size $marked]} {
+    error "$::env(PICTURE_MARK) lists no added cell"
+  }
+}
+
 # INSTANCES
 foreach inst [$block getInsts] {
+  if {[dict exists $marked [$inst getName]]} {
+    box_line mark [$inst getBBox]
+  }
   set master [$inst getMaster]
   if {[$master isFiller] || [string match *TAP* [$master getType]] || [$master getType] eq "CORE_ANTENNACELL"} {
     continue

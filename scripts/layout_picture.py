@@ -22,6 +22,9 @@ MACRO_LABELS = {
 }
 
 STRAPS = ["TopMetal2", "TopMetal1", "Metal5"]
+MARK_COLOR = "#000000"
+MARK_LABEL = "ECO cells"
+MARK_SIZE = 3  # pixels, so that single cells show at this scale
 STRAP_COLOR = "#d01c1c"
 STRAP_FRAME = "#f0a8a8"
 
@@ -47,6 +50,7 @@ partitions = []
 macros = []
 cells = {}
 straps = {}
+marks = []
 with open(boxes) as source:
     for line in source:
         kind, *fields = line.split()
@@ -60,6 +64,8 @@ with open(boxes) as source:
             macros.append((corners, name))
         elif kind == "cell":
             cells.setdefault(name, []).append(corners)
+        elif kind == "mark":
+            marks.append(corners)
         elif kind in STRAPS:
             straps.setdefault(kind, []).append(corners)
         else:
@@ -82,6 +88,8 @@ strap_layer = next((layer for layer in STRAPS if layer in straps), None)
 legend = [(label, color) for label, color, _ in groups]
 if strap_layer:
     legend.append((strap_layer, STRAP_COLOR))
+if marks:
+    legend.append((MARK_LABEL, MARK_COLOR))
 longest = max(len(label) for label, _ in legend) * CHARACTER_WIDTH + SWATCH + 5
 columns = max(1, min(len(legend), (width - 2 * MARGIN) // longest))
 rows = -(-len(legend) // columns)
@@ -105,6 +113,7 @@ def layer(color, dither=0, frame_color=None, frame_width=1):
 
 
 text_layer = layer("#000000")
+mark_layer = layer(MARK_COLOR)
 outline_layer = layer("#202020", dither=1, frame_width=3)
 macro_text_layer = layer("#ffffff")
 macro_layer = layer("#3c3c3c", frame_color="#000000")
@@ -149,6 +158,9 @@ for box, name in macros:
     write_polygons(MACRO_LABELS.get(name, name.removeprefix("u_").replace("_", " ")), box, macro_text_layer)
 for box in straps.get(strap_layer, []):
     top.shapes(strap_index).insert(box)
+for box in marks:
+    half = MARK_SIZE / 2 * scale
+    top.shapes(mark_layer).insert(pya.DBox(box.center().x - half, box.center().y - half, box.center().x + half, box.center().y + half))
 
 # LEGEND
 column_width = (width - 2 * MARGIN) / columns
@@ -161,6 +173,9 @@ for position, (label, color) in enumerate(legend):
         for offset in (-0.3, 0, 0.3):
             y = middle + offset * SWATCH * scale
             top.shapes(strap_index).insert(pya.DBox(left, y - 0.5 * scale, left + SWATCH * scale, y + 0.5 * scale))
+    elif label == MARK_LABEL:
+        half = SWATCH / 2 * scale
+        top.shapes(mark_layer).insert(pya.DBox(left, middle - half, left + 2 * half, middle + half))
     else:
         half = SWATCH / 2 * scale
         top.shapes(group_layers[label]).insert(pya.DBox(left, middle - half, left + 2 * half, middle + half))
