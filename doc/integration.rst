@@ -17,12 +17,24 @@ levels passes in both modes at both corners on the same layouts.
 Hand-off files
 ==============
 
-``make handoff`` copies the final files of both levels into
-``build/handoff`` and writes ``build/handoff/manifest.txt`` with the SHA-256
-of each file. It never runs a flow stage, and it stops if a file is missing
-or changes while it is copied. ``HANDOFF_SOURCE`` names another folder of
-final files, for example a saved copy of a run. ``make signoff`` writes the
-hand-off once both levels' sign-off runs have passed or ended OPEN.
+``make handoff`` copies the final files of release 1.2 into
+``build/handoff`` and writes ``build/handoff/manifest.txt``. The top is the
+ECO top (``build/mar_bank_eco``), handed off under the ``mar_bank`` names.
+The ECO does not change the partition, so its files are those of release
+1.1. Each line of the manifest gives the release that a file belongs to
+(``1.2`` or ``1.1``), its SHA-256 and its name, and the comment lines at
+the top say where each level's files were copied from. The sums are checked
+with ``grep -v '^#' manifest.txt | cut -d' ' -f2- | sha256sum -c``. The
+target never runs a flow stage, and it stops if a file is missing, if a
+file changes while it is copied, or if the bank's views were written from
+another top than the one handed off. ``HANDOFF_SOURCE`` names another
+folder of final files, for example a saved copy of a run, with the
+partition in ``mar_despreader`` and the ECO top in ``mar_bank_eco``.
+``make signoff`` writes the hand-off once the partition and the ECO top have
+passed sign-off or ended OPEN. The top's files below come from
+``build/mar_bank_eco`` (its GDS, netlist, SPEF, ``views`` and
+``resolved``), and the partition's abstract is the one that
+``signoff/mar_bank_eco.toml`` reads.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +98,45 @@ where the helper and the layout are. Integration reads the resolved sets,
 which carry the chosen reference pins as object names, and the source sets
 serve to rebuild a level. ``SDC_FOR_VIEWS`` must stay unset, or the source
 sets leave out their driving cells.
+
+Flat load
+=========
+
+``scripts/flat_load.tcl`` loads the flat level for ``make flat-timing`` and
+for the flat side of ``make abstract-check``. It reads every SPEF once,
+ahead of the constraints, the top first and then each copy with ``-path``,
+so that ``at_mean_arrival`` measures the mean clock arrival on extracted
+wires. Two properties of OpenSTA set that order:
+
+- ``read_spef -path`` adds to the wires that a net already holds. A second
+  read of a partition SPEF with nothing timed in between doubles the
+  partition's wire capacitance. Up to release 1.1 the flat load read every
+  SPEF again after the constraints. On a resolved set, which times nothing
+  while it is read, the four copies' mean clock arrival then moved by
+  0.30 ns and the worst setup slack inside them fell from 0.135 to
+  -3.428 ns at the slow corner in ``func`` (r19 layouts).
+- A ``set_load`` on a net that has already been timed drops the net's wire
+  capacitance from its delay, and nothing reports it. The source sets give
+  their loads ahead of their first ``at_mean_arrival``, and a load given
+  after the constraints have timed the design stops the flat load.
+
+``make flat-load-check`` loads the flat level at the slow corner in
+``func`` on ``constraints/mar_bank.sdc`` and on the resolved set of that
+corner and mode, measures each copy's mean clock arrival and every
+partition pin bit with ``scripts/port_shares.tcl``, and requires both
+tables to agree within 1 ps. ``scan_in`` is left out, because its paths
+start at the chip's ``scan_in`` ports, whose budgets count from the
+register that each set names. On the r19 layouts the 1,609 compared values
+are equal. ``make flat-load-check-bad`` reads the SPEFs a second time after
+the resolved set, as the flat load did up to release 1.1, and must fail
+(3,213 values over 1 ps, up to 1.458 ns). It also gives a load after
+``at_mean_arrival`` has timed the design, which must stop the load.
+
+With the single read, ``make flat-timing`` on the source sets gives reports
+identical to those of r19 in all four runs, and the flat side of ``make
+abstract-check`` on the view session's resolved sets gives tables
+identical to those of r19, so the check passes at all 4,912 bit checks as
+before.
 
 Resolved constraints
 ====================
@@ -1081,19 +1132,18 @@ Not run or estimated
   fast corner it gives up to 0.052 ns less hold at the partition inputs and
   10 to 22 ps less at the bank's ports than the sign-off command's own
   extraction (r17).
-- ``scripts/flat_load.tcl`` reads the partition SPEF before and after the
-  constraints. With nothing timed in between, OpenSTA counts the partition's
-  wire capacitance twice, which the source SDCs avoid only because
-  ``at_mean_arrival`` times the design while they are read. The abstract
-  check updates the timing after each SDC instead.
 - IR drop is static only, and no dynamic IR-drop analysis has been run.
   The power figures come from the bench's workload activity.
 - The stricter antenna deck of the IHP closing notes, which sign-off does
   not run, marks four gates of the top between cumulative ratios of 200.6
   and 206.2, under the 220 that may stand (r19). Sign-off's own antenna
   check passes.
-- The top's SPEF, read onto ``final.odb``, cannot place the three cloned
-  clock gates of ``u_loop`` and their gated clock nets, whose flat names hold
-  the hierarchy divider (152 lines a corner are dropped, r17). The flow's
-  ECO and final stages read it so. Sign-off extracts the layout itself, and
-  flat timing, the bank's views and the abstract check read ``final.v``.
+- The release 1.1 top's SPEF, read onto ``final.odb``, cannot place the
+  three cloned clock gates of ``u_loop`` and their gated clock nets, whose
+  flat names hold the hierarchy divider (152 lines a corner are dropped,
+  r17). The 1.1 flow's ECO and final stages read it so. The 1.2 ECO stage
+  puts the three gates into module instances of their names, and its timing
+  stops if any loaded net is left without parasitics (``make
+  eco-annotation-bad`` shows it stopping on the 1.1 SPEF). Sign-off extracts
+  the layout itself, and flat timing, the bank's views and the abstract
+  check read ``final.v``.

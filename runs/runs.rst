@@ -269,3 +269,33 @@ the clock tree. Area is the standard-cell area without macros.
      - 0
      - 589,598
      - ``r19_release_build.rst``
+   * - 2026-12-25 16:55, commit e53fdca on the r19 top
+     - ECO top
+     - ECO stage, overlay on the answer register's D (r20b)
+     - -0.36 (flow's extraction)
+     - -0.47
+     - +0.03
+     - 0
+     - 0
+     - not judged
+     - ``r20_lock_eco.rst``
+   * - 2026-12-25 17:35, commit e53fdca on the r19 top
+     - ECO top
+     - ECO stage, lock part held beside the answer (r20c); sign-off: frozen and clocks FAIL
+     - +0.085
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - 593,815
+     - ``r20_lock_eco.rst``
+   * - 2026-12-25 18:41, commit d84ffb4 on the r19 top
+     - ECO top
+     - ECO stage with clock leaves by arrival (r20e); sign-off: 31 checks PASS, record pending
+     - +0.085
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - 593,608
+     - ``r20_lock_eco.rst``

@@ -22,6 +22,35 @@ partition is in `runs/pictures/mar_despreader_final.png`.
 
 ## Status
 
+**Release 1.2** is release 1.1 with the lock status registers of the
+interface specification (`LOCKED` at 0x00B and `STATUS.LOCK_LOST`, section
+Lock status), made as a functional ECO on the routed release 1.1 top. The
+RTL, model and bench changes are patches under `eco/`, which make applies
+to a copy of the sources; `rtl/`, `model/`, `tb/` and every flow stage of
+release 1.1 are unchanged, so `make signoff` still rebuilds the 1.1
+databases bit for bit and signs them off, and then builds the ECO top
+(`make final-eco`, stage `flow/lock_eco.tcl`) and signs it off with
+`signoff/mar_bank_eco.toml`. The ECO run record is
+`runs/r20_lock_eco.rst`; the release build is r21
+(`runs/r21_release_build.rst`).
+
+The ECO top, as the development run r20e signed it off (`eco_d`, the same
+`eco.odb` as the clean-clone build r21 wrote, SHA-256 598e1f3b...):
+
+| ECO target | Specification | Measured | Run |
+|---|---|---|---|
+| ECO top sign-off | SIGNOFF PASS with its `[frozen]` table and goals | 31 checks pass, `record` waits for the recorded build | r20e |
+| Frozen layout | pins, pin order, outline, placement and clock tree of the 1.1 top | kept; 51 clock-tree changes, all new sinks under `except` | r20e |
+| Cells added | at most 250 | 181 (143 from the patch: 35 scan flops, 16 clock gates, 92 gates; 24 fanout and 14 hold buffers, 9 diodes, as the ECO stage counts them) | r20e |
+| Cells removed, resized, moved | recorded | 0, 0, 0 | r20e |
+| Nets rerouted | recorded | 574 (282 destroyed and rerouted by the stage) | r20e |
+| Core clock, ECO top | 135 MHz, both modes, both corners | setup +0.085 ns, hold +0.039 ns (1.1 top: +0.085, +0.039) | r20e |
+| Equivalence | ECO layout equal to the patched RTL's netlist | equiv PASS, rtl PASS | r20e |
+| Bench on the patched sources | all runs pass | 16 of 16 on the RTL, 24 of 24 gate-level | r20e |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | r20e |
+| Power, IR drop | reported, 1.5% | 147.6 mW, 0.36% | r20e |
+| Every net annotated in the ECO stage | none left without parasitics | 0 partially annotated drivers before and after | r20e, `make eco-annotation-bad` |
+
 **Release 1.1** is the RTL and flow of commit d9fc131. One `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of the repository placed beside
 the checkout (r19, run record `runs/r19_release_build.rst`) rebuilt both
