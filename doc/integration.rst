@@ -99,6 +99,34 @@ which carry the chosen reference pins as object names, and the source sets
 serve to rebuild a level. ``SDC_FOR_VIEWS`` must stay unset, or the source
 sets leave out their driving cells.
 
+Release 1.2
+===========
+
+Release 1.2 hands off the ECO top (specification, section Release 1.2)
+with the partition of release 1.1. For chip integration it changes this:
+
+- The top's ports, pin shapes and pin order, outline, placement and clock
+  tree are those of release 1.1, as the ``[frozen]`` table of
+  ``signoff/mar_bank_eco.toml`` holds. The ECO only adds cells, and the
+  clock tree only new sinks.
+- The register map gains ``LOCKED`` and ``STATUS.LOCK_LOST`` (interface
+  specification, section Lock status). Software written for 1.1 runs
+  unchanged.
+- The data that the register port takes into ``reg_clk`` is now the OR of
+  ``u_registers.answer`` and ``u_registers.u_lock_status.held``. Both are
+  loaded at one edge from the answer's gated clock and held until the
+  synchronized acknowledge takes them, and the crossing entry of the ECO
+  configuration names both.
+- The 35 new flops are scan flops in the core chain that passes the
+  register block, chain 1, ahead of ``u_registers/answer[4]``, so that
+  chain is 35 flops longer (section Scan gives the lengths).
+- The bank's LEF and Liberty and the top's resolved SDCs are written from
+  the ECO top.
+
+The other figures in these notes are those of the release 1.1 top (r19)
+unless they name a later run. The ECO top's worst slack is within 6 ps of
+them in every mode and corner (r20e).
+
 Flat load
 =========
 
@@ -901,8 +929,10 @@ Every flip-flop is a scan flop, and the clock gates are open while
   ``sg13g2_buf_8`` beside its output, because the latch alone drove the
   wire to the next partition's ``scan_in`` too slowly (r16).
 - ``make scan-shift-bank`` shifts through all five chains of the final
-  netlists of both levels and passes (r13, r17, r19). Chains 0 to 3 hold 4,940, 4,940,
-  4,940 and 4,928 flops, and chain 4 holds 87.
+  netlists of both levels and passes (r13, r17, r19, r21). On the release
+  1.1 top chains 0 to 3 hold 4,940, 4,940, 4,940 and 4,928 flops, and chain
+  4 holds 87. On the ECO top of release 1.2 chain 1 holds 4,975, with the 35
+  new flops ahead of ``u_registers/answer[4]`` (r21).
 - ``make scan-shift-despreader`` passes on the partition's final netlist
   (r17, r19).
 

@@ -299,3 +299,33 @@ the clock tree. Area is the standard-cell area without macros.
      - 0
      - 593,608
      - ``r20_lock_eco.rst``
+   * - 2026-12-25 18:04, commit 24b0f1d
+     - partition
+     - release build 1.2 from a clean clone, release 1.1 partition rebuilt bit for bit: SIGNOFF PASS
+     - +0.122
+     - 0.00
+     - +0.043
+     - 0
+     - 0
+     - 521,883
+     - ``r21_release_build.rst``
+   * - 2026-12-25 18:43, commit 24b0f1d
+     - top
+     - release build 1.2 from a clean clone, release 1.1 top rebuilt bit for bit: SIGNOFF PASS
+     - +0.085
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - 589,598
+     - ``r21_release_build.rst``
+   * - 2026-12-25 19:10, commit 24b0f1d
+     - ECO top
+     - release build 1.2 from a clean clone, lock status ECO: SIGNOFF PASS with frozen table and goals
+     - +0.085
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - 593,608
+     - ``r21_release_build.rst``

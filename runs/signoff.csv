@@ -14,6 +14,21 @@ mar_bank,setup_slack_ns,0.084813
 mar_bank,synth_cells,24389
 mar_bank,timed_endpoints,21927
 mar_bank,wire_length_um,3.21494e+06
+mar_bank_eco,bench_cycles_per_sample,40
+mar_bank_eco,bench_users_tracked,16
+mar_bank_eco,cell_area_um2,593608
+mar_bank_eco,core_area_um2,6.63675e+06
+mar_bank_eco,die_area_um2,6.63675e+06
+mar_bank_eco,excepted_endpoints,1308
+mar_bank_eco,exceptions,10
+mar_bank_eco,hold_slack_ns,0.038878
+mar_bank_eco,max_delays_ns,47.407
+mar_bank_eco,period_ns,7.407
+mar_bank_eco,power_mw,147.638
+mar_bank_eco,setup_slack_ns,0.084835
+mar_bank_eco,synth_cells,24526
+mar_bank_eco,timed_endpoints,22136
+mar_bank_eco,wire_length_um,3.23888e+06
 mar_despreader,bench_cycles_per_sample,40
 mar_despreader,bench_users_tracked,16
 mar_despreader,cell_area_um2,521883
