@@ -64,7 +64,7 @@ Sign-off
      - 147.5
    * - ECO top, release 1.2
      - SIGNOFF PASS, 31 checks (``frozen`` and ``goals`` among them)
-     - RELEASE_ECO
+     - PASS, 32 checks
      - +0.085, +0.039
      - 147.6
 

@@ -34,7 +34,7 @@ the ECO top and signed it off with its own configuration,
 `signoff/mar_bank_eco.toml`, with `lock` judged in every run and every own
 check passing on the ECO top. The runs of `make release`'s recipe then
 passed on all three against the figures that the build recorded in
-`runs/signoff.csv`: RELEASE_LINE. `signoff/pending` is empty, and
+`runs/signoff.csv`: partition PASS (30 checks), release 1.1 top PASS (31) and ECO top PASS (32). `signoff/pending` is empty, and
 the commits after 24b0f1d add records and documents only.
 
 The RTL, model and bench changes of release 1.2 are patches under `eco/`,
@@ -50,7 +50,7 @@ described in the specification, section Release 1.2.
 
 | ECO target | Specification | Measured | Run |
 |---|---|---|---|
-| ECO top sign-off | SIGNOFF PASS with its `[frozen]` table and goals | PASS, 31 checks with `lock`, DRC and LVS clean; release bars ECO_BARS | r21 |
+| ECO top sign-off | SIGNOFF PASS with its `[frozen]` table and goals | PASS, 31 checks with `lock`, DRC and LVS clean; release bars PASS, 32 checks ([excerpt](runs/excerpts/signoff_mar_bank_eco.txt)) | r21 |
 | Frozen layout | pins, pin order, outline, placement and clock tree of the 1.1 top | kept; the 51 clock-tree changes are new sinks, listed under `except` | r21 |
 | Cells added | at most 250 | 181 (143 from the patch: 35 scan flops, 16 clock gates, 92 gates; the rest fanout and hold buffers and diodes of the ECO's repair) | r21 |
 | Cells removed, resized, moved | recorded | 0, 0, 0 | r21 |
