@@ -179,6 +179,7 @@ def loop_update(bank, user, dump):
     else:
         count = max(count - 2, 0)
     state["lock_count"] = count
+    lock_word_written(bank, user, count, True)
     locked = 1 if count >= 8 else 0
 
     reference = bank["reference"]
@@ -188,6 +189,21 @@ def loop_update(bank, user, dump):
 
     symbol = (locked << 31) | (user << 24) | ((symbol_part(p_i) & 0xFFF) << 12) | (symbol_part(p_q) & 0xFFF)
     return update, command, symbol
+
+
+# LOCK STATUS
+
+LOCK_LOST = 1 << 4
+
+
+def lock_word_written(bank, user, count, by_loop):
+    # LOCKED follows bit 3 of every lock word written. Only a loop write-back
+    # that takes L from 8 or 9 below 8 sets LOCK_LOST.
+    was_locked = (bank["locked"] >> user) & 1
+    now_locked = (count >> 3) & 1
+    if by_loop and was_locked and not now_locked:
+        bank["lock_lost"] = 1
+    bank["locked"] = (bank["locked"] & ~(1 << user)) | (now_locked << user)
 
 
 # REGISTER MAP
@@ -202,6 +218,8 @@ def new_bank():
         "adapt_step": 0,
         "track_enable": 0,
         "weight_set": 0,
+        "locked": 0,
+        "lock_lost": 0,
         "frame": 0,
         "weights": np.zeros((USERS, WEIGHT_SETS, ELEMENTS, 2), dtype=np.int64),
         "loop": [{"carrier_integrator": 0, "code_integrator": 0, "lock_count": 0} for _ in range(USERS)],
@@ -297,6 +315,9 @@ def register_write(bank, addr, data):
     data &= MASK_32
     if addr == 0x001:
         bank["run"] = data & 1
+    elif addr == 0x002:
+        if data & LOCK_LOST:
+            bank["lock_lost"] = 0
     elif addr == 0x003:
         bank["loop_gains"] = data & 0x1F1F1F1F
     elif addr == 0x004:
@@ -319,6 +340,7 @@ def register_write(bank, addr, data):
             state["code_integrator"] = wrap(data, 32)
         elif r == 2:
             state["lock_count"] = data & 15
+            lock_word_written(bank, user, data & 15, False)
     elif 0x200 <= addr < 0x400:
         partition, local, r = decode_user(addr, 0x200, 128, 16)
         if local < USERS_PER_PARTITION:
@@ -338,7 +360,7 @@ def register_read(bank, addr):
     if addr == 0x001:
         return bank["run"]
     if addr == 0x002:
-        return bank["run"] << 8
+        return (bank["run"] << 8) | (LOCK_LOST if bank["lock_lost"] else 0)
     if addr == 0x003:
         return bank["loop_gains"]
     if addr == 0x004:
@@ -351,6 +373,8 @@ def register_read(bank, addr):
         return bank["track_enable"]
     if addr == 0x008:
         return bank["weight_set"]
+    if addr == 0x00B:
+        return bank["locked"]
     if 0x100 <= addr < 0x100 + 8 * USERS:
         user, r = divmod(addr - 0x100, 8)
         state = bank["loop"][user]

@@ -157,6 +157,108 @@ def test_adaptation():
           " ".join("user %d %.2f" % item for item in sorted(ratios.items())))
 
 
+# LOCK STATUS
+
+PASSING = (4000, 100, 0, 0, 0, 0)
+FAILING = (0, 100, 0, 0, 0, 0)
+
+
+def lock_status(bank):
+    return model.register_read(bank, 0x00B), (model.register_read(bank, 0x002) >> 4) & 1
+
+
+def test_lock_status():
+    # Each step is a loop dump that passes or fails the lock test, a lock word
+    # write, or a write to STATUS or LOCKED, with LOCKED and LOCK_LOST after it.
+    user = 13
+    bank = model.new_bank()
+    model.register_write(bank, 0x005, 1000)
+    steps = [
+        ("write", 6, 0x0000, 0),
+        ("pass", None, 0x0000, 0),
+        ("pass", None, 1 << user, 0),
+        ("pass", None, 1 << user, 0),
+        ("fail", None, 0x0000, 1),
+        ("status", 0x0F, 0x0000, 1),
+        ("status", 0x10, 0x0000, 0),
+        ("write", 0xFFFFFFF7, 0x0000, 0),
+        ("write", 8, 1 << user, 0),
+        ("write", 7, 0x0000, 0),
+        ("write", 9, 1 << user, 0),
+        ("write", 0, 0x0000, 0),
+        ("write", 10, 1 << user, 0),
+        ("fail", None, 1 << user, 0),
+        ("fail", None, 0x0000, 1),
+        ("fail", None, 0x0000, 1),
+        ("status", 0x10, 0x0000, 0),
+        ("fail", None, 0x0000, 0),
+        ("write", 15, 1 << user, 0),
+        ("locked", 0xFFFFFFFF, 1 << user, 0),
+        ("locked", 0, 1 << user, 0),
+    ]
+    seen = []
+    flags = []
+    for kind, data, _, _ in steps:
+        if kind == "write":
+            model.register_write(bank, 0x100 + 8 * user + 2, data)
+        elif kind == "status":
+            model.register_write(bank, 0x002, data)
+        elif kind == "locked":
+            model.register_write(bank, 0x00B, data)
+        else:
+            _, _, symbol = model.loop_update(bank, user, PASSING if kind == "pass" else FAILING)
+            flags.append((symbol >> 31, (model.register_read(bank, 0x00B) >> user) & 1))
+        seen.append(lock_status(bank))
+    expected = [(locked, lost) for _, _, locked, lost in steps]
+    check("lock status steps", seen == expected,
+          " ".join("%d:%04x/%d" % (index, locked, lost) for index, (locked, lost) in enumerate(seen)
+                   if (locked, lost) != expected[index]))
+    check("symbol lock flag equals LOCKED", all(flag == bit for flag, bit in flags), str(flags))
+
+    # The lock word is written back whether or not the user tracks.
+    model.register_write(bank, 0x007, 0)
+    model.register_write(bank, 0x100 + 8 * 2 + 2, 9)
+    model.loop_update(bank, 2, FAILING)
+    check("loss without TRACK_ENABLE", lock_status(bank) == (1 << user, 1), "%04x %d" % lock_status(bank))
+    fresh = model.new_bank()
+    check("reset lock status", lock_status(fresh) == (0, 0))
+
+
+# LOCK STATUS OF THE WORKLOAD CASE
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def test_case_lock_status():
+    # The bench takes LOCK_LOST from a fall of a user's lock flag in the
+    # case's symbols and LOCKED from each user's last flag. The model's own
+    # lock status after the case must agree, and with L >= 8 in reads.hex.
+    folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", "workload")
+    meta = read_hex(os.path.join(folder, "meta.hex"))
+    bank = model.new_bank()
+    for word in read_hex(os.path.join(folder, "setup.hex")):
+        model.register_write(bank, word >> 32, word & model.MASK_32)
+    samples = read_hex(os.path.join(folder, "samples.hex"))
+    zero = np.zeros((model.ELEMENTS, 2), dtype=np.int64)
+    for frame in range(meta[4]):
+        model.run_frame(bank, model.unpack_sample(samples[frame]) if frame < len(samples) else zero)
+    symbols = read_hex(os.path.join(folder, "symbols.hex"))
+    flag = [0] * model.USERS
+    fell = 0
+    for symbol in symbols:
+        user = (symbol >> 24) & 31
+        fell |= flag[user] and not symbol >> 31
+        flag[user] = symbol >> 31
+    locked = sum(bit << user for user, bit in enumerate(flag))
+    counts = {(word >> 32) - 0x102: word & 15 for word in read_hex(os.path.join(folder, "reads.hex"))
+              if (word >> 32) >= 0x100 and (word >> 32) % 8 == 2}
+    from_reads = sum((count >= 8) << (offset // 8) for offset, count in counts.items())
+    check("workload lock status from its symbols", lock_status(bank) == (locked, int(fell)) and from_reads == locked,
+          "model %04x/%d, symbols %04x/%d, reads %04x" % (lock_status(bank) + (locked, int(fell), from_reads)))
+
+
 def main():
     test_gold_code()
     test_sine_table()
@@ -166,6 +268,8 @@ def main():
     test_writer_timing()
     test_rate_timing()
     test_adaptation()
+    test_lock_status()
+    test_case_lock_status()
     print("%d passed, %d failed" % (len(passes), len(failures)))
     return 1 if failures else 0
 

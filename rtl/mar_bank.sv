@@ -246,6 +246,8 @@ module mar_bank
   logic [5:0]  lock_address;
   logic [3:0]  lock_write_data;
   logic [63:0] lock_read_data;
+  logic [USERS-1:0] locked_users;
+  logic        lock_lost;
   logic        symbol_valid;
   logic [31:0] symbol_word;
 
@@ -288,6 +290,8 @@ module mar_bank
     .lock_address(lock_address),
     .lock_write_data(lock_write_data),
     .lock_read_data(lock_read_data[3:0]),
+    .locked_users(locked_users),
+    .lock_lost(lock_lost),
     .rate_valid(rate_valid),
     .rate_beat(rate_beat),
     .command_valid(command_valid),
@@ -398,7 +402,7 @@ module mar_bank
     .held_data(held_data),
     .core_ack(core_ack),
     .core_busy(core_busy),
-    .answer(answer),
+    .answer_out(answer),
     .run(run),
     .kp_carrier(kp_carrier),
     .ki_carrier(ki_carrier),
@@ -414,6 +418,8 @@ module mar_bank
     .framing(framing),
     .symbol_dropped(symbol_dropped),
     .symbol_level(symbol_level),
+    .locked_users(locked_users),
+    .lock_lost(lock_lost),
     .state_request(state_request),
     .state_write(state_write),
     .state_user(state_user),

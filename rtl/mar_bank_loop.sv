@@ -40,6 +40,8 @@ module mar_bank_loop
   output logic [5:0]                     lock_address,
   output logic [3:0]                     lock_write_data,
   input  logic [3:0]                     lock_read_data,
+  output logic [USERS-1:0]               locked_users,
+  output logic                           lock_lost,
   output logic [PARTITIONS-1:0]          rate_valid,
   output logic [63:0]                    rate_beat,
   output logic [PARTITIONS-1:0]          command_valid,
@@ -348,6 +350,24 @@ module mar_bank_loop
     result_symbol_i <= held_symbol_i;
     result_symbol_q <= held_symbol_q;
   end
+
+  // LOCK STATUS
+  mar_bank_lock_flags u_lock_flags (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .result_clk(result_clk),
+    .lock_up(lock_up),
+    .lock_count(lock_count),
+    .issue(issue),
+    .write_back(stage_valid[6]),
+    .lock_enable(lock_enable),
+    .lock_write(lock_write),
+    .lock_address(lock_address),
+    .lock_write_data(lock_write_data),
+    .locked_users(locked_users),
+    .lock_lost(lock_lost)
+  );
 
   // SYMBOL
   assign symbol_valid = stage_valid[6];

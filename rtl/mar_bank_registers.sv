@@ -11,7 +11,7 @@ module mar_bank_registers
   input  logic [31:0]                 held_data,
   output logic                        core_ack,
   output logic                        core_busy,
-  output logic [31:0]                 answer,
+  output logic [31:0]                 answer_out,
   output logic                        run,
   output logic [4:0]                  kp_carrier,
   output logic [4:0]                  ki_carrier,
@@ -27,6 +27,8 @@ module mar_bank_registers
   input  logic                        framing,
   input  logic                        symbol_dropped,
   input  logic [8:0]                  symbol_level,
+  input  logic [USERS-1:0]            locked_users,
+  input  logic                        lock_lost,
   output logic                        state_request,
   output logic                        state_write,
   output logic [4:0]                  state_user,
@@ -334,9 +336,26 @@ module mar_bank_registers
     .gated_clk(answer_clk)
   );
 
+  logic [31:0] answer;
+
   always_ff @(posedge answer_clk) begin
     answer <= answer_next;
   end
+
+  // LOCK STATUS
+  mar_bank_lock_status u_lock_status (
+    .clk(clk),
+    .rst_n(rst_n),
+    .answer_clk(answer_clk),
+    .decode(access == DECODE),
+    .write(write),
+    .address(address),
+    .clear(data[4]),
+    .lock_lost(lock_lost),
+    .locked_users(locked_users),
+    .answer(answer),
+    .answer_out(answer_out)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
