@@ -25,6 +25,8 @@
     "rtl/mar_bank_cluster.sv",
     "rtl/mar_bank_discriminator.sv",
     "rtl/mar_bank_filter.sv",
+    "rtl/mar_bank_lock_flags.sv",
+    "rtl/mar_bank_lock_status.sv",
     "rtl/mar_bank_loop.sv",
     "rtl/mar_bank_queue.sv",
     "rtl/mar_bank_register_port.sv",
@@ -60,10 +62,10 @@
   "bench": {
     "top": "mar_bank_tb",
     "files": [
-      "tb/mar_bank_tb.sv"
+      "build/bench/tb/mar_bank_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/bench/tb"
     ],
     "data": [
       "tests/cases"

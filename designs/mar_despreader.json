@@ -42,16 +42,18 @@
       "rtl/mar_bank_cluster.sv",
       "rtl/mar_bank_discriminator.sv",
       "rtl/mar_bank_filter.sv",
+      "rtl/mar_bank_lock_flags.sv",
+      "rtl/mar_bank_lock_status.sv",
       "rtl/mar_bank_loop.sv",
       "rtl/mar_bank_queue.sv",
       "rtl/mar_bank_register_port.sv",
       "rtl/mar_bank_registers.sv",
       "rtl/mar_bank_symbols.sv",
       "rtl/mar_bank.sv",
-      "tb/mar_bank_tb.sv"
+      "build/bench/tb/mar_bank_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/bench/tb"
     ],
     "data": [
       "tests/cases"

@@ -7,7 +7,8 @@ and a second time by reading the plan against the requirements. Each finding
 below has a failing case, a fix and the test or run that covers it. The first
 table holds the findings of the first review (DR), the second those of the
 second reading (R2). Where the second reading found a fault, the fix is built
-into the specification and the RTL from the start.
+into the specification and the RTL from the start. The power plan of release
+1.3 had a review of its own before its RTL was written (PR, last table).
 
 First review
 ============
@@ -157,3 +158,57 @@ Second reading
        access in flight has finished and its answer is discarded. Minimum
        reset lengths are specified.
      - bench run ``port_reset`` (a reset in each cycle of a transfer)
+
+Power plan review
+=================
+
+The power plan of release 1.3 (specification, section Power) gates registers
+that load rarely and clears the write pins of the loop state macros while
+they are idle. It was read against the statement of work, the specification
+and the RTL, with the r21 timing, power and mutant reports of both levels.
+The review found no failing case in the other first-round changes. Its
+concerns without a failing case (the 15% target resting on estimates, the
+cost of gates that are open most of the time, the enable of the weight port
+data, a mutant of the macro pin clear at the top) are answered in the run
+record of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - The plan's second round gated the queue control of the top with the
+       occupancy flag in the enable. ``u_queue/occupied`` starts the top's
+       worst path in r21 (``g_partition[1].u_queue/occupied`` to
+       ``u_loop/first_values[11]``, +0.085 ns), so its launch clock would
+       move onto a gated branch and its net would carry another load.
+     - medium
+     - The queue control is left on the free clock. Any later enable that
+       needs the occupancy takes it from a copy of the flop.
+     - top timing at placement and sign-off, the paths from
+       ``u_queue/occupied`` against their r21 slack
+   * - PR-2
+     - The same change gated ``taken_bypass`` and ``taken_slot``, one-cycle
+       pulses, on arrivals, takes and occupancy only. A dump that arrives
+       at an empty queue and is taken at once leaves ``taken_bypass`` high
+       a cycle later with the gate closed, and ``second_fields`` passes the
+       dump beat again. This is the workload's common case.
+     - medium
+     - Not built: the change is left out with PR-1. A later gate must
+       include ``taken_bypass | (|taken_slot)`` in its enable.
+     - bench run ``workload`` (assertion ``second_beat_follows``)
+   * - PR-3
+     - The enables of the sign snapshot and of the lane beat register took
+       ``element_valid``, whose flop starts the partition's worst logic path
+       in r21 (through the sequencer and the writer to the port enable of
+       weight macro 0, +0.135 ns). Five enable pins would land on that net.
+     - low
+     - ``elem_valid`` and ``elem_first`` are registered a second time for
+       the new enables, so the worst path's nets keep their loads.
+     - partition timing at placement and sign-off, the path from
+       ``element_valid`` against its r21 slack

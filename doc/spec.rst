@@ -762,17 +762,11 @@ derived in the floorplan notes.
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1 with the lock status of the interface
-specification (``LOCKED`` at 0x00B and ``STATUS.LOCK_LOST``), made as a
-functional engineering change on the routed 1.1 top; the partition is not
-changed. The change is kept as patches to the RTL, the model and the bench
-under ``eco/``; the sources of 1.1 stay as they are, so that both releases
-build from one checkout. The behaviour stated here for release 1.2 is that
-of the ECO netlist, which the sign-off command proves equal to the patched
-RTL synthesized with the top's settings.
-
-The change sits in two modules of its own, so that synthesis leaves the
-logic around them as it was and the engineering change can reuse it:
+Release 1.2 added the lock status of the interface specification
+(``LOCKED`` at 0x00B and ``STATUS.LOCK_LOST``) to the top; the partition did
+not change. It was made as a functional engineering change on the routed 1.1
+top, and its RTL change is now part of ``rtl/``, from which release 1.3 is
+built. The change sits in two modules of its own:
 
 - ``mar_bank_lock_flags`` in the loop holds the 16 ``LOCKED`` flops, each
   behind a clock gate enabled by a lock word write to its row, the flop at
@@ -785,5 +779,7 @@ logic around them as it was and the engineering change can reuse it:
   register port, where both fields read zero in release 1.1. The answer's
   read multiplexer, the slowest path of the register block, is not touched.
 
-Every new flop is a scan flop on the top's core chain that passes nearest.
+In release 1.2 the new flops were stitched into the top's core chain that
+passed nearest. Built from RTL, they are scan flops like the rest and the flow
+stitches them with the others.
 

@@ -4,7 +4,7 @@ BANK_VIEWS_SAVED_GOAL := $(.DEFAULT_GOAL)
 # The views are written from the top that is handed off (BANK_TOP,
 # mk/levels.mk, holding final.odb, final.v and final_CORNER.spef) and kept
 # beside it. BANK_PARTITION_VIEWS holds the partition's views as the top's
-# sign-off reads them (signoff/mar_bank_eco.toml, [[macro]] mar_despreader).
+# sign-off reads them (signoff/mar_bank.toml, [[macro]] mar_despreader).
 # Both may name a saved run, for example /var/cache/mar/r17/mar_bank and
 # /var/cache/mar/r17/mar_despreader/views.
 BANK_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)

@@ -15,14 +15,12 @@ GATESIM_MACROS := $(GATESIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 # Final netlists by default, the top's from the top that is handed off
 # (BANK_TOP, mk/levels.mk). Until the top is routed, a stand-in written
 # from its placed database can be given (make gatesim-bank-placed, then
-# GATESIM_BANK=build/gatesim/bank_placed.v). Benches that compile the top's
-# RTL take it from that top's sources.
+# GATESIM_BANK=build/gatesim/bank_placed.v).
 GATESIM_DESPREADER ?= $(GATESIM_PROJECT)/build/mar_despreader/final.v
 GATESIM_BANK ?= $(BANK_TOP)/final.v
 GATESIM_DESPREADER_FILE = $(abspath $(GATESIM_DESPREADER))
 GATESIM_BANK_FILE = $(abspath $(GATESIM_BANK))
-GATESIM_SOURCES ?= $(BANK_TOP_SOURCES)
-GATESIM_PACKAGE = $(abspath $(GATESIM_SOURCES))/rtl/mar_pkg.sv
+GATESIM_PACKAGE = $(GATESIM_PROJECT)/rtl/mar_pkg.sv
 
 GATESIM_ICARUS = iverilog -g2012 -DFUNCTIONAL
 GATESIM_VERILATOR = verilator --binary --timing --assert -DFUNCTIONAL --timescale 1ns/1ps \
@@ -183,7 +181,7 @@ GATESIM_LATENCY := $(GATESIM_BUILD)/latency
 GATESIM_LATENCY_BENCH := $(GATESIM_PROJECT)/tests/mar_latency_tb.sv $(GATESIM_PROJECT)/tests/mar_harness.svh \
   $(GATESIM_PROJECT)/tests/netlist_latency/mar_netlist_probes.svh $(GATESIM_PROJECT)/scripts/gatesim_latency_bench.py
 
-$(GATESIM_LATENCY)/sources: gatesim-always $(GATESIM_BUILD)/cells_nba.v $(GATESIM_SOURCES)/patched
+$(GATESIM_LATENCY)/sources: gatesim-always $(GATESIM_BUILD)/cells_nba.v
 	$(call gatesim_need,$(GATESIM_BANK_NETLISTS) $(GATESIM_PACKAGE))
 	$(call gatesim_stamp,$@,$(GATESIM_LATENCY_BENCH) $(GATESIM_PACKAGE) $(GATESIM_PROJECT)/tests/cases/workload/meta.hex \
 	  $(GATESIM_BUILD)/cells_nba.v $(GATESIM_MACROS) $(GATESIM_BANK_NETLISTS))

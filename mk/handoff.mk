@@ -1,13 +1,11 @@
 HANDOFF_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 # HAND-OFF VIEWS
-# Release 1.2: the final files of the ECO top and of the partition, the
-# partition's abstract exactly as the top's sign-off reads it
-# (signoff/mar_bank_eco.toml, [[macro]] mar_despreader), the bank's own
-# abstract (mk/bank_views.mk), and for each level and mode the source SDC
-# and the resolved SDC of each corner (mk/resolved_sdc.mk). The ECO leaves
-# the partition as it is, so its files are those of release 1.1, and the
-# manifest gives the release of each file.
+# The final files of the top and of the partition, the partition's abstract
+# exactly as the top's sign-off reads it (signoff/mar_bank.toml, [[macro]]
+# mar_despreader), the bank's own abstract (mk/bank_views.mk), and for each
+# level and mode the source SDC and the resolved SDC of each corner
+# (mk/resolved_sdc.mk). The manifest gives the release of each file.
 # The target only copies. The layout files are checked by the recipe rather
 # than named as prerequisites, because make would otherwise rebuild a level
 # through the flow's own rules. The bank's views and the resolved SDCs are
@@ -20,9 +18,9 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := mar_despreader mar_bank
 mar_despreader_HANDOFF_FROM = $(HANDOFF_SOURCE)/mar_despreader
-mar_despreader_HANDOFF_RELEASE := 1.1
+mar_despreader_HANDOFF_RELEASE := 1.3
 mar_bank_HANDOFF_FROM = $(HANDOFF_TOP)
-mar_bank_HANDOFF_RELEASE := 1.2
+mar_bank_HANDOFF_RELEASE := 1.3
 
 # Each word is a source and its name in the hand-off, joined by a colon.
 handoff_level = $($(1)_HANDOFF_FROM)/final.gds:$(1)/$(1).gds \
@@ -78,9 +76,9 @@ handoff: $(if $(filter build,$(HANDOFF_SOURCE)),bank-views resolved-sdc)
 	@database=$$(sha256sum < $(HANDOFF_SOURCE)/mar_despreader/final.odb 2>/dev/null | cut -d' ' -f1); \
 	  top=$$(sha256sum < $(HANDOFF_TOP)/final.odb | cut -d' ' -f1); netlist=$$(sha256sum < $(HANDOFF_TOP)/final.v | cut -d' ' -f1); ( \
 	  echo "# hand-off of commit $$(git -C $(FLOW_PROJECT) rev-parse --short HEAD)$$(git -C $(FLOW_PROJECT) diff --quiet HEAD -- constraints \
-	    || echo ' with uncommitted changes to constraints/'), release 1.2"; \
-	  echo "# mar_bank: release 1.2, the ECO top, layout files from $(HANDOFF_TOP)"; \
-	  echo "# mar_despreader: release 1.1, unchanged in release 1.2, layout files from $(HANDOFF_SOURCE)/mar_despreader"; \
+	    || echo ' with uncommitted changes to constraints/'), release $(mar_bank_HANDOFF_RELEASE)"; \
+	  echo "# mar_bank: release $(mar_bank_HANDOFF_RELEASE), layout files from $(HANDOFF_TOP)"; \
+	  echo "# mar_despreader: release $(mar_despreader_HANDOFF_RELEASE), layout files from $(HANDOFF_SOURCE)/mar_despreader"; \
 	  for corner in $(HANDOFF_CORNERS); do record=$(HANDOFF_SOURCE)/mar_despreader/views_$$corner.inputs; \
 	    if [ ! -f $$record ]; then echo "# view $$corner: no record of the database it was written from"; \
 	    elif [ -n "$$database" ] && grep -q "^$$database " $$record; then echo "# view $$corner: written from this final.odb"; \

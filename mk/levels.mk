@@ -1,15 +1,12 @@
 # TOP OF THE RELEASE
-# The own checks of the top run on the top that is handed off, the ECO top
-# of release 1.2, with its sign-off report and its patched sources. The
-# partition is that of release 1.1, unchanged by the ECO.
-BANK_TOP ?= build/mar_bank_eco
-BANK_TOP_REPORT ?= build/signoff/full_bank_eco/report.json
-BANK_TOP_SOURCES ?= build/mar_bank_eco/src
+# The own checks of the top run on the top that is handed off, with its
+# sign-off report. Another top can be given, for example a saved run.
+BANK_TOP ?= build/mar_bank
+BANK_TOP_REPORT ?= build/signoff/full_bank/report.json
 
 # LEVELS CHECK
 # Both levels against the floorplan, channel, clock and IR-drop targets that
-# span them. Final databases by default, each overridable. The ECO top keeps
-# the placement of release 1.1, so its placed figures come from there.
+# span them. Final databases by default, each overridable.
 LEVELS_DESPREADER_DB ?= build/mar_despreader/final.odb
 LEVELS_DESPREADER_PLACED ?= build/mar_despreader/placed.odb
 LEVELS_DESPREADER_SPEF ?= build/mar_despreader/final_%.spef

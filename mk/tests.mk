@@ -98,11 +98,12 @@ test-users-u%: $(TEST_USERS)/u%/obj/mar_users_tb
 # The bench's reset runs on the RTL with every register, memory word and
 # bench variable drawn at random (Verilator's unique X values), from several
 # starts. The bench's own signoff runs start from zeros, which equal most
-# reset values and hide a register that a reset does not clear.
+# reset values and hide a register that a reset does not clear. The bench is
+# the patched copy that the designs name (make bench-sources).
 TEST_RESET := $(TEST_BUILD)/test_reset_random
 TEST_RESET_RUNS := test=core_reset,seed=1 test=port_reset,seed=2 test=both_resets,seed=3 test=registers
 TEST_RESET_STARTS := 1 2 3 4 5 6 7 8
-TEST_RESET_BENCH := $(TEST_PROJECT)/tb/mar_bank_tb.sv $(TEST_PROJECT)/tb/mar_bank_tb_tests.svh
+TEST_RESET_BENCH := $(BENCH_COPY)/patched
 
 .PHONY: test-reset-random test-reset-random-bad
 
@@ -110,8 +111,8 @@ TEST_RESET_BENCH := $(TEST_PROJECT)/tb/mar_bank_tb.sv $(TEST_PROJECT)/tb/mar_ban
 define test_reset_build
 	@mkdir -p $(1)
 	@echo "verilator: bank bench with random starts, log in $(1)/build.log"
-	@cd $(TEST_PROJECT) && $(TEST_VERILATOR) --x-initial unique --x-assign unique -Itb --Mdir $(1)/obj --top-module mar_bank_tb \
-	  -o mar_bank_tb $(TEST_MODELS) $(call test_rtl,$(2)) tb/mar_bank_tb.sv > $(1)/build.log 2>&1 \
+	@cd $(TEST_PROJECT) && $(TEST_VERILATOR) --x-initial unique --x-assign unique -I$(BENCH_COPY)/tb --Mdir $(1)/obj \
+	  --top-module mar_bank_tb -o mar_bank_tb $(TEST_MODELS) $(call test_rtl,$(2)) $(BENCH_COPY)/tb/mar_bank_tb.sv > $(1)/build.log 2>&1 \
 	  || { tail -40 $(1)/build.log; echo "FAIL: bank bench does not build"; exit 1; }
 endef
 

@@ -99,8 +99,8 @@ reason = "register port handshake between reg_clk and clk: request into clk, ack
 
 # The write flag, address and data are held in reg_clk while a request is
 # pending and are taken in clk only after the synchronised request; the
-# answer is held in clk until the synchronised acknowledge takes it into
-# reg_clk.
+# answer and its lock status part are held in clk until the synchronised
+# acknowledge takes their OR into reg_clk.
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port.held_write", "u_register_port.held_address", "u_register_port.held_data"]
@@ -108,8 +108,8 @@ reason = "register write held in reg_clk while the request is pending, taken in 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.answer"]
-reason = "read answer held in clk until the synchronised acknowledge takes it into reg_clk"
+from = ["u_registers.answer", "u_registers.u_lock_status.held"]
+reason = "read answer and its lock status part, loaded together and held in clk until the synchronised acknowledge takes their OR into reg_clk"
 
 # Each reset is asserted asynchronously and released through a two-stage
 # synchroniser in its own domain; with test_mode = 1 it is driven straight

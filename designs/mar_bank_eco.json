@@ -1,113 +1,0 @@
-{
-  "top": "mar_bank",
-  "files": [
-    "build/mar_bank_eco/src/rtl/mar_pkg.sv",
-    "build/mar_bank_eco/src/rtl/mar_clock_gate.sv",
-    "build/mar_bank_eco/src/rtl/mar_reset_sync.sv",
-    "build/mar_bank_eco/src/rtl/mar_sram_256x32.sv",
-    "build/mar_bank_eco/src/rtl/mar_sram_256x48.sv",
-    "build/mar_bank_eco/src/rtl/mar_sram_64x64.sv",
-    "build/mar_bank_eco/src/rtl/mar_sync.sv",
-    "build/mar_bank_eco/src/rtl/mar_desp_adder_tree.sv",
-    "build/mar_bank_eco/src/rtl/mar_desp_correlators.sv",
-    "build/mar_bank_eco/src/rtl/mar_desp_dump.sv",
-    "build/mar_bank_eco/src/rtl/mar_desp_lanes.sv",
-    "build/mar_bank_eco/src/rtl/mar_desp_nco.sv",
-    "build/mar_bank_eco/src/rtl/mar_desp_rotator.sv",
-    "build/mar_bank_eco/src/rtl/mar_desp_sequencer.sv",
-    "build/mar_bank_eco/src/rtl/mar_desp_snapshot.sv",
-    "build/mar_bank_eco/src/rtl/mar_desp_update.sv",
-    "build/mar_bank_eco/src/rtl/mar_desp_users.sv",
-    "build/mar_bank_eco/src/rtl/mar_desp_weights.sv",
-    "build/mar_bank_eco/src/rtl/mar_desp_writer.sv",
-    "build/mar_bank_eco/src/rtl/mar_despreader.sv",
-    "build/mar_bank_eco/src/rtl/mar_bank_assembly.sv",
-    "build/mar_bank_eco/src/rtl/mar_bank_cluster.sv",
-    "build/mar_bank_eco/src/rtl/mar_bank_discriminator.sv",
-    "build/mar_bank_eco/src/rtl/mar_bank_filter.sv",
-    "build/mar_bank_eco/src/rtl/mar_bank_lock_flags.sv",
-    "build/mar_bank_eco/src/rtl/mar_bank_lock_status.sv",
-    "build/mar_bank_eco/src/rtl/mar_bank_loop.sv",
-    "build/mar_bank_eco/src/rtl/mar_bank_queue.sv",
-    "build/mar_bank_eco/src/rtl/mar_bank_register_port.sv",
-    "build/mar_bank_eco/src/rtl/mar_bank_registers.sv",
-    "build/mar_bank_eco/src/rtl/mar_bank_symbols.sv",
-    "build/mar_bank_eco/src/rtl/mar_bank.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 7.407,
-      "target_ns": 7.407
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 40,
-      "target_ns": 40
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "mar_bank_tb",
-    "files": [
-      "build/mar_bank_eco/src/tb/mar_bank_tb.sv"
-    ],
-    "inc": [
-      "build/mar_bank_eco/src/tb"
-    ],
-    "data": [
-      "tests/cases"
-    ],
-    "timescale": "1ns/1ps",
-    "seconds": 8,
-    "plusargs": [
-      "+test=workload",
-      "+test=adapt",
-      "+test=saturation",
-      "+test=corners",
-      "+test=weight_race +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=port_reset +seed=2",
-      "+test=both_resets +seed=3",
-      "+test=symbol_overflow",
-      "+test=front_end",
-      "+test=registers",
-      "+test=register_race +seed=4"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/mar_bank_eco/src/model/mar_model.py",
-  "macros": [
-    "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "mar_despreader"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/mar_bank.mk",
-    "sdc": [
-      "constraints/mar_bank.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_cycles_per_sample",
-    "claimed": 40
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
