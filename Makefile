@@ -87,6 +87,7 @@ include mk/resolved_sdc.mk
 include mk/bank_views.mk
 include mk/flat_load.mk
 include mk/power_tables.mk
+include mk/power.mk
 
 # LAYOUT PICTURES
 # Committed under runs/pictures, drawn from the placed and final databases.

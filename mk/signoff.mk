@@ -8,23 +8,43 @@ SIGNOFF_SAVED_GOAL := $(.DEFAULT_GOAL)
 # A level whose misses all stand in signoff/pending ends OPEN and lets the
 # run go on.
 .PHONY: signoff signoff-despreader signoff-bank signoff-checks release
+.PHONY: signoff-whole signoff-despreader-whole signoff-bank-whole
 
 # A release build records its figures (SIGNOFF_FLAGS=--record).
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-despreader signoff-bank .WAIT handoff signoff-checks
+signoff: signoff-despreader signoff-bank signoff-whole .WAIT handoff signoff-checks
 
-signoff-checks: signoff-despreader signoff-bank
+signoff-checks: signoff-despreader signoff-bank signoff-whole
 	$(MAKE) check-levels
-	$(MAKE) flat-timing
+	$(MAKE) flat-timing flat-load-check
 	$(MAKE) scan-shift-despreader scan-shift-bank fourstate latency-netlist
 	$(MAKE) abstract-check bank-wrapper-check resolved-sdc-check
+	$(MAKE) frame-window top-power
+	$(MAKE) top-power TOP_POWER_SPAN=whole TOP_POWER_BANK=build/signoff/whole_bank/report.json \
+	  TOP_POWER_PARTITION=build/signoff/whole_despreader/report.json
+	$(MAKE) power-tables
 
 signoff-despreader: final-despreader abstract-despreader bench-sources
 	$(SIGNOFF) signoff/mar_despreader.toml $(SIGNOFF_FLAGS) --out build/signoff/full_despreader
 
 signoff-bank: final-bank signoff-despreader bench-sources
 	$(SIGNOFF) signoff/mar_bank.toml $(SIGNOFF_FLAGS) --out build/signoff/full_bank
+
+# WHOLE-RUN POWER
+# The signed-off configurations judge power over the running frames. The
+# same layouts are measured over the whole workload run as well, with goals
+# of their own. The top counts each partition copy with the run named in
+# its [[macro]] report, which must hold the partition's GDS digest, so the
+# partition's run includes lvs.
+signoff-whole: signoff-despreader-whole signoff-bank-whole
+
+signoff-despreader-whole: final-despreader abstract-despreader bench-sources
+	$(SIGNOFF) signoff/mar_despreader_whole.toml --only power,lvs,goals --out build/signoff/whole_despreader
+
+signoff-bank-whole: final-bank signoff-despreader-whole bench-sources
+	$(SIGNOFF) signoff/mar_bank_whole.toml --only power,goals --out build/signoff/whole_bank \
+	  -D partition_report=build/signoff/whole_despreader/report.json
 
 # RELEASE BARS
 # The command compares a release run's figures with runs/signoff.csv and

@@ -1,4 +1,4 @@
-# Writes the [power] feed points of the top for signoff/mar_bank.toml: both
+# Writes the [power] feed points of the top for signoff/mar_bank_setup.toml: both
 # ends of every TopMetal2 strap of VDD and VSS on the die edge, where the
 # terminal ASIC's grid meets the bank (Architecture, Floorplan). Reads
 # POWER_DB and prints TOML. A net without a strap on the die edge is an

@@ -1,89 +1,40 @@
-include = "signoff/mar_despreader.limits.toml"
-design = "designs/mar_despreader.json"
-patience = 4
+include = "signoff/mar_despreader_setup.toml"
 
-[files]
-synth = "build/mar_despreader/synth.v"
-odb = "build/mar_despreader/final.odb"
-gds = "build/mar_despreader/final.gds"
+# POWER OVER THE FRAMES
+# Power is judged over the running frames of the workload run: from the
+# first sample that the front end presents after CONTROL.RUN is set to the
+# edge at which STATUS.RUNNING clears (make frame-window, mk/power.mk). The
+# setup before RUN, about a third of the run, is left out.
+[power]
+from_ns = 241034.096
+to_ns = 823565.880
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/mar_despreader.sdc"]
+# The partition may take no more than in release 1.2 over the same window
+# (40.536 mW, measured on the 1.2 layout with the 1.2 bench).
+[[goal]]
+figure = "power_mw"
+max = 40.536
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/mar_despreader.sdc"]
+[[goal]]
+figure = "clock_power_mw"
 
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+[[goal]]
+figure = "sequential_power_mw"
 
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+[[goal]]
+figure = "combinational_power_mw"
 
-# The bench runs the partition inside the top's RTL, which also holds this one.
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+[[goal]]
+figure = "macro_power_mw"
 
-# PORT BUDGETS
-# The revised set, one for all four placed contexts (Integration notes, Port
-# budgets); the top's port clusters drive through a buf_4 and load each
-# output with about 20 fF.
-[[timing.port]]
-name = "elem_*"
-modes = ["func"]
-input_ns = [0.10, 3.60]
+[[goal]]
+figure = "leakage_power_mw"
 
-[[timing.port]]
-name = "upd_*"
-modes = ["func"]
-input_ns = [0.0, 2.90]
+[[goal]]
+figure = "internal_power_mw"
 
-[[timing.port]]
-name = "dump_*"
-modes = ["func"]
-output_ns = [-0.25, 1.90]
+[[goal]]
+figure = "switching_power_mw"
 
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 5.65]
-output_ns = [-0.15, 4.90]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
-input_ns = [0.0, 22.25]
-output_ns = [-0.15, 21.20]
-
-[[timing.port]]
-name = "elem_*"
-modes = ["shift"]
-input_ns = [0.10, 20.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by the flow after placement"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "core reset from the top, asserted asynchronously and released through the partition's own synchronizer"
+[[goal]]
+figure = "workload_ns"
