@@ -462,7 +462,8 @@ module mar_bank_loop
 
   // MACRO PINS
   // Every pin is driven from a flop. A loop read, a loop write and a register
-  // access never fall on one edge.
+  // access never fall on one edge. The write pins fall in idle cycles, since
+  // a disabled macro with its write pin high draws ten times the idle energy.
   logic loop_write_load;
   logic data_clk;
 
@@ -524,7 +525,9 @@ module mar_bank_loop
       lock_write_data <= state_data[3:0];
     end else begin
       loop_enable <= 1'b0;
+      loop_write <= 1'b0;
       lock_enable <= 1'b0;
+      lock_write <= 1'b0;
     end
   end
 

@@ -134,6 +134,18 @@ module mar_bank_symbols (
     end
   end
 
+  // The entries change only with a push or a delivery, and a delivery needs
+  // sym_valid, so their gate opens on sym_valid or a push and leaves the late
+  // sym_ready off its enable.
+  logic entry_clk;
+
+  mar_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(sym_valid || push),
+    .test_enable(test_enable),
+    .gated_clk(entry_clk)
+  );
+
   for (genvar k = 0; k < OUTPUT_DEPTH; k++) begin : g_entry
     logic [31:0] next_entry;
 
@@ -146,7 +158,7 @@ module mar_bank_symbols (
     assign entry_kept[k] = (push && output_count == 2'(k)) ? read_word : entry[k];
     assign entry_shifted[k] = (push && output_count == 2'(k + 1)) ? read_word : next_entry;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge entry_clk) begin
       entry[k] <= deliver ? entry_shifted[k] : entry_kept[k];
     end
   end

@@ -128,50 +128,45 @@ module mar_desp_correlators
   assign early = code_late_half ? chip_following : chip;
   assign late = code_late_half ? chip : current.previous;
 
+  logic record_clock;
+
+  mar_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(phase_ready),
+    .test_enable(test_enable),
+    .gated_clk(record_clock)
+  );
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       record_valid <= 1'b0;
+    end else begin
+      record_valid <= phase_ready;
+    end
+  end
+
+  always_ff @(posedge record_clock or negedge reset_n) begin
+    if (!reset_n) begin
       record_user <= '0;
       record_select <= U'(1);
       record_chips <= '0;
       record_dump <= 1'b0;
       record_shift <= '0;
-    end else begin
-      record_valid <= phase_ready;
-      if (phase_ready) begin
-        record_user <= phase_user;
-        for (int u = 0; u < U; u++) begin
-          record_select[u] <= phase_user == 3'(u);
-        end
-        record_chips <= {early, chip, late};
-        record_dump <= code_carry & chips_complete;
-        record_shift <= slot_shift;
+    end else if (phase_ready) begin
+      record_user <= phase_user;
+      for (int u = 0; u < U; u++) begin
+        record_select[u] <= phase_user == 3'(u);
       end
+      record_chips <= {early, chip, late};
+      record_dump <= code_carry & chips_complete;
+      record_shift <= slot_shift;
     end
   end
 
   assign record_prompt = record_chips[1];
 
-  // The record of the next slot arrives before this sample is rotated, so it is copied here.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      correlate_user <= '0;
-      correlate_chips <= '0;
-      correlate_dump <= 1'b0;
-      correlate_shift <= '0;
-    end else begin
-      if (sample_ready) begin
-        correlate_user <= record_user;
-        correlate_chips <= record_chips;
-        correlate_dump <= record_dump;
-        correlate_shift <= record_shift;
-      end
-    end
-  end
-
-  // CORRELATION
-  // The user's accumulators are taken out when the sample is complete, two
-  // cycles ahead of the sums, to keep the user select off the adders.
+  // The record of the next slot arrives before this sample is rotated, so it
+  // is copied here, on the clock of the working accumulators.
   logic working_clock;
 
   mar_clock_gate u_working_gate (
@@ -181,6 +176,23 @@ module mar_desp_correlators
     .gated_clk(working_clock)
   );
 
+  always_ff @(posedge working_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      correlate_user <= '0;
+      correlate_chips <= '0;
+      correlate_dump <= 1'b0;
+      correlate_shift <= '0;
+    end else if (sample_ready) begin
+      correlate_user <= record_user;
+      correlate_chips <= record_chips;
+      correlate_dump <= record_dump;
+      correlate_shift <= record_shift;
+    end
+  end
+
+  // CORRELATION
+  // The user's accumulators are taken out when the sample is complete, two
+  // cycles ahead of the sums, to keep the user select off the adders.
   // The banks are selected by a one-hot copy of the user, so that each
   // select bit drives one AND term a bit instead of a tree of multiplexers.
   always_comb begin

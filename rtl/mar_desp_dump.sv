@@ -4,6 +4,7 @@ module mar_desp_dump
 (
   input  logic                                clk,
   input  logic                                reset_n,
+  input  logic                                test_enable,
   input  logic                                dump_ready,
   input  logic [2:0]                          dump_user,
   input  logic [4:0]                          dump_shift,
@@ -62,6 +63,18 @@ module mar_desp_dump
   assign selected = shift_first ? dump_value[2:0] : dump_value[5:3];
   assign shift_amount = (dump_shift == 5'd0) ? 5'd0 : dump_shift - 5'd1;
 
+  logic shift_load;
+  logic shift_clock;
+
+  assign shift_load = dump_start | shift_valid;
+
+  mar_clock_gate u_shift_gate (
+    .clk(clk),
+    .enable(shift_load),
+    .test_enable(test_enable),
+    .gated_clk(shift_clock)
+  );
+
   for (genvar v = 0; v < 3; v++) begin : gen_value
     logic signed [A-1:0] value;
     logic [D-1:0]        rounded;
@@ -70,8 +83,8 @@ module mar_desp_dump
 
     assign value = selected[2-v];
 
-    always_ff @(posedge clk) begin
-      if (dump_start | shift_valid) begin
+    always_ff @(posedge shift_clock) begin
+      if (shift_load) begin
         shifted[v] <= value >>> shift_amount;
       end
     end

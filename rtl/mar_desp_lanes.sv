@@ -4,8 +4,10 @@ module mar_desp_lanes
 (
   input  logic                                   clk,
   input  logic                                   reset_n,
+  input  logic                                   test_enable,
   input  logic [63:0]                            element_beat,
   input  logic                                   element_valid,
+  input  logic                                   element_valid_copy,      // for the beat gate
   input  logic                                   slot_active,
   input  logic [3:0]                             slot_cycle,
   input  logic                                   slot_enable,
@@ -58,8 +60,30 @@ module mar_desp_lanes
     end
   end
 
+  // STAGE CLOCKS
+  // The beat gate takes the second copy of the input valid bit, which keeps
+  // the first copy's fanout as it was.
+  logic       beat_clock;
+  logic [4:0] stage_clock;
+
+  mar_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(element_valid_copy),
+    .test_enable(test_enable),
+    .gated_clk(beat_clock)
+  );
+
+  for (genvar k = 0; k < 5; k++) begin : gen_stage_gate
+    mar_clock_gate u_gate (
+      .clk(clk),
+      .enable(token[k]),
+      .test_enable(test_enable),
+      .gated_clk(stage_clock[k])
+    );
+  end
+
   // ELEMENT BEATS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clock) begin
     if (element_valid) begin
       beat <= element_beat;
     end
@@ -79,7 +103,7 @@ module mar_desp_lanes
       token_macro <= slot_first_macro;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge beat_clock) begin
       if (element_valid) begin
         beat_previous <= beat;
       end
@@ -123,10 +147,13 @@ module mar_desp_lanes
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[0]) begin
     if (token[0]) begin
       lane_staged <= lane_select;
     end
+  end
+
+  always_ff @(posedge stage_clock[1]) begin
     if (token[1]) begin
       lane_element <= lane_staged;
     end
@@ -144,7 +171,7 @@ module mar_desp_lanes
     assign element_i = lane_element[l][7:4];
     assign element_q = lane_element[l][3:0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clock[2]) begin
       if (token[2]) begin
         product_ii[l] <= weight_i * element_i;
         product_qq[l] <= weight_q * element_q;
@@ -179,7 +206,7 @@ module mar_desp_lanes
     .sum(tree_q)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[3]) begin
     if (token[3]) begin
       lane_sum_i <= tree_i;
       lane_sum_q <= tree_q;
@@ -189,7 +216,7 @@ module mar_desp_lanes
   // SAMPLE ACCUMULATION
   // The first sum is chosen after the adder, which keeps the wide fanout of
   // the first-read token off the carry chain.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[4]) begin
     if (token[4]) begin
       sample_i <= token_first[4] ? SAMPLE_BITS'(lane_sum_i) : sample_i + SAMPLE_BITS'(lane_sum_i);
       sample_q <= token_first[4] ? SAMPLE_BITS'(lane_sum_q) : sample_q + SAMPLE_BITS'(lane_sum_q);

@@ -104,7 +104,6 @@ module mar_desp_nco
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       rate_count <= '0;
-      rate_entry <= '0;
       rate_write_index <= 1'b0;
       rate_read_index <= 1'b0;
       rate_held <= 1'b0;
@@ -112,13 +111,37 @@ module mar_desp_nco
       rate_count <= rate_count + 2'(rate_push) - 2'(rate_pop);
       rate_held <= (rate_count + 2'(rate_push) - 2'(rate_pop)) != 2'd0;
       if (rate_valid) begin
-        rate_entry[rate_write_index] <= rate_incoming;
         rate_write_index <= ~rate_write_index;
       end
       if (rate_issue) begin
         rate_read_index <= ~rate_read_index;
       end
     end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : gen_entry
+    logic                       entry_load;
+    logic                       entry_clock;
+    logic [RATE_ENTRY_BITS-1:0] entry;
+
+    assign entry_load = rate_valid & (rate_write_index == 1'(e));
+
+    mar_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load),
+      .test_enable(test_enable),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        entry <= '0;
+      end else if (entry_load) begin
+        entry <= rate_incoming;
+      end
+    end
+
+    assign rate_entry[e] = entry;
   end
 
   // ADVANCE

@@ -4,6 +4,7 @@ module mar_desp_rotator
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          test_enable,
   input  logic                          phase_ready,
   input  logic [7:0]                    phase,                // carrier phase bits 31:24
   input  logic                          sample_valid,
@@ -128,7 +129,16 @@ module mar_desp_rotator
   assign sine_low = quarter_sine(index);
   assign sine_high = quarter_sine(~index);
 
-  always_ff @(posedge clk) begin
+  logic table_clock;
+
+  mar_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(phase_ready),
+    .test_enable(test_enable),
+    .gated_clk(table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
     if (phase_ready) begin
       cosine <= quadrant[0] ? sine_low : sine_high;
       sine <= quadrant[0] ? sine_high : sine_low;
@@ -182,7 +192,16 @@ module mar_desp_rotator
     return {high, low} ^ {(2 * PARTIAL_BITS){negative}};
   endfunction
 
-  always_ff @(posedge clk) begin
+  logic product_clock;
+
+  mar_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(first_pair | second_pair),
+    .test_enable(test_enable),
+    .gated_clk(product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     if (first_pair | second_pair) begin
       in_phase_product <= partials(in_phase_operand, in_phase_factor, in_phase_negative);
       quadrature_product <= partials(quadrature_operand, quadrature_factor, quadrature_negative);
@@ -207,10 +226,30 @@ module mar_desp_rotator
     .sum(sum)
   );
 
-  always_ff @(posedge clk) begin
+  logic in_phase_clock;
+  logic quadrature_clock;
+
+  mar_clock_gate u_in_phase_gate (
+    .clk(clk),
+    .enable(second_pair),
+    .test_enable(test_enable),
+    .gated_clk(in_phase_clock)
+  );
+
+  mar_clock_gate u_quadrature_gate (
+    .clk(clk),
+    .enable(second_sum),
+    .test_enable(test_enable),
+    .gated_clk(quadrature_clock)
+  );
+
+  always_ff @(posedge in_phase_clock) begin
     if (second_pair) begin
       rotated_i <= sum[SCALE_SHIFT +: SAMPLE_BITS];
     end
+  end
+
+  always_ff @(posedge quadrature_clock) begin
     if (second_sum) begin
       rotated_q <= sum[SCALE_SHIFT +: SAMPLE_BITS];
     end

@@ -9,6 +9,7 @@ module mar_desp_sequencer
   output logic       frame_active,                            // frame cycle 0 to 39 in progress
   output logic [5:0] frame_cycle,
   output logic [3:0] slot_cycle,
+  output logic [3:0] cycle_count,                             // slot cycle from frame cycle 1 on
   output logic       slot_active,                             // a user slot, not the idle tail
   output logic       context_load,                            // slot context takes the next user
   output logic [2:0] context_user
@@ -19,7 +20,6 @@ module mar_desp_sequencer
   logic       running;
   logic [5:0] frame_count;
   logic [2:0] slot_count;
-  logic [3:0] cycle_count;
   logic       frame_start;
   logic [2:0] slot;
   logic       slot_end;

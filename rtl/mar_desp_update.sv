@@ -4,6 +4,7 @@ module mar_desp_update
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        test_enable,
   input  logic [63:0] update_data,                            // from the input register
   input  logic        update_valid,
   // rate updates
@@ -88,19 +89,40 @@ module mar_desp_update
   assign register_beat = update_valid & ((kind == UPDATE_KIND_WRITE) | (kind == UPDATE_KIND_READ));
 
   // REQUEST CAPTURE
+  logic beat_clock;
+  logic decode_clock;
+
+  mar_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(register_beat),
+    .test_enable(test_enable),
+    .gated_clk(beat_clock)
+  );
+
+  mar_clock_gate u_decode_gate (
+    .clk(clk),
+    .enable(captured),
+    .test_enable(test_enable),
+    .gated_clk(decode_clock)
+  );
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       captured <= 1'b0;
+    end else begin
+      captured <= register_beat;
+    end
+  end
+
+  always_ff @(posedge beat_clock or negedge reset_n) begin
+    if (!reset_n) begin
       request_write <= 1'b0;
       address <= '0;
       request_data <= '0;
-    end else begin
-      captured <= register_beat;
-      if (register_beat) begin
-        request_write <= kind == UPDATE_KIND_WRITE;
-        address <= update_data[47:32];
-        request_data <= update_data[31:0];
-      end
+    end else if (register_beat) begin
+      request_write <= kind == UPDATE_KIND_WRITE;
+      address <= update_data[47:32];
+      request_data <= update_data[31:0];
     end
   end
 
@@ -127,24 +149,30 @@ module mar_desp_update
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       pending <= 1'b0;
+    end else begin
+      if (captured) begin
+        pending <= 1'b1;
+      end else if (done | nco_grant | weights_grant) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge decode_clock or negedge reset_n) begin
+    if (!reset_n) begin
       target <= TARGET_NONE;
       request_user <= '0;
       request_seed <= 1'b0;
       request_nco_row <= '0;
       request_nco_high <= 1'b0;
       request_weight_high <= 1'b0;
-    end else begin
-      if (captured) begin
-        pending <= 1'b1;
-        target <= decoded_target;
-        request_user <= weight_address ? element_user : field_user;
-        request_seed <= field == 4'd1;
-        request_nco_row <= {2'b00, field_user, field[2]};
-        request_nco_high <= ~field[0];
-        request_weight_high <= address[0];
-      end else if (done | nco_grant | weights_grant) begin
-        pending <= 1'b0;
-      end
+    end else if (captured) begin
+      target <= decoded_target;
+      request_user <= weight_address ? element_user : field_user;
+      request_seed <= field == 4'd1;
+      request_nco_row <= {2'b00, field_user, field[2]};
+      request_nco_high <= ~field[0];
+      request_weight_high <= address[0];
     end
   end
 
@@ -163,7 +191,7 @@ module mar_desp_update
 
     assign set_number = {weight_address ? element_user : field_user, set};
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge decode_clock or negedge reset_n) begin
       if (!reset_n) begin
         set_number_q <= '0;
         dense_word_q <= '0;
@@ -179,7 +207,7 @@ module mar_desp_update
   end else begin : gen_split
     logic [7:0] split_row;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge decode_clock or negedge reset_n) begin
       if (!reset_n) begin
         split_row <= '0;
       end else if (captured) begin

@@ -84,6 +84,8 @@ module mar_desp_weights
     logic [47:0] read_word;
     logic        read_issue;
     logic        word_clock;
+    logic        data_enable;
+    logic        data_clock;
 
     assign read_issue = (lane_read & lane_exists[m]) | (writer_access[m] & ~writer_write[m]) | (register_access[m] & ~request_write);
 
@@ -92,7 +94,6 @@ module mar_desp_weights
         port_enable <= 1'b0;
         port_write <= 1'b0;
         port_address <= '0;
-        port_data <= '0;
         port_mask_high <= 1'b0;
         port_mask_low <= 1'b0;
       end else begin
@@ -107,11 +108,28 @@ module mar_desp_weights
         end else begin
           port_address <= request_row;
         end
-        if (writer_data_load) begin
-          port_data <= writer_data[m];
-        end else if (register_offer[m] & request_write) begin
-          port_data <= {2{request_data[27:16], request_data[11:0]}};
-        end
+      end
+    end
+
+    // The data gate opens for any waiting register write, whatever its macro
+    // and the writer's state, so that its enable stays off the slow request
+    // decode that the load condition goes through.
+    assign data_enable = writer_data_load | (request_valid & request_write);
+
+    mar_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(data_enable),
+      .test_enable(test_enable),
+      .gated_clk(data_clock)
+    );
+
+    always_ff @(posedge data_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        port_data <= '0;
+      end else if (writer_data_load) begin
+        port_data <= writer_data[m];
+      end else if (register_offer[m] & request_write) begin
+        port_data <= {2{request_data[27:16], request_data[11:0]}};
       end
     end
 

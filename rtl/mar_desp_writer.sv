@@ -4,6 +4,7 @@ module mar_desp_writer
 (
   input  logic                                          clk,
   input  logic                                          reset_n,
+  input  logic                                          test_enable,
   input  logic                                          frame_active,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]                                    frame_cycle,     // window in the frame's idle tail
@@ -135,16 +136,35 @@ module mar_desp_writer
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       pending <= '0;
+    end else begin
+      for (int u = 0; u < U; u++) begin
+        if (command_valid & (command_user == 3'(u))) begin
+          pending[u] <= 1'b1;
+        end else if (offered & (candidate == 3'(u))) begin
+          pending[u] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  logic command_clock;
+
+  mar_clock_gate u_command_gate (
+    .clk(clk),
+    .enable(command_valid),
+    .test_enable(test_enable),
+    .gated_clk(command_clock)
+  );
+
+  always_ff @(posedge command_clock or negedge reset_n) begin
+    if (!reset_n) begin
       pending_step <= '0;
       pending_error <= '0;
     end else begin
       for (int u = 0; u < U; u++) begin
         if (command_valid & (command_user == 3'(u))) begin
-          pending[u] <= 1'b1;
           pending_step[u] <= command_step;
           pending_error[u] <= command_error;
-        end else if (offered & (candidate == 3'(u))) begin
-          pending[u] <= 1'b0;
         end
       end
     end
@@ -256,7 +276,24 @@ module mar_desp_writer
     return negative ? down : up;
   endfunction
 
-  always_ff @(posedge clk) begin
+  logic operand_clock;
+  logic addend_clock;
+
+  mar_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(token[0]),
+    .test_enable(test_enable),
+    .gated_clk(operand_clock)
+  );
+
+  mar_clock_gate u_addend_gate (
+    .clk(clk),
+    .enable(token[1]),
+    .test_enable(test_enable),
+    .gated_clk(addend_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
     if (token[0]) begin
       regressor <= snapshot[user];
     end
@@ -268,7 +305,7 @@ module mar_desp_writer
 
     assign offset = (2'(m) >= first_macro) ? 2'(m) - first_macro : 2'(m + M) - first_macro;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge operand_clock) begin
       if (token[0]) begin
         word <= 4'(5'(M) * 5'(token_group) + 5'(offset));
       end
@@ -291,7 +328,7 @@ module mar_desp_writer
       assign imaginary_first = error[1] ^ a_negative;
       assign imaginary_second = ~(error[0] ^ b_negative);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge addend_clock) begin
         if (token[1]) begin
           addend[m][h][1] <= step_addend(real_first == real_second, real_first, power, power_negated);
           addend[m][h][0] <= step_addend(imaginary_first == imaginary_second, imaginary_first, power, power_negated);

@@ -30,6 +30,8 @@ module mar_despreader
   logic [63:0] element_beat;
   logic        element_valid;
   logic        element_first;
+  logic        element_valid_copy;
+  logic        element_first_copy;
   logic [63:0] update_data;
   logic        update_valid;
 
@@ -37,6 +39,7 @@ module mar_despreader
   logic        frame_active;
   logic [5:0]  frame_cycle;
   logic [3:0]  slot_cycle;
+  logic [3:0]  cycle_count;
   logic        slot_active;
   logic        context_load;
   logic [2:0]  context_user;
@@ -138,6 +141,11 @@ module mar_despreader
   assign scan_out = '0;
 
   // INPUT REGISTERS
+  // The valid and first bits are registered twice. The copies drive only the
+  // clock gate enables of the lane beat and the sign snapshot, so that the
+  // nets of element_valid and element_first, which start the worst path,
+  // keep their loads. Both blocks are kept, or synthesis merges the copies.
+  (* keep *)
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       element_valid <= 1'b0;
@@ -147,6 +155,17 @@ module mar_despreader
       element_valid <= elem_valid;
       element_first <= elem_first;
       update_valid <= upd_valid;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      element_valid_copy <= 1'b0;
+      element_first_copy <= 1'b0;
+    end else begin
+      element_valid_copy <= elem_valid;
+      element_first_copy <= elem_first;
     end
   end
 
@@ -164,6 +183,7 @@ module mar_despreader
     .frame_active(frame_active),
     .frame_cycle(frame_cycle),
     .slot_cycle(slot_cycle),
+    .cycle_count(cycle_count),
     .slot_active(slot_active),
     .context_load(context_load),
     .context_user(context_user)
@@ -202,6 +222,7 @@ module mar_despreader
   mar_desp_update u_update (
     .clk(clk),
     .reset_n(reset_n),
+    .test_enable(test_enable),
     .update_data(update_data),
     .update_valid(update_valid),
     .rate_valid(rate_valid),
@@ -295,6 +316,7 @@ module mar_despreader
   mar_desp_writer u_writer (
     .clk(clk),
     .reset_n(reset_n),
+    .test_enable(test_enable),
     .frame_active(frame_active),
     .frame_cycle(frame_cycle),
     .slot_active(slot_active),
@@ -325,8 +347,10 @@ module mar_despreader
   mar_desp_lanes u_lanes (
     .clk(clk),
     .reset_n(reset_n),
+    .test_enable(test_enable),
     .element_beat(element_beat),
     .element_valid(element_valid),
+    .element_valid_copy(element_valid_copy),
     .slot_active(slot_active),
     .slot_cycle(slot_cycle),
     .slot_enable(slot_enable),
@@ -340,6 +364,7 @@ module mar_despreader
   mar_desp_rotator u_rotator (
     .clk(clk),
     .reset_n(reset_n),
+    .test_enable(test_enable),
     .phase_ready(phase_ready),
     .phase(carrier_angle),
     .sample_valid(sample_valid),
@@ -387,6 +412,9 @@ module mar_despreader
     .element_beat(element_beat),
     .element_valid(element_valid),
     .slot_cycle(slot_cycle[2:0]),
+    .element_valid_copy(element_valid_copy),
+    .element_first_copy(element_first_copy),
+    .cycle_count(cycle_count),
     .phase_ready(phase_ready),
     .phase(carrier_angle[7:5]),
     .record_valid(record_valid),
@@ -400,6 +428,7 @@ module mar_despreader
   mar_desp_dump u_dump (
     .clk(clk),
     .reset_n(reset_n),
+    .test_enable(test_enable),
     .dump_ready(dump_ready),
     .dump_user(dump_user),
     .dump_shift(dump_shift),
