@@ -20,15 +20,29 @@ if {[llength $::env(FLOW_BLOCKS)]} {
 }
 
 # CLOCK TREE
-# The kit's fanout limit of 8 holds for clock nets too, so leaf clusters take
-# at most eight sinks and the trunk is buffered every 100 um. The clock gates
-# and SRAMs form their own tree, clustered within 150 um so that its long
-# wires get buffers. No non-default rule, because repair_timing on a tree
-# that has one stops with ODB-0445.
-clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# Built for power. Leaf clusters take at most eight sinks, the kit's fanout
+# limit, within 60 um. The partition drives each cluster with a buf_2 and
+# its branches with buf_4 and buf_8 at a wire unit of 40 um, which keeps
+# every branch point at eight buffers or fewer; without a wire unit or a
+# buffer distance the tree builder hung sixteen leaves on one net. On the
+# placed partition of r21 with the workload's activity, its clock took
+# 9.25 mW with buf_8 cells every 100 um and 5.16 mW with this tree. The
+# top's leaves lie along a spine 2.8 mm long, where buf_2 leaves broke the
+# clock slew limit on 27 nets and spread its registers over 1.4 ns, so its
+# tree keeps a buffer every 100 um. Dummy loads are left out, as they only
+# even out the leaves' loads. The clock gates and SRAMs form their own tree,
+# clustered within 150 um. No non-default rule, because repair_timing on a
+# tree that has one stops with ODB-0445.
+set tree_options [dict get {
+  mar_despreader {-root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_2 -wire_unit 40}
+  mar_bank {-root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8}
+    -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 100}
+} $::env(FLOW_DESIGN)]
+clock_tree_synthesis {*}$tree_options \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 150 \
-  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+  -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 report_cts -out_file $stem.tree.rpt
 detailed_placement
 set ::clock_tree_built 1
