@@ -22,11 +22,13 @@ if {[llength $::env(FLOW_BLOCKS)]} {
 # CLOCK TREE
 # Built for power. Leaf clusters take at most eight sinks, the kit's fanout
 # limit, within 60 um. The partition drives each cluster with a buf_2 and
-# its branches with buf_4 and buf_8 at a wire unit of 40 um, which keeps
-# every branch point at eight buffers or fewer; without a wire unit or a
+# its branches with buf_8 at a wire unit of 40 um; without a wire unit or a
 # buffer distance the tree builder hung sixteen leaves on one net. On the
 # placed partition of r21 with the workload's activity, its clock took
-# 9.25 mW with buf_8 cells every 100 um and 5.16 mW with this tree. The
+# 9.25 mW with buf_8 cells every 100 um and 5.16 mW with buf_2 leaves and
+# buf_4 branches. On the 1.3 RTL, buf_4 branches left registers hung on
+# branch nets at 0.22 ns of slew at the slow corner, near the sign-off limit
+# of 150 ps at the typical one, and buf_8 branches gave 0.17 ns. The
 # top's leaves lie along a spine 2.8 mm long, where buf_2 leaves broke the
 # clock slew limit on 27 nets and spread its registers over 1.4 ns, so its
 # tree keeps a buffer every 100 um. Dummy loads are left out, as they only
@@ -35,7 +37,7 @@ if {[llength $::env(FLOW_BLOCKS)]} {
 # tree that has one stops with ODB-0445.
 set tree_options [dict get {
   mar_despreader {-root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-    -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_2 -wire_unit 40}
+    -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2 -wire_unit 40}
   mar_bank {-root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8}
     -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 100}
 } $::env(FLOW_DESIGN)]
@@ -43,6 +45,46 @@ clock_tree_synthesis {*}$tree_options \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 150 \
   -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+# WIDE CLOCK NETS
+# Behind a clock gate whose registers lie close together, the tree builder
+# can hang all leaf buffers on the gate's root net, sixteen on the writer's
+# operand and the dump scaler's gates of release 1.3, twice the kit's fanout
+# limit. Such a net's loads are split by position into groups of at most
+# eight, each behind a buf_4 at the group's centre.
+set split 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list [get_full_name [get_pins [$iterm getName]]] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -real -index 1 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 \
+      -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
+      -buffer_name clock_split -net_name clock_split_net]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    incr split
+  }
+  puts "wide clock net [$net getName]: [llength $loads] loads in $groups groups"
+}
+puts "wide clock nets: $split buffers added"
+
 report_cts -out_file $stem.tree.rpt
 detailed_placement
 set ::clock_tree_built 1
