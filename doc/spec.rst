@@ -743,6 +743,92 @@ A register port reset alone:
      - a request raised just before the reset must reach the core and its busy
        flag return through two synchronizer stages
 
+Power
+=====
+
+Power is the sign-off figure of each level: the final netlist with its
+extracted parasitics at the typical corner in mode ``func``, with the
+activity of the bench's workload run (``+test=workload``, seed 1, at the
+core period). Glitches are not counted. The top counts each partition copy
+with the ``power_mw`` of the partition's own run, which its ``[[macro]]``
+entry names. The command takes that report only when the run read the
+partition's GDS, so the partition's run includes ``lvs``. The copies enter
+the top's ``power_mw`` and ``macro_power_mw``, while its internal,
+switching and leakage parts count only the top's own cells. The top's own
+power is its ``power_mw`` less four times the partition's.
+
+Frame window
+------------
+
+About 29% of the workload run is the register setup before ``CONTROL.RUN``
+is set, when the front end sends nothing. A gate that closes only while
+``RUN`` is clear saves nothing in service, so power is judged over the
+running frames. The window starts at the clock edge at which the front end
+presents the first beat of the first sample after ``RUN`` is set, and ends
+at the edge at which ``STATUS.RUNNING`` clears. That is the end of the frame
+that broadcasts the last sample, which comes 75.5 cycles after its first
+beat, since clearing ``RUN`` lets the frame in progress finish. What follows
+is the loop's handling of dumps already sent and the bench's wait for the
+last symbols.
+
+The times were taken once on the release 1.2 RTL and stay fixed, since the
+function at the ports is the same cycle for cycle. ``make frame-window``
+measures them again on the current RTL and fails when they differ.
+
+.. list-table:: Frame window of the workload run
+   :header-rows: 1
+
+   * - Event
+     - Time (ns)
+   * - ``CONTROL.RUN`` set
+     - 240,815.560
+   * - first beat of the first sample (``from_ns``)
+     - 241,034.096
+   * - first beat of the last sample (1,965th)
+     - 823,006.576
+   * - ``STATUS.RUNNING`` clears (``to_ns``)
+     - 823,565.880
+   * - end of the run
+     - 843,313.300
+
+The window is 582,531.784 ns long, 78,635.5 cycles of the bench's 7.408 ns
+clock: 1,965 frames and the 35.5 cycles in which the first sample is
+assembled.
+
+Targets of release 1.3
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r22)
+     - Bound for release 1.3
+   * - bank, frame window
+     - 176.356 mW
+     - 149.903 mW (15% less)
+   * - bank, whole run
+     - 147.578 mW
+     - 147.578 mW
+   * - partition, frame window
+     - 40.536 mW
+     - 40.536 mW
+   * - partition, whole run
+     - 33.731 mW
+     - 33.731 mW
+   * - top's own power, frame window
+     - 14.214 mW
+     - 14.214 mW (``make top-power``)
+   * - top's own power, whole run
+     - 12.656 mW
+     - 12.656 mW
+
+The bounds on ``power_mw`` are goals of the sign-off configurations
+(``signoff/mar_bank.toml`` and ``signoff/mar_despreader.toml`` over the
+frames, the ``_whole`` configurations over the whole run), which also
+record every part as a goal without a bound. ``scripts/top_power.py``
+checks the top's own power.
+
 Floorplan and clocking
 ======================
 
