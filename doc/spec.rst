@@ -743,6 +743,187 @@ A register port reset alone:
      - a request raised just before the reset must reach the core and its busy
        flag return through two synchronizer stages
 
+Floorplan and clocking
+======================
+
+The floorplan, power grid, clock trees and scan chains are derived in the
+floorplan notes (``doc/floorplan.rst``).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 4bef5dd. From there on, a change to ``rtl/``
+needs a reason from a report, a review or a failing test, and the commit
+message names it. At freeze the top's die is 2372.64 um by 2797.20 um: two
+partition outlines of 923.04 um by 1379.70 um on each side of a 526.56 um
+spine, with a 37.80 um channel between the north and south partitions, as
+derived in the floorplan notes.
+
+Release 1.2
+===========
+
+Release 1.2 added the lock status of the interface specification
+(``LOCKED`` at 0x00B and ``STATUS.LOCK_LOST``) to the top; the partition did
+not change. It was made as a functional engineering change on the routed 1.1
+top, and its RTL change is now part of ``rtl/``, from which release 1.3 is
+built. The change sits in two modules of its own:
+
+- ``mar_bank_lock_flags`` in the loop holds the 16 ``LOCKED`` flops, each
+  behind a clock gate enabled by a lock word write to its row, the flop at
+  the result stage that notes a failed test at L of 8 or 9, and the flop that
+  marks the write-back of such a dump.
+- ``mar_bank_lock_status`` in the register block holds ``LOCK_LOST`` and 16
+  flops that take the lock part of a read (``LOCKED``, or bit 4 of
+  ``STATUS``) at the edge that loads the answer register, from the answer's
+  own gated clock. Their bits are ORed onto the answer on its way to the
+  register port, where both fields read zero in release 1.1. The answer's
+  read multiplexer, the slowest path of the register block, is not touched.
+
+In release 1.2 the new flops were stitched into the top's core chain that
+passed nearest. Built from RTL, they are scan flops like the rest and the flow
+stitches them with the others.
+
+Release 1.3
+===========
+
+Release 1.3 adds clock gates to registers that load rarely but were clocked
+in every cycle in release 1.2, and clears the write pins of the two loop
+state macros while they are idle. The function at the ports is that of
+release 1.2, cycle for cycle. Every new gate is a ``mar_clock_gate`` with the
+unit's ``test_enable`` (``scan_en | test_mode``), as the gates of release 1.2
+are, so that every gate is open in shift.
+
+Each gated register keeps its load condition inside its ``always_ff`` block.
+The gate's enable is either that same condition or a wider one, so the
+register loads in exactly the cycles in which it loaded in release 1.2, and
+an enable stuck at 1 leaves its next state unchanged.
+
+Gates of the partition
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Gates of the partition (U = 4)
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Gates
+     - Enable
+   * - ``u_writer``: ``regressor``, ``word``
+     - 72
+     - ``u_operand_gate``
+     - ``token[0]``
+   * - ``u_writer``: ``addend``
+     - 104
+     - ``u_addend_gate``
+     - ``token[1]``
+   * - ``u_writer``: ``pending_step``, ``pending_error``
+     - 24
+     - ``u_command_gate``
+     - ``command_valid``
+   * - ``u_rotator``: ``cosine``, ``sine`` and their signs
+     - 18
+     - ``u_table_gate``
+     - ``phase_ready``
+   * - ``u_rotator``: partial products and their signs
+     - 106
+     - ``u_product_gate``
+     - ``first_pair | second_pair``
+   * - ``u_rotator``: ``rotated_i``
+     - 22
+     - ``u_in_phase_gate``
+     - ``second_pair``
+   * - ``u_rotator``: ``rotated_q``
+     - 22
+     - ``u_quadrature_gate``
+     - ``second_sum``
+   * - ``u_nco``: ``rate_entry[0]``, ``rate_entry[1]``
+     - 122
+     - ``gen_entry[e].u_entry_gate``
+     - ``rate_valid`` and ``rate_write_index == e``
+   * - ``u_dump``: ``shifted``
+     - 99
+     - ``u_shift_gate``
+     - ``dump_start | shift_valid``
+   * - ``u_weights``: ``port_data`` of each macro
+     - 96
+     - ``gen_macro[m].u_data_gate``
+     - ``writer_data_load``, or a waiting register write to either macro
+   * - ``u_lanes``: ``lane_staged``, ``lane_element``, products, lane sums,
+       ``sample_i`` and ``sample_q``
+     - 404
+     - ``gen_stage_gate[k].u_gate``
+     - ``token[k]``, k = 0 to 4
+   * - ``u_lanes``: ``beat``
+     - 64
+     - ``u_beat_gate``
+     - ``element_valid_copy``
+   * - ``u_update``: ``request_write``, ``address``, ``request_data``
+     - 49
+     - ``u_beat_gate``
+     - ``register_beat``
+   * - ``u_update``: decoded target, user, rows and halves
+     - 20
+     - ``u_decode_gate``
+     - ``captured``
+   * - ``u_snapshot``: ``signs``, one group of 16 a beat
+     - 64
+     - ``gen_group[b].u_group_gate``
+     - ``element_valid_copy`` and the beat number b
+   * - ``u_correlators``: ``record_*`` but ``record_valid``
+     - 16
+     - ``u_record_gate``
+     - ``phase_ready``
+   * - ``u_correlators``: ``correlate_*``
+     - 12
+     - ``u_working_gate`` (release 1.2)
+     - ``sample_ready``
+
+That is 25 new gates on 1,314 flops. The correlator copies take the
+existing gate of the working accumulators, whose enable is the same.
+
+Enables and the worst path
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst logic path of the release 1.2 partition starts at
+``element_valid``. The lane beat and the sign snapshot gates therefore take
+a second registered copy of ``elem_valid`` and ``elem_first``
+(``element_valid_copy``, ``element_first_copy``), and the snapshot forms
+the beat number from the sequencer's ``cycle_count`` with a frame start as
+slot cycle 0. The nets of ``element_valid``, ``element_first``,
+``slot_cycle`` and ``slot_active`` keep the loads that they had. Both input
+register blocks carry a ``keep`` attribute, since synthesis would otherwise
+merge the copies with the originals. An assertion in ``mar_desp_snapshot``
+checks that each group's gate enable equals its load condition.
+
+The weight port data gate opens for any waiting register write
+(``request_valid & request_write``), whatever its macro and the writer's
+state. Its enable then stays off the request address decode, which the load
+condition goes through.
+
+Changes of the top
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Changes of the top
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Gate
+     - Enable
+   * - ``u_symbol_control``: ``entry[0]`` to ``entry[2]``
+     - 96
+     - ``u_entry_gate``
+     - ``sym_valid || push``
+   * - ``u_loop``: ``loop_write``, ``lock_write``
+     - 2
+     - none
+     - cleared in every cycle without an access
+
+The output entries change only with a push or a delivery, and a delivery
+needs ``sym_valid``, so the late ``sym_ready`` stays off the enable. The
+loop and lock macros take their write pins only with ``A_MEN``, and an idle
+cycle with ``A_WEN`` high costs about ten times the idle energy.
+
 Power
 =====
 
@@ -828,44 +1009,3 @@ The bounds on ``power_mw`` are goals of the sign-off configurations
 frames, the ``_whole`` configurations over the whole run), which also
 record every part as a goal without a bound. ``scripts/top_power.py``
 checks the top's own power.
-
-Floorplan and clocking
-======================
-
-The floorplan, power grid, clock trees and scan chains are derived in the
-floorplan notes (``doc/floorplan.rst``).
-
-RTL freeze
-==========
-
-The RTL is frozen at commit 4bef5dd. From there on, a change to ``rtl/``
-needs a reason from a report, a review or a failing test, and the commit
-message names it. At freeze the top's die is 2372.64 um by 2797.20 um: two
-partition outlines of 923.04 um by 1379.70 um on each side of a 526.56 um
-spine, with a 37.80 um channel between the north and south partitions, as
-derived in the floorplan notes.
-
-Release 1.2
-===========
-
-Release 1.2 added the lock status of the interface specification
-(``LOCKED`` at 0x00B and ``STATUS.LOCK_LOST``) to the top; the partition did
-not change. It was made as a functional engineering change on the routed 1.1
-top, and its RTL change is now part of ``rtl/``, from which release 1.3 is
-built. The change sits in two modules of its own:
-
-- ``mar_bank_lock_flags`` in the loop holds the 16 ``LOCKED`` flops, each
-  behind a clock gate enabled by a lock word write to its row, the flop at
-  the result stage that notes a failed test at L of 8 or 9, and the flop that
-  marks the write-back of such a dump.
-- ``mar_bank_lock_status`` in the register block holds ``LOCK_LOST`` and 16
-  flops that take the lock part of a read (``LOCKED``, or bit 4 of
-  ``STATUS``) at the edge that loads the answer register, from the answer's
-  own gated clock. Their bits are ORed onto the answer on its way to the
-  register port, where both fields read zero in release 1.1. The answer's
-  read multiplexer, the slowest path of the register block, is not touched.
-
-In release 1.2 the new flops were stitched into the top's core chain that
-passed nearest. Built from RTL, they are scan flops like the rest and the flow
-stitches them with the others.
-
