@@ -135,7 +135,16 @@ proc repair_long_clock_nets {slew_limit reach} {
       if {![llength $far]} {
         continue
       }
-      # a repeater one reach from the driver, towards the far loads
+      # a repeater one reach from the driver, towards the farthest load and
+      # the far loads on its side; loads on the other side wait for the next
+      # round, since a repeater between both groups leaves the net as long
+      set farthest [lindex [lsort -real -decreasing -index 3 [lmap load $far {
+        list {*}$load [expr {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)}]}]] 0]
+      set ux [expr {[lindex $farthest 1] - $dx}]
+      set uy [expr {[lindex $farthest 2] - $dy}]
+      set far [lmap load $far {
+        if {([lindex $load 1] - $dx) * $ux + ([lindex $load 2] - $dy) * $uy > 0} { set load } else { continue }
+      }]
       set group $far
       set fx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
       set fy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
