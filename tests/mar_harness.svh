@@ -1,8 +1,8 @@
   // DESIGN
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
   logic [63:0] fe_beat = '0;
   logic fe_valid = 1'b0;
   logic fe_first = 1'b0;
@@ -150,7 +150,18 @@
   endtask
 
   // RESET AND STOP
+  // Both resets start released and fall together a few cycles in. A flop
+  // behind a closed clock gate takes its asynchronous reset in simulation
+  // only on a falling reset edge, and keeps its start value without one.
   task automatic release_reset();
+    $assertoff;
+    repeat (3)
+      @(posedge reg_clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    @(negedge clk);
+    $asserton;
     #200.0;
     reg_rst_n = 1'b1;
     #17.0;
