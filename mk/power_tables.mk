@@ -98,3 +98,27 @@ power-macro-counts: $(POWER_COUNTS)/obj/bench
 	    tail -20 $(POWER_COUNTS)/run.log; echo "FAIL: the workload run with the macro monitor, exit $$status"; exit 1; fi
 	@grep '^POWER_' $(POWER_COUNTS)/run.log
 	@echo "power-macro-counts: $(POWER_COUNTS)/run.log, for make power-tables POWER_TABLES_MACRO_LOG=$(POWER_COUNTS)/run.log"
+
+# COMPARISON WITH RELEASE 1.2
+# Parts and units of a level side by side, release 1.2 over the frame window
+# (doc/power) against the tables that power-tables wrote. A table whose units
+# do not add up to the run's power is refused.
+POWER_COMPARE_BEFORE ?= doc/power/r22_frames
+POWER_COMPARE_LABEL ?= release 1.3
+
+.PHONY: power-compare power-compare-bad
+power-compare:
+	@cd $(POWER_TABLES_PROJECT) && for level in despreader bank; do \
+	  python3 scripts/power_compare.py --before $(POWER_COMPARE_BEFORE)_$$level.rst --after $(POWER_TABLES_OUT)/$$level.rst \
+	    --label-before "release 1.2" --label-after "$(POWER_COMPARE_LABEL)" --title "Power of $$level" \
+	    --out $(POWER_TABLES_OUT)/compare_$$level.rst || exit 1; done
+
+power-compare-bad:
+	@cd $(POWER_TABLES_PROJECT) && mkdir -p $(POWER_TABLES_BAD) && \
+	  awk '/^   \* - ``u_lanes``/ {skip = 9} skip > 0 {skip--; next} {print}' $(POWER_COMPARE_BEFORE)_despreader.rst > $(POWER_TABLES_BAD)/lost_unit.rst && \
+	  if python3 scripts/power_compare.py --before $(POWER_TABLES_BAD)/lost_unit.rst --after $(POWER_COMPARE_BEFORE)_despreader.rst \
+	    --label-before bad --label-after bad --title bad --out $(POWER_TABLES_BAD)/compare.rst > $(POWER_TABLES_BAD)/compare.out 2>&1; then \
+	    cat $(POWER_TABLES_BAD)/compare.out; echo "FAIL: a unit table without the lanes was accepted"; exit 1; fi; \
+	  grep -q 'units add up to' $(POWER_TABLES_BAD)/compare.out \
+	    || { cat $(POWER_TABLES_BAD)/compare.out; echo "FAIL: power-compare-bad failed for another reason"; exit 1; }; \
+	  echo "power-compare-bad: $$(cat $(POWER_TABLES_BAD)/compare.out)"

@@ -24,6 +24,7 @@ signoff-checks: signoff-despreader signoff-bank signoff-whole
 	$(MAKE) top-power TOP_POWER_SPAN=whole TOP_POWER_BANK=build/signoff/whole_bank/report.json \
 	  TOP_POWER_PARTITION=build/signoff/whole_despreader/report.json
 	$(MAKE) power-tables
+	$(MAKE) power-compare
 
 signoff-despreader: final-despreader abstract-despreader bench-sources
 	$(SIGNOFF) signoff/mar_despreader.toml $(SIGNOFF_FLAGS) --out build/signoff/full_despreader
