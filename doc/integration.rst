@@ -17,24 +17,22 @@ levels passes in both modes at both corners on the same layouts.
 Hand-off files
 ==============
 
-``make handoff`` copies the final files of release 1.2 into
-``build/handoff`` and writes ``build/handoff/manifest.txt``. The top is the
-ECO top (``build/mar_bank_eco``), handed off under the ``mar_bank`` names.
-The ECO does not change the partition, so its files are those of release
-1.1. Each line of the manifest gives the release that a file belongs to
-(``1.2`` or ``1.1``), its SHA-256 and its name, and the comment lines at
-the top say where each level's files were copied from. The sums are checked
-with ``grep -v '^#' manifest.txt | cut -d' ' -f2- | sha256sum -c``. The
-target never runs a flow stage, and it stops if a file is missing, if a
-file changes while it is copied, or if the bank's views were written from
-another top than the one handed off. ``HANDOFF_SOURCE`` names another
-folder of final files, for example a saved copy of a run, with the
-partition in ``mar_despreader`` and the ECO top in ``mar_bank_eco``.
-``make signoff`` writes the hand-off once the partition and the ECO top have
-passed sign-off or ended OPEN. The top's files below come from
-``build/mar_bank_eco`` (its GDS, netlist, SPEF, ``views`` and
-``resolved``), and the partition's abstract is the one that
-``signoff/mar_bank_eco.toml`` reads.
+``make handoff`` copies the final files of release 1.3 into
+``build/handoff`` and writes ``build/handoff/manifest.txt``. Both levels
+are built from the RTL: the top from ``build/mar_bank`` (its GDS, netlist,
+SPEF, ``views`` and ``resolved``) and the partition from
+``build/mar_despreader``, whose abstract is the one that
+``signoff/mar_bank.toml`` reads. Each line of the manifest gives the
+release that a file belongs to, its SHA-256 and its name, and the comment
+lines at the top say where each level's files were copied from. The sums
+are checked with ``grep -v '^#' manifest.txt | cut -d' ' -f2- | sha256sum
+-c``. The target never runs a flow stage, and it stops if a file is
+missing, if a file changes while it is copied, or if the bank's views were
+written from another top than the one handed off. ``HANDOFF_SOURCE`` names
+another folder of final files, for example a saved copy of a run, with the
+partition in ``mar_despreader`` and the top in ``mar_bank``. ``make
+signoff`` writes the hand-off once both levels have passed sign-off or
+ended OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -99,33 +97,29 @@ which carry the chosen reference pins as object names, and the source sets
 serve to rebuild a level. ``SDC_FOR_VIEWS`` must stay unset, or the source
 sets leave out their driving cells.
 
-Release 1.2
-===========
+Releases 1.2 and 1.3
+====================
 
-Release 1.2 hands off the ECO top (specification, section Release 1.2)
-with the partition of release 1.1. For chip integration it changes this:
+Release 1.2 added ``LOCKED`` and ``STATUS.LOCK_LOST`` (interface
+specification, section Lock status) to the top as an engineering change on
+the routed 1.1 top. Release 1.3 is built from the RTL, with that change in
+it, and recovers power at both levels (specification, sections Release 1.3
+and Power). For chip integration, release 1.3 changes this against 1.2:
 
-- The top's ports, pin shapes and pin order, outline, placement and clock
-  tree are those of release 1.1, as the ``[frozen]`` table of
-  ``signoff/mar_bank_eco.toml`` holds. The ECO only adds cells, and the
-  clock tree only new sinks.
-- The register map gains ``LOCKED`` and ``STATUS.LOCK_LOST`` (interface
-  specification, section Lock status). Software written for 1.1 runs
-  unchanged.
-- The data that the register port takes into ``reg_clk`` is now the OR of
+- The function at the ports is that of release 1.2, cycle for cycle. The
+  ports, pin shapes and order, outlines, macro and partition places,
+  channels, power grid and scan ports are those of release 1.2.
+- Both levels have new clock trees: buf_2 leaves in the partition and buf_4
+  leaves at the top, new clock gates in both, and a partition trunk of buf_8
+  repeaters. Clock latencies, the partition's views, the bank's views and
+  the resolved SDCs are therefore new, and must be read again.
+- The register port takes into ``reg_clk`` the OR of
   ``u_registers.answer`` and ``u_registers.u_lock_status.held``. Both are
   loaded at one edge from the answer's gated clock and held until the
-  synchronized acknowledge takes them, and the crossing entry of the ECO
-  configuration names both.
-- The 35 new flops are scan flops in the core chain that passes the
-  register block, chain 1, ahead of ``u_registers/answer[4]``, so that
-  chain is 35 flops longer (section Scan gives the lengths).
-- The bank's LEF and Liberty and the top's resolved SDCs are written from
-  the ECO top.
-
-The other figures in these notes are those of the release 1.1 top (r19)
-unless they name a later run. The ECO top's worst slack is within 6 ps of
-them in every mode and corner (r20e).
+  synchronized acknowledge takes them, and the top's crossing entry names
+  both.
+- Scan chains are stitched from the RTL build, so their lengths differ from
+  release 1.2 (section Scan gives them).
 
 Flat load
 =========

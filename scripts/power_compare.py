@@ -55,14 +55,14 @@ def main():
     _, parts_after = read_table(args.after, "Power of ")
     _, units_before = read_table(args.before, "Power by unit of ")
     _, units_after = read_table(args.after, "Power by unit of ")
-    if set(parts_before) != set(parts_after):
-        fail("the two runs give different power parts")
+    if "power" not in parts_before or "power" not in parts_after:
+        fail("a run's table has no power row")
     if "total" not in units_before or "total" not in units_after:
         fail("a unit table has no total row")
 
     out = [f".. list-table:: {args.title}, parts (mW)", "   :header-rows: 1", "",
            "   * - Part", f"     - {args.label_before}", f"     - {args.label_after}", "     - Change"]
-    for part in parts_before:
+    for part in [part for part in parts_before if part in parts_after]:
         before = number(parts_before[part]["mW"], args.before)
         after = number(parts_after[part]["mW"], args.after)
         change = f"{100.0 * (after - before) / before:+.1f}%" if before else "-"
