@@ -38,14 +38,15 @@ signoff-bank: final-bank signoff-despreader bench-sources
 # of their own. The top counts each partition copy with the run named in
 # its [[macro]] report, which must hold the partition's GDS digest, so the
 # partition's run includes lvs. The goals include the die area, which the
-# placement check measures.
+# placement check measures, and at the top the bench's cycles per sample and
+# users tracked, which the bench measures.
 signoff-whole: signoff-despreader-whole signoff-bank-whole
 
 signoff-despreader-whole: final-despreader abstract-despreader bench-sources
 	$(SIGNOFF) signoff/mar_despreader_whole.toml --only power,lvs,placement,goals --out build/signoff/whole_despreader
 
 signoff-bank-whole: final-bank signoff-despreader-whole bench-sources
-	$(SIGNOFF) signoff/mar_bank_whole.toml --only power,placement,goals --out build/signoff/whole_bank \
+	$(SIGNOFF) signoff/mar_bank_whole.toml --only power,placement,bench,goals --out build/signoff/whole_bank \
 	  -D partition_report=build/signoff/whole_despreader/report.json
 
 # RELEASE BARS
