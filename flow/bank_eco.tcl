@@ -190,7 +190,45 @@ proc buffer_lockup_latches {} {
   puts "ECO: $count lockup latch outputs buffered"
 }
 
+# SRAM OUTPUTS
+# The router detoured one output net of the loop state macro to 0.076 pF
+# against the macro's limit of 0.064 pF at the slow corner (r23), and the
+# repair does not buffer a macro's output. An SRAM output net above
+# 0.055 pF gets a sg13g2_buf_4 beside the pin, which then drives only a
+# short stub.
+proc buffer_heavy_macro_outputs {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [get_nets -of_objects [get_pins [$iterm getName]]]
+      set capacitance [$net capacitance [sta::cmd_scene] max]
+      if {$capacitance <= $limit * 1e-12} {
+        continue
+      }
+      set loads [lmap load [get_pins -of_objects $net] {
+        if {[get_property $load direction] eq "input"} { get_full_name $load } else { continue }
+      }]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_macro_output -net_name eco_macro_output_net
+      puts [format "ECO: %s drives %.1f fF, buffered" [$iterm getName] [expr {$capacitance * 1e15}]]
+      incr count
+    }
+  }
+  puts "ECO: $count SRAM outputs buffered"
+}
+
 buffer_weak_drivers 0.05
 split_clock_fanout 8
 buffer_lockup_latches
+buffer_heavy_macro_outputs 0.055
 delay_failing_captures 0.05
