@@ -186,27 +186,31 @@ Clock plan
 The partition tree starts at its ``clk`` pin, which lies in the middle of the
 pin zone among the element pins. It is built by the tree builder with leaf
 clusters of at most eight sinks (the kit's fanout limit applies to clock nets
-too) and buffers every 100 um. The routed partition has 3,757 registers
-between 1.57 ns and 1.93 ns after the pin at the slow corner; its slow view
-gives an insertion delay (``max_clock_tree_path``) of 1.74 ns.
+too), driven by ``sg13g2_buf_2``, and ``sg13g2_buf_8`` branches at a wire unit
+of 40 um, without dummy loads. A clock net left with more than eight loads is
+split by position behind ``sg13g2_buf_4`` cells. The routed partition of
+release 1.3 has 3,759 registers, and its clock takes 4.6 mW over the frames
+against 9.7 mW with the ``sg13g2_buf_8`` tree of release 1.2 (r22, r23).
 
 At the top, ``clk`` enters on the north edge of the spine. The tree builder
 sees only the top's own sinks, because the four partition pins are taken off
 the net before it runs. A ``sg13g2_buf_16`` at the port then feeds two
 branches:
 
-- The partition trunk: ``sg13g2_buf_16`` repeaters at least every 300 um from
-  the port to the middle of the spine, where it splits north and south. Each
-  branch has the same repeaters and ends at the height of its pin pair in a
-  ``sg13g2_buf_16`` that drives one ``sg13g2_buf_8`` beside each partition
-  pin, so all four pins see the same wire.
+- The partition trunk: ``sg13g2_buf_8`` repeaters at least every 300 um from
+  the port to the middle of the spine, where it splits north and south (each
+  repeater drives one or two buffers, so ``sg13g2_buf_16`` served no purpose
+  after release 1.2). Each branch has the same repeaters and ends at the
+  height of its pin pair in a repeater that drives one ``sg13g2_buf_8``
+  beside each partition pin, so all four pins see the same wire.
 - The top's own tree.
 
 The tree builder leaves some leaf nets whose sinks lie far from their buffer,
 because the registers behind one clock gate are spread along the spine. Every
 clock net of the top's tree whose load slew at the slow corner exceeds 0.18 ns
-then gets a ``sg13g2_buf_8`` 250 um from its driver towards the loads farther
-than that, until no such net is left (run record r11).
+then gets a ``sg13g2_buf_8`` 250 um from its driver towards the farthest load
+and the far loads on its side, until no such net is left (run records r11,
+r23). The top's leaf clusters are driven by ``sg13g2_buf_4``.
 
 Delay cells are added at the root of whichever branch is early until the
 partitions' registers (pin arrival plus the view's insertion delay) and the

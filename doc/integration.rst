@@ -910,8 +910,9 @@ Every flip-flop is a scan flop, and the clock gates are open while
 ``scan_en`` or ``test_mode`` is 1. The shift mode has ``scan_en`` = 1 and
 ``test_mode`` = 1, with both clocks at 40 ns (25 MHz).
 
-- Partition: four chains on ``clk`` of 940, 940, 940 and 937 flops, from
-  ``scan_in[k]`` to ``scan_out[k]`` (r09).
+- Partition: four chains on ``clk`` of 940, 940, 940 and 939 flops, from
+  ``scan_in[k]`` to ``scan_out[k]`` (r23; 937 in the last chain up to
+  release 1.2).
 - Top: core chain k enters at ``scan_in[k]``, passes chain k of
   ``u_desp_nw``, ``u_desp_sw``, ``u_desp_ne`` and ``u_desp_se`` in that
   order, then band k of the top's own ``clk`` flops, and leaves at
@@ -923,12 +924,12 @@ Every flip-flop is a scan flop, and the clock gates are open while
   ``sg13g2_buf_8`` beside its output, because the latch alone drove the
   wire to the next partition's ``scan_in`` too slowly (r16).
 - ``make scan-shift-bank`` shifts through all five chains of the final
-  netlists of both levels and passes (r13, r17, r19, r21). On the release
-  1.1 top chains 0 to 3 hold 4,940, 4,940, 4,940 and 4,928 flops, and chain
-  4 holds 87. On the ECO top of release 1.2 chain 1 holds 4,975, with the 35
-  new flops ahead of ``u_registers/answer[4]`` (r21).
+  netlists of both levels and passes (r13, r17, r19, r21, r23). On the
+  release 1.3 top chains 0 to 3 hold 4,949, 4,949, 4,949 and 4,944 flops
+  (each partition copy 940, 940, 940 and 939, the top's own bands 1,189,
+  1,189, 1,189 and 1,188), and chain 4 holds 87 (r23).
 - ``make scan-shift-despreader`` passes on the partition's final netlist
-  (r17, r19).
+  (r17, r19, r23).
 
 The chains are stitched by the flow after placement, so the final netlists
 differ from the synthesized ones at every scan pin. In particular the
