@@ -10,9 +10,12 @@ integration needs to place and time both without further questions. Each
 figure names the run that made it. The runs are listed in the run table.
 
 Both levels are signed off by the sign-off command on the layouts of the
-release build (r19), one ``make signoff`` from a clean clone of release
-1.1, with the partition on the revised port budgets. Flat timing across both
-levels passes in both modes at both corners on the same layouts.
+release build of 1.3 (r23), one ``make signoff`` in a clean clone, with the
+partition on the revised port budgets. Flat timing across both levels
+passes in both modes at both corners on the same layouts. Tables below that
+name r19 were measured on the layouts of release 1.1 and were not taken
+again on those of 1.3; the hand-off views, resolved SDCs and the checks
+named r23 are those of release 1.3.
 
 Hand-off files
 ==============
@@ -965,20 +968,23 @@ because the drops add.
      - Limit
      - Run
    * - partition
-     - 0.07%
+     - 0.08%
      - 1.5%
-     - r19
+     - r23
    * - top, fed at the strap ends
-     - 0.36%
+     - 0.50%
      - 1.5%
-     - r19
+     - r23
    * - both added
-     - 0.43%
+     - 0.58%
      - 3%
-     - ``make check-levels`` on the r19 layouts
+     - ``make check-levels`` on the r23 layouts
 
-The power on the workload run is 33.7 mW for one partition and 147.5 mW
-for the bank (r19).
+Power is taken over the running frames of the workload run (specification,
+section Power). Over the frames the bank takes 135.506 mW, of which
+each partition 30.907 mW and the top's own logic 11.879 mW; over the
+whole run the bank takes 103.080 mW and a partition 23.136 mW (r23).
+Release 1.2 took 176.356 and 147.578 mW (r22).
 
 Abstract against flat timing
 ============================
@@ -1161,14 +1167,15 @@ Not run or estimated
   The power figures come from the bench's workload activity.
 - The stricter antenna deck of the IHP closing notes, which sign-off does
   not run, marks four gates of the top between cumulative ratios of 200.6
-  and 206.2, under the 220 that may stand (r19). Sign-off's own antenna
-  check passes.
-- The release 1.1 top's SPEF, read onto ``final.odb``, cannot place the
-  three cloned clock gates of ``u_loop`` and their gated clock nets, whose
-  flat names hold the hierarchy divider (152 lines a corner are dropped,
-  r17). The 1.1 flow's ECO and final stages read it so. The 1.2 ECO stage
-  puts the three gates into module instances of their names, and its timing
-  stops if any loaded net is left without parasitics (``make
-  eco-annotation-bad`` shows it stopping on the 1.1 SPEF). Sign-off extracts
-  the layout itself, and flat timing, the bank's views and the abstract
-  check read ``final.v``.
+  and 206.2, under the 220 that may stand (r19, release 1.1 layouts).
+  Sign-off's own antenna check passes.
+- The top's flow SPEF, read onto ``final.odb``, cannot place the cloned
+  clock gates of ``u_loop`` and their gated clock nets, whose flat names
+  hold the hierarchy divider (152 lines a corner were dropped in r17). On
+  the 1.3 top the resolved-SDC stage notes 59 SPEF lines that name objects
+  not in the database, which were not traced. The flow's ECO and final stages
+  read it so and time those nets without wires. The 1.2 ECO stage, which
+  mended this, is not part of the 1.3 flow. Sign-off extracts the layout
+  itself, and flat timing, the bank's views and the abstract check read
+  ``final.v``.
+- The stricter antenna deck was not run on the 1.3 layouts.

@@ -1009,3 +1009,130 @@ The bounds on ``power_mw`` are goals of the sign-off configurations
 frames, the ``_whole`` configurations over the whole run), which also
 record every part as a goal without a bound. ``scripts/top_power.py``
 checks the top's own power.
+
+Release 1.2 and 1.3
+-------------------
+
+Both releases are measured on the same workload run and window, 1.2 on the
+r21 layouts (r22) and 1.3 on its release layouts (r23). The bank's power
+over the frames fell from 176.356 to 135.506 mW (23.2%), and over the whole
+run from 147.578 to 103.080 mW (30.2%). Most of it is in the partition's
+clock: its tree, rebuilt for power and with 1,314 more flops behind gates,
+fell from 9.6 to 4.4 mW over the frames, and its sequential power from 13.4
+to 8.8 mW. The weight macros, whose every read is used, stay at 8.2 mW.
+
+.. list-table:: Partition ``mar_despreader``, release 1.2 (r22) and 1.3 (r23), mW
+   :header-rows: 1
+
+   * - Part
+     - 1.2 frames
+     - 1.3 frames
+     - 1.2 whole run
+     - 1.3 whole run
+   * - ``power_mw``
+     - 40.536
+     - 30.907
+     - 33.731
+     - 23.136
+   * - clock
+     - 9.664
+     - 4.587
+     - 9.433
+     - 3.961
+   * - sequential
+     - 13.405
+     - 8.842
+     - 12.168
+     - 7.038
+   * - combinational
+     - 7.493
+     - 7.494
+     - 5.182
+     - 5.183
+   * - macro
+     - 9.974
+     - 9.984
+     - 6.947
+     - 6.954
+   * - internal
+     - 30.814
+     - 22.753
+     - 25.876
+     - 17.102
+   * - switching
+     - 9.715
+     - 8.146
+     - 7.847
+     - 6.026
+   * - leakage
+     - 0.0074
+     - 0.0072
+     - 0.0073
+     - 0.0072
+
+.. list-table:: Top ``mar_bank`` (power_mw and macro count the four partition copies), release 1.2 (r22) and 1.3 (r23), mW
+   :header-rows: 1
+
+   * - Part
+     - 1.2 frames
+     - 1.3 frames
+     - 1.2 whole run
+     - 1.3 whole run
+   * - ``power_mw``
+     - 176.356
+     - 135.506
+     - 147.578
+     - 103.080
+   * - clock
+     - 6.663
+     - 5.580
+     - 6.525
+     - 5.417
+   * - sequential
+     - 3.951
+     - 3.438
+     - 3.583
+     - 3.056
+   * - combinational
+     - 2.471
+     - 2.391
+     - 1.759
+     - 1.699
+   * - macro
+     - 163.271
+     - 124.097
+     - 135.711
+     - 92.907
+   * - internal
+     - 9.105
+     - 7.124
+     - 8.280
+     - 6.512
+   * - switching
+     - 5.100
+     - 4.747
+     - 4.367
+     - 4.017
+   * - leakage
+     - 0.0088
+     - 0.0090
+     - 0.0087
+     - 0.0089
+
+.. list-table:: Top's own power (bank less four partitions), mW
+   :header-rows: 1
+
+   * - Span
+     - 1.2 (r22)
+     - 1.3 (r23)
+   * - frames
+     - 14.214
+     - 11.879
+   * - whole run
+     - 12.656
+     - 10.538
+
+Power by unit, side by side, is in ``doc/power/r23_compare_despreader.rst``
+and ``doc/power/r23_compare_bank.rst``, and the full tables of each release
+(by unit, clock gating, SRAM accesses, clock tree) in ``doc/power/``. Each
+change with its estimate and its measured saving is in the run record r23.

@@ -329,3 +329,43 @@ the clock tree. Area is the standard-cell area without macros.
      - 0
      - 593,608
      - ``r21_release_build.rst``
+   * - 2026-12-26 01:40, commit fc36d7a
+     - partition
+     - clock tree trials on the r21 placed partition, tree stage: buf_2 leaves cut the clock from 9.25 to 5.16 mW
+     - +0.18
+     - 0.00
+     - +0.05
+     -
+     -
+     -
+     - ``r22_power_study.rst``
+   * - 2026-12-26 02:39, commit 1975726
+     - partition
+     - release build 1.3 from a clean clone: SIGNOFF PASS, 30.907 mW over the frames
+     - +0.118
+     - 0.00
+     - +0.047
+     - 0
+     - 0
+     - 516,197
+     - ``r23_release_build.rst``
+   * - 2026-12-26 04:02, commit 4602529
+     - top
+     - release build 1.3, first top: SIGNOFF FAIL on one SRAM output at 76.3 fF
+     - +0.008
+     - 0.00
+     - +0.047
+     - 0
+     - 0
+     - 601,343
+     - ``r23_release_build.rst``
+   * - 2026-12-26 05:03, commit 22de47a
+     - top
+     - release build 1.3, SRAM outputs buffered in the ECO stage: SIGNOFF PASS, 30 checks
+     - +0.014
+     - 0.00
+     - +0.047
+     - 0
+     - 0
+     - 601,405
+     - ``r23_release_build.rst``
