@@ -57,7 +57,7 @@ Sign-off
      - +0.047
      - 135.506
    * - top, release bars
-     - @TOP_RELEASE@
+     - SIGNOFF PASS, 31 checks
      -
      -
      -

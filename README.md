@@ -22,226 +22,193 @@ partition is in `runs/pictures/mar_despreader_final.png`.
 
 ## Status
 
-**Release 1.2** is the commit 24b0f1d: release 1.1 with the lock status
-registers of the interface specification (`LOCKED` at 0x00B and
-`STATUS.LOCK_LOST`, section Lock status), made as a functional ECO on the
-routed release 1.1 top. The partition is not changed. One `make -j2 signoff
-SIGNOFF_FLAGS=--record` from a clean clone placed beside the checkout, with
-an empty build folder (r21, run record `runs/r21_release_build.rst`),
-rebuilt both levels of release 1.1 bit for bit (same SHA-256 of both
-`final.odb`, of the partition's netlist and views), signed them off, made
-the ECO top and signed it off with its own configuration,
-`signoff/mar_bank_eco.toml`, with `lock` judged in every run and every own
-check passing on the ECO top. The runs of `make release`'s recipe then
-passed on all three against the figures that the build recorded in
-`runs/signoff.csv`: partition PASS (30 checks), release 1.1 top PASS (31) and ECO top PASS (32). `signoff/pending` is empty, and
-the commits after 24b0f1d add records and documents only.
+**Release 1.3** is the commit 22de47a: release 1.2's function, ports,
+outlines and targets, built from the RTL at both levels, with the bank's
+power over the running frames of the workload 135.506 mW against
+176.356 mW in release 1.2 (-23.2%, target at most 149.903 mW,
+15% less). In a clean clone placed beside the checkout, with an empty
+build folder, make built both levels and the sign-off command signed them
+off with `--record` and `lock` judged in every run (r23, run record
+`runs/r23_release_build.rst`). The clone took the commits that landed while
+it ran, and make reran only the stages whose inputs changed. The first
+`make -j2 signoff` stopped on a whole-run configuration of its own, so the
+rest of its recipe ran target by target and sign-off run by sign-off run.
+The release bars then passed on both levels against the figures that the
+build recorded in `runs/signoff.csv`: partition PASS (30 checks), top
+PASS (31 checks). Every
+own check passes on the same layouts. `signoff/pending` is empty.
 
-The RTL, model and bench changes of release 1.2 are patches under `eco/`,
-which make applies to a copy of the sources (`make eco-sources`); `rtl/`,
-`model/`, `tb/` and every flow stage of release 1.1 are unchanged. The ECO
-is the stage `flow/lock_eco.tcl` on a copy of the 1.1 top's `final.odb`
-(`make final-eco`): `scripts/eco_patch.py` copies the cones of the changed
-and new registers from the patched netlist, synthesized with the top's
-settings, and reuses every routed net of equal function. Its development
-runs are in `runs/r20_lock_eco.rst`. The RTL of release 1.1 is frozen at
-commit 4bef5dd (specification, section RTL freeze); release 1.2 is
-described in the specification, section Release 1.2.
-
-| ECO target | Specification | Measured | Run |
-|---|---|---|---|
-| ECO top sign-off | SIGNOFF PASS with its `[frozen]` table and goals | PASS, 31 checks with `lock`, DRC and LVS clean; release bars PASS, 32 checks ([excerpt](runs/excerpts/signoff_mar_bank_eco.txt)) | r21 |
-| Frozen layout | pins, pin order, outline, placement and clock tree of the 1.1 top | kept; the 51 clock-tree changes are new sinks, listed under `except` | r21 |
-| Cells added | at most 250 | 181 (143 from the patch: 35 scan flops, 16 clock gates, 92 gates; the rest fanout and hold buffers and diodes of the ECO's repair) | r21 |
-| Cells removed, resized, moved | recorded | 0, 0, 0 | r21 |
-| Nets rerouted | recorded | 574 | r21 |
-| Equivalence | ECO layout against the patched RTL's netlist and RTL | equiv and rtl PASS | r21 |
-| Bench on the patched sources | all runs pass, lock status tested | 16 of 16 on the RTL, 24 of 24 gate-level; the checks of the new registers fail on the 1.1 RTL | r21, r20 |
-| Every net annotated in the ECO stage | the stage stops on a net without parasitics | 0 unannotated loaded nets before and after; `make eco-annotation-bad` stops on the 1.1 SPEF | r21 |
-| Partition untouched | same SHA-256 as release 1.1 | `final.odb`, `final.v`, LEF and Liberty equal; GDS and SPEF equal but for their write dates | r21 |
-
-Changes since release 1.1 (commit d9fc131, r19):
-- `LOCKED` and `STATUS.LOCK_LOST`, in two new modules beside the loop and
-  the register block. The lock part of a read is held beside the answer
-  register and joined after it, so the answer's read path keeps its 1.1
-  slack.
-- The ECO stage annotates every net: the three clock gates that the 1.1
-  flow cloned under hierarchical names go into module instances of those
-  names.
-- `make signoff` builds the ECO top after release 1.1, and the own checks,
-  the bank's views and the resolved SDCs take the ECO top. `make handoff`
-  hands off release 1.2, and its manifest gives each file's release.
-- `scripts/flat_load.tcl` reads each SPEF once, before the constraints, so
-  no constraint set counts the partitions' wires twice (`make
-  flat-load-check`), and the abstract check no longer works around it.
-- CI runs the 1.2 bench beside the 1.1 bench, three targets at a time.
+What changed since release 1.2 (commit 24b0f1d, r21):
+- The lock status change of 1.2 is in `rtl/` and `model/`; the ECO stages,
+  their configuration and patches are gone from main, and 1.2 rebuilds from
+  its own commit (below). The bench is `tb/` with `eco/tb.patch`, both
+  locked.
+- 26 new clock gates through `mar_clock_gate` on registers that load
+  rarely (25 in the partition: writer, rotator, NCO rate buffer, dump
+  scaler, weight port data, lanes, register request, sign snapshot,
+  correlator records; one on the top's symbol output entries), each on
+  registers that keep their load condition, so the ports see the function
+  of 1.2 cycle for cycle. The loop and lock state macros' write pins clear
+  while idle (specification, section Release 1.3). The plan was reviewed
+  before its RTL was written (design review, section Power plan review).
+- Clock trees built for power: buf_2 leaves and buf_8 branches in the
+  partition, buf_4 leaves at the top, no dummy loads, buf_8 trunk
+  repeaters; clock nets over eight loads split by position; the top's long
+  clock net repair goes towards one side at a time.
+- The top's ECO stage buffers SRAM outputs whose nets exceed 0.055 pF.
+- Power is judged over the frame window (specification, section Power),
+  with `power_mw` goals in both configurations, whole-run configurations
+  beside them, and own checks of the top's own power (`make top-power`),
+  the window (`make frame-window`) and tables by unit, clock gating, SRAM
+  access and clock tree (`make power-tables`, `make power-compare`).
+- A post-route power recovery stage was tried and left out: 0.03 mW on the
+  1.2 partition, and it cost setup slack at the top (r22).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, 29 checks with `lock`, DRC and LVS clean; release bars PASS, 30 checks ([excerpt](runs/excerpts/signoff_mar_despreader.txt)) | r21 |
-| Core clock, partition | 135 MHz (7.407 ns), every mode and corner | setup +0.122 ns, hold +0.043 ns | r21 |
-| Top sign-off, release 1.1 | SIGNOFF PASS | PASS, 30 checks, DRC and LVS clean; release bars PASS, 31 checks ([excerpt](runs/excerpts/signoff_mar_bank.txt)) | r21 |
-| Top sign-off, release 1.2 (ECO top) | SIGNOFF PASS | PASS, 31 checks, DRC and LVS clean ([excerpt](runs/excerpts/signoff_mar_bank_eco.txt)) | r21 |
-| Core clock, ECO top | 135 MHz | setup +0.085 ns, hold +0.039 ns, 22,136 endpoints (1.1 top: +0.085, +0.039, 21,927) | r21 |
-| Flat timing across the levels | met in both modes at both corners | top inside +0.085 ns setup, partitions inside +0.135 ns; worst hold +0.038 ns (fast, inside the top) | `make flat-timing` in r21 |
-| Partition views against flat timing | no better at any partition pin (10 ps) | 4,912 bit checks in both modes at both corners pass | `make abstract-check` in r21 |
-| Bank views against sign-off | no arc better, over 20 ps explained | 1,138 port checks, within 3.3 ps | `make bank-wrapper-check` in r21 |
-| Resolved SDCs | time the layout as the source SDCs | every endpoint equal in 12 runs (2 levels, 2 modes, 3 corners) | `make resolved-sdc-check` in r21 |
-| Flat load | every partition wire counted once, whatever SDC | source and resolved sets equal at 1,609 values | `make flat-load-check` on the r19 layouts |
-| Partition port budgets | revised once from flat timing | rule, revised set and flat slack of every port before (r13) and after (r19) in the integration notes, section Port budgets | r13, r14, r19 |
-| Top routing | no overflow, no violation | detailed route 0 violations after the ECO, antenna clean | r21 |
-| Top clock | clock-pin slew at most 150 ps (typical); port registers near the mean | clocks check passes, clock slew 121 ps; top port registers -0.368 to -0.095 ns from partition pin plus insertion | r21, `make check-levels` |
-| Static IR drop | at most 1.5% a level, 3% in all | partition 0.07%, ECO top 0.36%, 0.43% added | r21, `make check-levels` |
-| Utilization | partition 52% at start | partition 51.9% at start, 57.7% final with macros; top 40.1% at start, 48.2% final with macros (ECO top) | `make check-levels` in r21 |
-| Power | reported | partition 33.7 mW; ECO top 147.6 mW on the workload run (1.1 top 147.5 mW) | r21 |
-| Cycles per sample | at most 40 | 40 | r21 bench |
-| Users tracked | at least 16 | 16 | r21 bench |
-| Bench runs | all pass | 16 of 16 on the RTL of each release; 24 of 24 on the ECO top's patched synthesized and final netlists from all ones and three random starts, with the partition's final netlist in its four places | r21 |
-| Resets from random starts | all pass | 32 of 32 (four reset runs, eight random starts each, 1.1 RTL) | `make test-reset-random` |
-| Coverage | 90% of lines and branches | ECO top bench 99.4% and 97.7% (1.1 top bench 99.4% and 97.7%); partition 99.7% and 98.4% | r21 |
-| Mutants | 26 of 30, 14 of 20 in control | ECO top 30 of 30 and 19 of 20; 1.1 top 30 of 30 and 19 of 20; partition 28 of 30 and 19 of 20 | r21, `make test-proofs` |
-| Loop latency without contention | at most 16 cycles | 11 on the RTL and on the ECO top's final netlist | `make test-latency`, `make latency-netlist` in r21 |
-| Scan chains | every flop on a chain, flushed | partition 940, 940, 940, 937 flops; ECO top 5 chains (4,940, 4,975, 4,940, 4,928, 87) flushed on the final netlists | `make scan-shift-despreader`, `make scan-shift-bank` in r21 |
-| Four-state reset | no control output unknown after reset | 18 of 18 known after each reset (ECO top's final netlist) | `make fourstate` in r21 |
-| Partition cells | 32,000 planned | 28,610 synthesized | r21 |
-| Top cells of its own | 24,000 planned | 24,389 synthesized (1.1), 24,526 (1.2) | r21 |
-| Outlines | fixed at RTL freeze | partition 923.04 x 1379.70 um, top 2372.64 x 2797.20 um | r21 |
-| Channels between partitions | at most 40 um | 37.80 um | `make check-levels` in r21 |
+| Bank power over the frames | at least 15% under 1.2 (176.356 mW), at most 149.903 mW | 135.506 mW (-23.2%) | r23 |
+| Bank power over the whole run | no higher than 1.2 (147.578 mW) | 103.080 mW (-30.2%) | r23 |
+| Partition power | no higher than 1.2 (40.536 mW frames, 33.731 mW whole) | 30.907 mW frames (-23.8%), 23.136 mW whole (-31.4%) | r23 |
+| Top's own power | no higher than 1.2 (14.214 mW frames, 12.656 mW whole) | 11.879 mW frames, 10.538 mW whole | `make top-power` in r23 |
+| Partition sign-off | SIGNOFF PASS with power goals | PASS, 29 checks with `lock`, DRC and LVS clean; release bars PASS, 30 checks ([excerpt](runs/excerpts/signoff_mar_despreader.txt)) | r23 |
+| Top sign-off | SIGNOFF PASS with power goals | PASS, 30 checks with `lock`, DRC and LVS clean; release bars PASS, 31 checks ([excerpt](runs/excerpts/signoff_mar_bank.txt)) | r23 |
+| Core clock, partition | 135 MHz (7.407 ns), every mode and corner | setup +0.118 ns, hold +0.047 ns (1.2: +0.122, +0.043) | r23 |
+| Core clock, top | 135 MHz | setup +0.014 ns, hold +0.047 ns (1.2: +0.085, +0.039) | r23 |
+| Flat timing across the levels | met in both modes at both corners | top inside +0.014 ns setup, partitions inside +0.118 ns; worst hold +0.018 ns (fast, at the top's inputs) | `make flat-timing` in r23 |
+| Partition views against flat timing | no better at any partition pin (10 ps) | 4,912 bit checks in both modes at both corners pass | `make abstract-check` in r23 |
+| Bank views against sign-off | no arc better, over 20 ps explained | 1,138 port checks, within 2.8 ps | `make bank-wrapper-check` in r23 |
+| Resolved SDCs | time the layout as the source SDCs | every endpoint equal in 12 runs | `make resolved-sdc-check` in r23 |
+| Flat load | every partition wire counted once | source and resolved sets equal at 1,609 values | `make flat-load-check` in r23 |
+| Clocks | clock-pin slew at most 150 ps (typical), port registers within 0.5 ns of the mean | partition 108 ps and 0.17 ns; top 141 ps and 0.43 ns | r23 |
+| Static IR drop | at most 1.5% a level, 3% in all | partition 0.08%, top 0.50% | r23 |
+| Cycles per sample | at most 40 | 40 | r23 bench |
+| Users tracked | at least 16 | 16 | r23 bench |
+| Bench runs | all pass | partition 15 of 15, top 16 of 16 on the RTL; 24 of 24 gate-level at each level | r23 |
+| Coverage | 90% of lines and branches | top 99.4% and 94.4%; partition 99.7% and 93.0% (21 unreachable hold arms of gated registers) | r23 |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20; partition 28 of 30 and 20 of 20 | r23 |
+| Loop latency without contention | at most 16 cycles | 11 on the RTL and on the final netlists | `make test-latency`, `make latency-netlist` in r23 |
+| Scan chains | every flop on a chain, flushed | partition 940, 940, 940, 939; top 4,949, 4,949, 4,949, 4,944, 87 | `make scan-shift-*` in r23 |
+| Four-state reset | no control output unknown after reset | 18 of 18 | `make fourstate` in r23 |
+| Partition cells | 32,000 planned | 28,572 synthesized | r23 |
+| Top cells of its own | 24,000 planned | 24,575 synthesized | r23 |
+| Outlines | fixed at RTL freeze | partition 923.04 x 1379.70 um, top 2372.64 x 2797.20 um | r23 |
 
-Every figure in the table is from the release build r21 (commit 24b0f1d),
-its sign-off runs recorded in `runs/signoff.csv` and its own checks, except
-what the `make test-*` targets give, which run in CI on every commit, and
-the rows that name another run. Where the cells go, unit by unit, is in the
-specification, section Sizing. Release 1.1 (commit d9fc131, r19, tag v1.1)
-stays buildable from this checkout and signs off as before.
+Every figure in the table is from the release build r23, its sign-off runs
+recorded in `runs/signoff.csv` and its own checks, except what the `make
+test-*` targets give, which run in CI on every commit. Power by unit, clock
+gating, SRAM accesses and the clock tree of both releases are in
+`doc/power/` and the specification, section Power.
 
 Open items:
-- The stricter antenna deck of the IHP closing notes (not part of
-  sign-off) marks four gates of the release top between cumulative ratios
-  of 200.6 and 206.2, under the 220 that may stand (r19; eight up to 209.5
-  on the 1.0 top, r17).
-- Twenty of the 4,793 register points of the top's RTL comparison rest on
-  random runs: 16 upper bits of the code discriminator's sums and the
-  merged `code_low[19]` are beyond the command's conflict limit, and three
-  registers hold a constant 0 with no reset (`u_loop.magnitude_i[16]`,
-  `u_symbol_control.macro_write_data[29]` and `[30]`). The rtl check passes.
-- The proofs of the partition's two mutant survivors (the snapshot clock
-  gate of user 3 on the inverted clock, `element_valid` stuck at 1) run from
-  reset in `func` mode at U = 4, with the correlator sums, code generators
-  and macro outputs cut to free values. The snapshot proof rests on the
-  update bus rule that a user's command follows a dump of that user, and
-  the lane arithmetic behind `element_valid` rests on an argument, since the
-  solver did not finish comparing the multipliers.
-- The release 1.1 flow's top SPEF, read onto `final.odb`, leaves the three
-  cloned clock gates of `u_loop` unannotated (their flat names hold the
-  hierarchy divider), so the 1.1 ECO and final stages time those nets
-  without wires. The 1.2 ECO stage annotates them and stops on any loaded
-  net without parasitics. Sign-off extracts the layout itself.
-- In the ECO configuration's mutants, `!write` in the new `status_read` is
-  redundant (the answer loads only on reads), so a mutant there, drawn with
-  `--seed 2` but not in the default draw, survives and no test through the
-  ports can catch it (r20).
-- The 16 flops that hold the lock part of a read have no reset; the port
-  takes the answer only after a read has loaded them.
-- The stricter antenna deck was not run on the ECO top; sign-off's antenna
-  check passes. Some new clock pins share leaf nets that then drive 9 loads;
-  the electrical check passes.
-- The bank's views carry scalar checks at the `sg13g2_buf_4` drive that the
-  bank's constraints assume, and read up to 3.3 ps better than sign-off at a
-  port, inside the wrapper check's 5 ps.
-- Two of the top's registers sit behind a repeated leaf clock net.
-- Ties are shared at most eight pins within 50 um when they are placed;
-  legalization leaves some up to 96 um from a pin.
-- The die is larger than the plan's 2.0 x 2.5 mm, because both levels have
-  about twice the planned cells.
-- The sign-sign LMS update restores power but shapes the beam weakly
-  (design review).
+- Mutants: the partition's weight wrapper `read` stuck at 1 (proved
+  unobservable by `make test-proofs`) and `pending_error[6]` stuck at 0,
+  which the bench does not observe; at the top `second_due` stuck at 1
+  (proved by `make test-proofs`) and `u_desp_sw.u_update.request_write`
+  without its reset, which sits in a gated block read only after a register
+  beat has loaded it. With `--seed 2` the top catches 20 of 30, against 22
+  of 30 for the 1.2 RTL, so that draw fails the bar on both releases; the
+  survivors are listed in the run record. The testbench is locked, so no
+  test was added for them.
+- `make test-proofs-partition`: the k-induction proofs of release 1.2's two
+  partition survivors fail on the 1.3 RTL, whose new gated registers their
+  invariants do not cover. Those two mutants are not in 1.3's default draw.
+- Branch coverage fell from 98.4% to 93.0% in the partition and from 97.7%
+  to 94.4% at the top: a gated register keeps its load condition, whose
+  hold arm never runs.
+- The top's setup slack is +0.014 ns, its clock slew 141 ps of 150, and
+  its port registers 0.43 ns of 0.5 from the mean, closer to the limits
+  than in 1.2 (+0.085 ns, 121 ps).
+- Older items stand: 20 points of the top's RTL comparison rest on random
+  runs, the stricter antenna deck was not run on the 1.3 layouts, ties up
+  to 96 um from a pin, the die larger than the plan, weak beam shaping.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `mar_pkg.sv` holds the sizes |
-| `tb/` | the self-checking top-level testbench (`mar_bank_tb`) |
+| `tb/` | the self-checking top-level testbench (`mar_bank_tb`), locked |
+| `eco/` | `tb.patch`, the testbench additions of release 1.2, locked and applied to a copy of `tb/` |
 | `model/` | the bit-accurate reference model and the generator of the test cases |
 | `tests/` | own tests beside sign-off (loop latency, legal U) and the cases in `tests/cases/` |
 | `constraints/` | SDCs of both levels, by mode |
 | `flow/`, `mk/` | ORFS synthesis settings and our own OpenROAD stages |
 | `scripts/` | floorplan and cross-level checks, flat timing, gate-level simulation helpers, layout pictures |
-| `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | specification, interface, floorplan notes, integration notes, design review |
+| `signoff/` | sign-off configurations (`*_setup.toml` shared, the frame-window and whole-run configurations on them) and the locked limits |
+| `doc/` | specification, interface, floorplan notes, integration notes, design review; `doc/power/` the generated power tables of each release |
 | `runs/` | run table, run records and layout pictures |
+
 
 ## Building and testing
 
 Tools: the `signoff` command (1.6d), OpenROAD with OpenROAD-flow-scripts,
-Yosys with `read_slang`, Verilator, KLayout, Python 3 with NumPy, and the IHP
-SG13G2 kit in `$PDK_ROOT`. The test command, which CI runs through
-`.ci/run`, is
+Yosys with `read_slang`, Verilator, Icarus Verilog, SymbiYosys with Yices,
+KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. The
+test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It first synthesizes the partition and writes the patched sources of
-release 1.2 (`make eco-sources`), since both benches need them. Then it
+It first synthesizes the partition and writes the testbench copy (`make
+bench-sources`): `tb/` with `eco/tb.patch` applied, under `build/bench/tb`,
+remade when either changes by content. Both designs name that copy. Then CI
 runs, three targets at a time, the model's self-checks and the check that
 the committed cases are what the model generates, the own tests (`make
 tests`), the partition through placement and the top through its grid with
 their checks (`make ci-flow`: floorplan, tie sharing, pins clear of the
-grid), the testbench with coverage and mutants on the release 1.1 sources
-(`make bench`, `signoff run signoff/mar_bank.toml --only
-lock,design,bench,coverage,mutants`), the testbench on the patched sources
-(`make bench-eco`, `signoff run signoff/mar_bank_eco.toml --only
-lock,design,bench`), both with the synthesized partition netlist as their
-model, and `signoff run --early` on both levels. Each target's lines are
-printed together when it ends, and a failing target lets the others
-finish.
+grid), the testbench with coverage and mutants (`make bench`, `signoff run
+signoff/mar_bank.toml --only lock,design,bench,coverage,mutants`) with the
+synthesized partition netlist as its model, and `signoff run --early` on
+both levels. Each target's lines are printed together when it ends, and a
+failing target lets the others finish.
 
-`make signoff` (also the default goal of `make`) rebuilds both levels of
-release 1.1 to GDS, writes the partition's timing views one corner a
-session and runs the sign-off command on each level. It then makes the ECO
-of release 1.2 on the routed top (`make final-eco`), signs it off with
-`signoff/mar_bank_eco.toml` into `build/signoff/full_bank_eco`, writes the
-hand-off and runs the project's own checks on the partition and the ECO
-top (`make -j2 signoff` builds the ECO while the partition is signed off):
-`make check-levels` (utilization, channels, clock arrival across the
-levels, IR-drop share), `make flat-timing` (both final netlists and SPEF in
-sta), `make scan-shift-despreader`, `make scan-shift-bank`, `make fourstate`,
-`make latency-netlist`, `make abstract-check` (every partition pin on the
-views against flat timing, within 10 ps), `make bank-wrapper-check` (the
-bank's own LEF and Liberty as one macro against the top's sign-off timing of
-every port) and `make resolved-sdc-check` (the resolved SDCs against the
-source SDCs at every endpoint). Each own check has a `-bad` twin that must
-fail.
-Other targets: `make final-despreader`, `make final-bank`, `make pictures`,
-`make port-shares` (the top's share of every partition port budget from
-flat timing) and `make abstract-ports` (the partition pins as the top's
-sign-off times them). `make tests` also runs `make test-reset-random` (the
-bench's reset runs on the RTL from random starts), `make test-proofs` (the
-four mutant survivors that change no output, by k-induction) and `make
-test-dump-limits-case`, each with a `-bad` twin. `make release` runs the
-sign-off command with its release bars on both levels of release 1.1 and on
-the ECO top; it compares every
-figure with `runs/signoff.csv`, so it follows a `make signoff
-SIGNOFF_FLAGS=--record` on the same databases.
+`make signoff` (also the default goal of `make`) rebuilds both levels from
+the RTL to GDS, writes the partition's timing views one corner a session,
+runs the sign-off command on each level over the frame window
+(`signoff/mar_despreader.toml`, `signoff/mar_bank.toml`) and over the whole
+workload run (`make signoff-whole`, the `_whole` configurations, power
+only), writes the hand-off and runs the project's own checks: `make
+check-levels` (utilization, channels, clock arrival across the levels,
+IR-drop share), `make flat-timing` and `make flat-load-check` (both final
+netlists and SPEF in sta), `make scan-shift-despreader`, `make
+scan-shift-bank`, `make fourstate`, `make latency-netlist`, `make
+abstract-check` (every partition pin on the views against flat timing,
+within 10 ps), `make bank-wrapper-check` (the bank's own LEF and Liberty
+against the top's sign-off timing of every port), `make resolved-sdc-check`
+(the resolved SDCs against the source SDCs at every endpoint), `make
+frame-window` (the window found again on the current RTL), `make top-power`
+(the top's own power against release 1.2, over the frames and over the whole
+run) and `make power-tables` (power by unit, clock gating, SRAM accesses and
+clock tree). Each own check has a `-bad` twin that must fail. `make -j2
+signoff` builds the top while the partition is signed off.
 
-`make handoff` copies the hand-off views of release 1.2 into
-`build/handoff`: the ECO top's GDS, netlist and SPEF (slow, typ, fast)
-under the `mar_bank` names, with the bank's own LEF and Liberty in `func`
-and `shift` at each corner and the reference arrivals of its clocks (`make
-bank-views`), the partition's GDS, netlist, SPEF, LEF and Liberty, which are
-those of release 1.1, for each level and mode the source SDC and one
-resolved SDC a corner (`make resolved-sdc`), and `manifest.txt` with the
-release and SHA-256 of each file. `HANDOFF_SOURCE=FOLDER` takes the final
-files from a saved copy. The own checks of the top read the top that is
-handed off, `BANK_TOP` (`build/mar_bank_eco`), its sign-off report
-`BANK_TOP_REPORT` and its patched sources `BANK_TOP_SOURCES`; `make
-check-levels BANK_TOP=build/mar_bank
-BANK_TOP_REPORT=build/signoff/full_bank/report.json` runs a check on the
-release 1.1 top instead. Other targets of release 1.2: `make synth-eco`,
-`make patch-eco`, `make eco-annotation-bad` (the ECO stage's annotation
-check stopping on the 1.1 SPEF) and `make flat-load-check` with its bad
-twin. The integration notes (`doc/integration.rst`) describe what chip
-integration needs, and which SDC it reads.
+`make release` runs the sign-off command with its release bars on both
+levels. It compares every figure with `runs/signoff.csv`, so it follows a
+`make signoff SIGNOFF_FLAGS=--record` on the same databases. `make handoff`
+copies the hand-off views of release 1.3 into `build/handoff`: each level's
+GDS, netlist and SPEF (slow, typ, fast), the partition's LEF and Liberty,
+the bank's own LEF and Liberty in `func` and `shift` at each corner with the
+reference arrivals of its clocks (`make bank-views`), for each level and mode
+the source SDC and one resolved SDC a corner (`make resolved-sdc`), and
+`manifest.txt` with the release and SHA-256 of each file. Other targets:
+`make final-despreader`, `make final-bank`, `make pictures`, `make
+port-shares`, `make abstract-ports`, `make power-macro-counts` (SRAM reads
+and writes of the workload from a monitor bound into the wrappers), and
+`make test-proofs-partition` (listed under Open items). The integration
+notes (`doc/integration.rst`) describe what chip integration needs, and
+which SDC it reads.
+
+Release 1.2 builds from its own commit 24b0f1d, which main no longer
+builds. Its `runs/signoff.csv` has no rows of its ECO top, so its build
+records the figures before the release bars, from a clean clone placed
+beside the checkout that holds the locked files:
+
+    git clone REPOSITORY mar-1.2 && cd mar-1.2 && git checkout 24b0f1d
+    make -j2 signoff SIGNOFF_FLAGS=--record
+    make release
+
+This rebuilds the 1.1 databases bit for bit and makes and signs off the ECO
+top, as in r21. Release 1.1's own commit lacks `eco/tb.patch`, which the
+locked files now hold, and no longer passes `lock`.
 
 The sign-off command `signoff` is the project's sign-off; only SIGNOFF PASS
 counts as signed off.
