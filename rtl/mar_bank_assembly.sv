@@ -54,32 +54,47 @@ module mar_bank_assembly
   end
 
   // BUFFER STATE
+  // Three buffers: one is broadcast through its frame, one holds a complete
+  // sample that waits for the next frame start, and one takes the sample in
+  // assembly. A front end that sends one sample a frame period, at any phase
+  // and with its beats anywhere in the period, then never finds all three
+  // held.
+  localparam int BUFFERS = 3;
+
   logic [1:0] beat_count;     // next beat of the sample in progress, 0 when a first beat is due
   logic       storing;        // the sample in progress is kept
   logic       waiting;        // beats are skipped until the next first beat
-  logic       fill_buffer;    // buffer of the sample in progress
-  logic [1:0] ready;          // complete and waiting for a frame
-  logic [1:0] shown;          // broadcast in the current frame
-  logic       newest;         // buffer completed last
+  logic [1:0] fill_buffer;    // buffer of the sample in progress
+  logic [BUFFERS-1:0] ready;  // complete and waiting for a frame
+  logic [BUFFERS-1:0] shown;  // broadcast in the current frame
+  logic       later_01;       // buffer 1 completed after buffer 0
+  logic       later_02;       // buffer 2 completed after buffer 0
+  logic       later_12;       // buffer 2 completed after buffer 1
 
-  logic [1:0] free;
+  logic [BUFFERS-1:0] free;
   logic       any_free;
-  logic       free_choice;
+  logic [1:0] free_choice;
   logic       any_ready;
-  logic       oldest;
+  logic [BUFFERS-1:0] oldest_ready;
+  logic [1:0] oldest;
 
   assign free = ~ready & ~shown;
   assign any_free = |free;
-  assign free_choice = ~free[0];
+  assign free_choice = free[0] ? 2'd0 : free[1] ? 2'd1 : 2'd2;
   assign any_ready = |ready;
-  assign oldest = (ready == 2'b11) ? ~newest : ready[1];
+
+  // The oldest complete sample goes out first: a ready buffer that every
+  // other ready buffer completed after.
+  assign oldest_ready[0] = ready[0] && (!ready[1] || later_01) && (!ready[2] || later_02);
+  assign oldest_ready[1] = ready[1] && (!ready[0] || !later_01) && (!ready[2] || later_12);
+  assign oldest_ready[2] = ready[2] && (!ready[0] || !later_02) && (!ready[1] || !later_12);
+  assign oldest = oldest_ready[1] ? 2'd1 : oldest_ready[2] ? 2'd2 : 2'd0;
 
   // FRAME COUNTER
   logic [5:0] frame_cycle;
   logic [2:0] slot;
   logic [3:0] slot_cycle;
   logic       frame_live;     // a sample or a zero frame is being broadcast
-  logic       zero_frame;
   logic       start;
   logic       frame_end;
   logic       decide;
@@ -96,7 +111,6 @@ module mar_bank_assembly
     if (!rst_n) begin
       running <= 1'b0;
       frame_live <= 1'b0;
-      zero_frame <= 1'b0;
       frame_cycle <= '0;
       slot <= '0;
       slot_cycle <= '0;
@@ -106,7 +120,6 @@ module mar_bank_assembly
     end else if (frame_end) begin
       running <= run;
       frame_live <= run;
-      zero_frame <= !any_ready;
       frame_cycle <= '0;
       slot <= '0;
       slot_cycle <= '0;
@@ -131,7 +144,7 @@ module mar_bank_assembly
   logic stray;                // a beat without fe_first when none is expected
   logic early_first;          // fe_first cuts a kept sample short
   logic keep;                 // this beat is written into a buffer
-  logic target;
+  logic [1:0] target;
   logic completes;
 
   assign taken = beat_valid && run;
@@ -148,7 +161,7 @@ module mar_bank_assembly
       beat_count <= '0;
       storing <= 1'b0;
       waiting <= 1'b1;
-      fill_buffer <= 1'b0;
+      fill_buffer <= '0;
     end else if (!run) begin
       beat_count <= '0;
       storing <= 1'b0;
@@ -172,22 +185,37 @@ module mar_bank_assembly
     if (!rst_n) begin
       ready <= '0;
       shown <= '0;
-      newest <= 1'b0;
+      later_01 <= 1'b0;
+      later_02 <= 1'b0;
+      later_12 <= 1'b0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
+      for (int b = 0; b < BUFFERS; b++) begin
         if (flush) begin
           ready[b] <= 1'b0;
-        end else if (completes && target == 1'(b)) begin
+        end else if (completes && target == 2'(b)) begin
           ready[b] <= 1'b1;
-        end else if (decide && oldest == 1'(b)) begin
+        end else if (decide && oldest == 2'(b)) begin
           ready[b] <= 1'b0;
         end
         if (frame_end) begin
-          shown[b] <= decide && any_ready && oldest == 1'(b);
+          shown[b] <= decide && any_ready && oldest == 2'(b);
         end
       end
       if (completes) begin
-        newest <= target;
+        case (target)
+          2'd0: begin
+            later_01 <= 1'b0;
+            later_02 <= 1'b0;
+          end
+          2'd1: begin
+            later_01 <= 1'b1;
+            later_12 <= 1'b0;
+          end
+          default: begin
+            later_02 <= 1'b1;
+            later_12 <= 1'b1;
+          end
+        endcase
       end
     end
   end
@@ -206,14 +234,14 @@ module mar_bank_assembly
   end
 
   // SAMPLE STORE
-  logic [63:0] store [2][4];
+  logic [63:0] store [BUFFERS][4];
 
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
     for (genvar k = 0; k < 4; k++) begin : g_beat
       logic write_clk;
       logic write;
 
-      assign write = keep && target == 1'(b) && (beat_first ? k == 0 : beat_count == 2'(k));
+      assign write = keep && target == 2'(b) && (beat_first ? k == 0 : beat_count == 2'(k));
 
       mar_clock_gate u_gate (
         .clk(clk),
@@ -233,12 +261,11 @@ module mar_bank_assembly
   end
 
   // BROADCAST
+  // A zero frame has no buffer shown, so it broadcasts zeros.
   logic       beat_now;
   logic [1:0] beat_index;
-  logic       shown_buffer;
   logic       broadcast_clk;
 
-  assign shown_buffer = shown[1];
   assign beat_index = BEAT_EVERY_CYCLE ? slot_cycle[1:0] : slot_cycle[2:1];
   assign beat_now = frame_live && slot != 3'(USERS_PER_PARTITION)
                     && (BEAT_EVERY_CYCLE ? slot_cycle < 4'd4 : (slot_cycle < 4'd8 && !slot_cycle[0]));
@@ -252,14 +279,22 @@ module mar_bank_assembly
 
   // The beat is picked in each buffer first and the buffer last, so that the
   // buffer select drives 64 inputs rather than 256.
-  logic [63:0] beat_choice [2];
+  logic [63:0] beat_choice [BUFFERS];
+  logic [63:0] beat_shown;
 
-  for (genvar b = 0; b < 2; b++) begin : g_choice
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_choice
     assign beat_choice[b] = store[b][beat_index];
   end
 
+  always_comb begin
+    beat_shown = '0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      beat_shown = beat_shown | ({64{shown[b]}} & beat_choice[b]);
+    end
+  end
+
   always_ff @(posedge broadcast_clk) begin
-    elem_beat <= zero_frame ? '0 : (shown_buffer ? beat_choice[1] : beat_choice[0]);
+    elem_beat <= beat_shown;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
