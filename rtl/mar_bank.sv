@@ -27,7 +27,6 @@ module mar_bank
   // RESETS
   logic core_rst_n;
   logic register_rst_n;
-  logic core_rst_n_register;        // core reset as seen on reg_clk
   logic test_enable;
 
   assign test_enable = scan_en || test_mode;
@@ -44,13 +43,6 @@ module mar_bank
     .rst_n_in(reg_rst_n),
     .test_mode(test_mode),
     .rst_n_out(register_rst_n)
-  );
-
-  mar_reset_sync u_core_reset_register (
-    .clk(reg_clk),
-    .rst_n_in(rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(core_rst_n_register)
   );
 
   // CONFIGURATION
@@ -375,7 +367,6 @@ module mar_bank
   mar_bank_register_port u_register_port (
     .reg_clk(reg_clk),
     .rst_n(register_rst_n),
-    .core_rst_n(core_rst_n_register),
     .test_enable(test_enable),
     .reg_req(reg_req),
     .reg_we(reg_we),

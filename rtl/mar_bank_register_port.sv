@@ -2,7 +2,6 @@
 module mar_bank_register_port (
   input  logic        reg_clk,
   input  logic        rst_n,            // register port reset, synchronized
-  input  logic        core_rst_n,       // core reset, synchronized to reg_clk
   input  logic        test_enable,
   input  logic        reg_req,
   input  logic        reg_we,
@@ -20,22 +19,24 @@ module mar_bank_register_port (
 );
 
   // CORE STATUS SYNCHRONIZERS
-  // These run through a register port reset, so that an access still in the
-  // core is seen before a new request is taken. The core reset clears them
-  // at once, so no acknowledge is taken while the core is in reset.
+  // These have no reset, so that every input of the handshake below changes
+  // only at reg_clk edges. They run through a register port reset, so that
+  // an access still in the core is seen before a new request is taken, and
+  // through a core reset, which clears the core's acknowledge and busy flag
+  // at once and reaches them two reg_clk edges later.
   logic ack_sync;
   logic busy_sync;
 
   mar_sync u_ack_sync (
     .clk(reg_clk),
-    .rst_n(core_rst_n),
+    .rst_n(1'b1),
     .d(core_ack),
     .q(ack_sync)
   );
 
   mar_sync u_busy_sync (
     .clk(reg_clk),
-    .rst_n(core_rst_n),
+    .rst_n(1'b1),
     .d(core_busy),
     .q(busy_sync)
   );
