@@ -118,8 +118,8 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # RESETS
 # rst_n and reg_rst_n are asserted asynchronously and released through
-# two-stage synchronizers in every domain that they reach, so their paths
-# keep a one-period bound and have no hold requirement.
+# two-stage synchronizers in their own domains, so their paths keep a
+# one-period bound and have no hold requirement.
 # The input delays only give the paths a launching clock, so that the
 # partitions' reset pins, which the views check against clk, count as timed.
 # They start at the clock's source edge rather than at a register's arrival,

@@ -147,6 +147,12 @@ twice its planned cell count, so the die is about 2.37 mm by 2.80 mm against
 the planned 2.0 mm by 2.5 mm. This is the outline reported at RTL freeze
 (``make floorplan-bank``, floorplan log of the freeze build).
 
+The outline stays fixed after the freeze, so a later RTL change shows as
+utilization. The third sample buffer of the assembly (specification, section
+Sample assembly) adds 256 data flops and their select, and the top's cells
+after scan are then 491,436 um2, 41.6% of the spine and channels. The
+floorplan script plans 42% and stops above 42.5%.
+
 West instances (``u_desp_nw``, ``u_desp_sw``) are R0, east instances
 (``u_desp_ne``, ``u_desp_se``) MY. The loop state macros stand R90 at the
 spine's west edge and R270 at its east edge, centred on the die, so that

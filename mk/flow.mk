@@ -19,7 +19,7 @@ despreader_TOP_LAYER := TopMetal1
 
 bank_DESIGN := mar_bank
 bank_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-bank_UTILIZATION := 40
+bank_UTILIZATION := 42
 bank_SCAN_IN := scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
 bank_SCAN_OUT := scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
 bank_BLOCKS := mar_despreader

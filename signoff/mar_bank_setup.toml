@@ -114,17 +114,21 @@ scheme = "qualified"
 from = ["u_registers.answer", "u_registers.u_lock_status.held"]
 reason = "read answer and its lock status part, loaded together and held in clk until the synchronised acknowledge takes their OR into reg_clk"
 
-# Each reset is asserted asynchronously and released through a two-stage
-# synchroniser in its own domain; with test_mode = 1 it is driven straight
-# from its pin, so only the functional mode is listed.
+# Each reset is asserted asynchronously, released through a two-stage
+# synchroniser in its own clock domain and clears flops of that domain only.
+# The core's acknowledge and busy synchronisers in reg_clk have no reset, so
+# a core reset reaches reg_clk only as the flags that it clears, through
+# them, and a register port reset reaches clk only as the request that it
+# clears, through the request synchroniser. With test_mode = 1 each reset is
+# driven straight from its pin, so only the functional mode is listed.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset, released through the top's synchronisers in clk"
+reason = "core reset, released through its synchroniser in clk and again in each partition; it reaches reg_clk only through the acknowledge and busy synchronisers, which it does not clear"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "register port reset, released through its synchroniser in reg_clk"
+reason = "register port reset, released through its synchroniser in reg_clk; it reaches clk only through the request synchroniser, which it does not clear"
