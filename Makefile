@@ -88,6 +88,7 @@ include mk/bank_views.mk
 include mk/flat_load.mk
 include mk/power_tables.mk
 include mk/power.mk
+include mk/crossing.mk
 
 # LAYOUT PICTURES
 # Committed under runs/pictures, drawn from the placed and final databases.

@@ -17,6 +17,7 @@ signoff: signoff-despreader signoff-bank signoff-whole .WAIT handoff signoff-che
 
 signoff-checks: signoff-despreader signoff-bank signoff-whole
 	$(MAKE) check-levels
+	$(MAKE) reset-crossing-netlist CROSSING_NETLIST=build/mar_bank/final.v
 	$(MAKE) flat-timing flat-load-check
 	$(MAKE) scan-shift-despreader scan-shift-bank fourstate latency-netlist
 	$(MAKE) abstract-check bank-wrapper-check resolved-sdc-check

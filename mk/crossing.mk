@@ -1,0 +1,48 @@
+CROSSING_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+# RESET CROSSING CHECK
+# The top's RTL read as synthesis reads it, in functional mode, so that the
+# reset bypass of the synchronizers resolves. A flop cleared by one domain's
+# reset must not reach logic of the other domain combinationally.
+CROSSING_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CROSSING_BUILD ?= $(CROSSING_PROJECT)/build/crossing
+CROSSING_CASE := $(CROSSING_PROJECT)/tests/cases/reset_crossing
+CROSSING_CHECK = python3 $(CROSSING_PROJECT)/scripts/reset_crossing.py \
+  --domain clk=rst_n --domain reg_clk=reg_rst_n --tie test_mode=0 --tie scan_en=0
+
+.PHONY: reset-crossing reset-crossing-bad
+
+reset-crossing:
+	@cd $(CROSSING_PROJECT) && $(CROSSING_CHECK) --design designs/mar_bank.json --out $(CROSSING_BUILD)/rtl
+
+# The register port whose status synchronizers the core reset clears, in a
+# small top of its own. The check must end in violations, not undecided, at
+# both handshake flops and both clock gate enables.
+CROSSING_BAD_FILES := rtl/mar_sync.sv rtl/mar_reset_sync.sv rtl/mar_clock_gate.sv \
+  $(CROSSING_CASE)/mar_bad_register_port.sv $(CROSSING_CASE)/mar_bad_bank.sv
+CROSSING_BAD_ENDPOINTS := u_register_port.request D,u_register_port.reg_ack D,u_register_port.u_hold_gate enable,u_register_port.u_read_gate enable
+
+reset-crossing-bad:
+	@mkdir -p $(CROSSING_BUILD)/bad
+	@cd $(CROSSING_PROJECT) && $(CROSSING_CHECK) --files $(CROSSING_BAD_FILES) --top mar_bad_bank \
+	  --out $(CROSSING_BUILD)/bad > $(CROSSING_BUILD)/bad/check.log; status=$$?; \
+	  cat $(CROSSING_BUILD)/bad/check.log; \
+	  if [ $$status -ne 1 ]; then echo "FAIL: the check of the bad case ended with status $$status, not in violations"; exit 1; fi; \
+	  endpoints='$(CROSSING_BAD_ENDPOINTS)'; IFS=,; for endpoint in $$endpoints; do \
+	    grep -q "^VIOLATION source .* reset rst_n endpoint $$endpoint clock reg_clk$$" $(CROSSING_BUILD)/bad/check.log \
+	      || { echo "FAIL: no violation at $$endpoint"; exit 1; }; \
+	  done; \
+	  echo "reset-crossing-bad: the core reset is found reaching both handshake flops and both clock gates"
+
+# The same check on the top's synthesized netlist, which the flow builds. It
+# stays out of make tests, because the tests do not synthesize.
+CROSSING_NETLIST ?= $(CROSSING_PROJECT)/build/mar_bank/synth.v
+CROSSING_PARTITION_LIB ?= $(FLOW_VIEWS)/mar_despreader_typ.lib
+
+.PHONY: reset-crossing-netlist
+reset-crossing-netlist:
+	@test -f $(CROSSING_NETLIST) || { echo "FAIL: no netlist $(CROSSING_NETLIST)"; exit 1; }
+	@cd $(CROSSING_PROJECT) && $(CROSSING_CHECK) --design designs/mar_bank.json --netlist $(CROSSING_NETLIST) \
+	  --liberty $(CROSSING_PARTITION_LIB) --out $(CROSSING_BUILD)/netlist
+
+.DEFAULT_GOAL := $(CROSSING_SAVED_GOAL)
