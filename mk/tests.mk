@@ -32,7 +32,8 @@ endef
 .PHONY: tests test-latency test-latency-bad test-users test-users-bad
 
 tests: test-latency test-latency-bad test-users test-users-bad test-reset-random test-reset-random-bad \
-  test-proofs test-proofs-bad test-dump-limits-case test-dump-limits-case-bad
+  test-proofs test-proofs-bad test-dump-limits-case test-dump-limits-case-bad reset-crossing reset-crossing-bad \
+  test-assembly test-assembly-bad
 
 # LOOP LATENCY
 TEST_LATENCY := $(TEST_BUILD)/test_latency
@@ -301,5 +302,46 @@ test-proofs-partition-bad:
 	  || { echo "FAIL: the snapshot commit was not found in the copy of mar_desp_snapshot.sv"; exit 1; }
 	$(call test_proof_search,$(TEST_PROOF)/element_bad,mar_element_proof,returned FAIL)
 	@echo "test-proofs-partition-bad: both changed designs fail their proofs"
+
+# SAMPLE ASSEMBLY
+# Phase slips of 1 to 39 cycles with many beat patterns, and two extra
+# samples in one period, on the assembly unit alone. The two-buffer unit of
+# release 1.3 is the bad input, and the sweep must fail on it.
+TEST_ASSEMBLY ?= $(TEST_BUILD)/test_assembly
+TEST_ASSEMBLY_BENCH := $(TEST_PROJECT)/tests/mar_assembly_tb.sv
+TEST_ASSEMBLY_TWO_BUFFERS := $(TEST_PROJECT)/tests/cases/assembly_two_buffers/mar_bank_assembly.sv
+TEST_ASSEMBLY_SHARED := $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v $(TEST_PROJECT)/rtl/mar_pkg.sv \
+  $(TEST_PROJECT)/rtl/mar_clock_gate.sv
+
+.PHONY: test-assembly test-assembly-bad
+
+# Verilator build of the sweep in folder $(1) with assembly unit $(2)
+define test_assembly_build
+	@mkdir -p $(1)
+	@echo "verilator: assembly sweep, log in $(1)/build.log"
+	@cd $(TEST_PROJECT) && $(TEST_VERILATOR) --Mdir $(1)/obj --top-module mar_assembly_tb -o mar_assembly_tb \
+	  $(TEST_ASSEMBLY_SHARED) $(2) $(TEST_ASSEMBLY_BENCH) > $(1)/build.log 2>&1 \
+	  || { tail -40 $(1)/build.log; echo "FAIL: assembly sweep does not build"; exit 1; }
+endef
+
+$(TEST_ASSEMBLY)/good/obj/mar_assembly_tb: $(TEST_PROJECT)/rtl/mar_bank_assembly.sv $(TEST_ASSEMBLY_SHARED) $(TEST_ASSEMBLY_BENCH)
+	$(call test_assembly_build,$(TEST_ASSEMBLY)/good,$(TEST_PROJECT)/rtl/mar_bank_assembly.sv)
+
+$(TEST_ASSEMBLY)/bad/obj/mar_assembly_tb: $(TEST_ASSEMBLY_TWO_BUFFERS) $(TEST_ASSEMBLY_SHARED) $(TEST_ASSEMBLY_BENCH)
+	$(call test_assembly_build,$(TEST_ASSEMBLY)/bad,$(TEST_ASSEMBLY_TWO_BUFFERS))
+
+test-assembly: $(TEST_ASSEMBLY)/good/obj/mar_assembly_tb
+	$(call test_run,$<,$(TEST_ASSEMBLY)/good/run.log,ASSEMBLY PASS,120)
+
+# The two-buffer unit must lose samples to overrun after a slip.
+test-assembly-bad: $(TEST_ASSEMBLY)/bad/obj/mar_assembly_tb
+	@cd $(TEST_PROJECT) && timeout 120 $< > $(TEST_ASSEMBLY)/bad/run.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^ASSEMBLY FAIL' $(TEST_ASSEMBLY)/bad/run.log \
+	     && grep -q 'slip of .* overrun cycles, expected 0' $(TEST_ASSEMBLY)/bad/run.log; then \
+	    grep '^assembly sweep: ' $(TEST_ASSEMBLY)/bad/run.log; \
+	    echo "test-assembly-bad: the two-buffer unit fails the sweep"; \
+	  else \
+	    tail -20 $(TEST_ASSEMBLY)/bad/run.log; echo "FAIL: the sweep accepted the two-buffer unit"; exit 1; \
+	  fi
 
 .DEFAULT_GOAL := $(TESTS_SAVED_GOAL)

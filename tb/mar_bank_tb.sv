@@ -494,7 +494,7 @@ module mar_bank_tb;
   localparam int PATTERN_NONE = 0;
   localparam int PATTERN_NORMAL = 1;
   localparam int PATTERN_MISSING = 2;       // beat 3 never comes
-  localparam int PATTERN_EXTRA = 3;         // a second sample right after the first
+  localparam int PATTERN_EXTRA = 3;         // consecutive beats, then two more samples at once
   localparam int PATTERN_EARLY_FIRST = 4;   // two beats, then a new fe_first
   localparam int PATTERN_STRAY = 5;         // a beat without fe_first after a whole sample
   localparam int PATTERN_HALF = 6;          // beats 0 and 1 only
@@ -518,9 +518,9 @@ module mar_bank_tb;
   // One 40-cycle sample period, driven on the falling edge, with the beats
   // of the pattern at fixed cycles of the period.
   task automatic send_period(input logic [255:0] sample, input int pattern);
-    int offset [8];
-    logic [63:0] data [8];
-    bit first [8];
+    int offset [12];
+    logic [63:0] data [12];
+    bit first [12];
     int count;
     int next;
     count = 0;
@@ -534,13 +534,19 @@ module mar_bank_tb;
         count = (pattern == PATTERN_MISSING) ? 3 : (pattern == PATTERN_HALF) ? 2 : 4;
         if (pattern == PATTERN_HALF)
           offset[1] = 2;
+        // The first extra sample waits in the third buffer and is
+        // broadcast, so it is zero. The second finds every buffer held and
+        // is dropped whole, so its junk beats must never reach a broadcast.
         if (pattern == PATTERN_EXTRA) begin
-          for (int beat = 0; beat < 4; beat++) begin
-            offset[4 + beat] = 32 + 2 * beat;
-            data[4 + beat] = '0;
-            first[4 + beat] = (beat == 0);
+          for (int beat = 0; beat < 12; beat++) begin
+            offset[beat] = beat;
+            first[beat] = (beat % 4 == 0);
           end
-          count = 8;
+          for (int beat = 0; beat < 4; beat++) begin
+            data[4 + beat] = '0;
+            data[8 + beat] = junk_beat();
+          end
+          count = 12;
         end
         if (pattern == PATTERN_STRAY) begin
           offset[4] = 35;
@@ -583,6 +589,38 @@ module mar_bank_tb;
         fe_first = first[next];
         fe_beat = data[next];
         next++;
+      end else begin
+        fe_valid = 1'b0;
+        fe_first = 1'b0;
+        fe_beat = {$urandom, $urandom};
+      end
+    end
+    frames_sent++;
+  endtask
+
+  // One period of the given length with the four beats of the sample at
+  // the given steps, driven on the falling edge like send_period.
+  int samples_sent = 0;
+
+  task automatic send_beats(input logic [255:0] sample, input int steps [4], input int length);
+    int next;
+    next = 0;
+    for (int step = 0; step < length; step++) begin
+      @(negedge clk);
+      if (!front_end_stop && next < 4 && steps[next] == step) begin
+        if (next == 0) begin
+          if (!first_beat_seen) begin
+            first_beat_cycle = cycle;
+            first_beat_seen = 1'b1;
+          end
+          last_beat_cycle = cycle;
+        end
+        fe_valid = 1'b1;
+        fe_first = (next == 0);
+        fe_beat = sample[64 * next +: 64];
+        next++;
+        if (next == 4)
+          samples_sent++;
       end else begin
         fe_valid = 1'b0;
         fe_first = 1'b0;
@@ -833,6 +871,7 @@ module mar_bank_tb;
       "both_resets": test_both_resets();
       "symbol_overflow": test_symbol_overflow();
       "front_end": test_front_end();
+      "front_end_slip": test_front_end_slip();
       "registers": test_registers();
       "register_race": test_register_race();
       default: fatal($sformatf("unknown test %s", test_name));

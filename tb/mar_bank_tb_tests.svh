@@ -740,6 +740,131 @@
     end
   endtask
 
+  // FRONT-END SLIP
+  // One zero sample a period at fixed beat steps, then a single period
+  // longer by the slip. The first frame starts 4 cycles after the first
+  // sample is complete and the frames never re-align, so after a slip of s
+  // cycles every sample is complete s - 4 cycles after a frame start.
+  // Consecutive beats slip by 5 to 7 cycles, and beats spread over 33 and
+  // 39 cycles by 26 (22 cycles after a frame start) and by 5.
+  localparam int SLIP_CASES = 6;
+  localparam int SLIP_STEPS [SLIP_CASES][4] = '{'{0, 1, 2, 3}, '{0, 1, 2, 3}, '{0, 1, 2, 3}, '{0, 11, 22, 33},
+                                                 '{0, 13, 26, 39}, '{0, 13, 26, 39}};
+  localparam int SLIP_CYCLES [SLIP_CASES] = '{5, 6, 7, 26, 26, 5};
+  localparam int SLIP_PERIOD = 10;                    // the longer period, counted from 0
+  localparam int SLIP_QUIET = 40;                     // frames without a status bit after the clearing write
+
+  bit slip_stop = 1'b0;
+
+  task automatic slip_driver(input int steps [4], input int slip);
+    drivers_running++;
+    for (int period = 0; !slip_stop; period++)
+      send_beats('0, steps, (period == SLIP_PERIOD) ? 40 + slip : 40);
+    drivers_running--;
+  endtask
+
+  // Each user dumps every 16 frames through the slip and its zero frame.
+  function automatic void slip_symbols(input int first, input longint stop_cycle, input string name);
+    for (int user = 0; user < USERS; user++) begin
+      longint previous;
+      int count;
+      previous = -1;
+      count = 0;
+      for (int index = first; index < received_symbols.size(); index++)
+        if (int'(received_symbols[index][28:24]) == user && received_cycles[index] < stop_cycle) begin
+          if (received_symbols[index] !== (32'(user) << 24))
+            error($sformatf("symbol %08h, expected %08h from zero samples (design: sample assembly; %s)",
+                            received_symbols[index], 32'(user) << 24, name));
+          if (previous >= 0 && (received_cycles[index] - previous < FRONT_END_PERIOD - 2
+                                || received_cycles[index] - previous > FRONT_END_PERIOD + 2))
+            error($sformatf("user %0d: symbols %0d cycles apart, expected %0d (design: sample assembly, frame timing kept; %s)",
+                            user, received_cycles[index] - previous, FRONT_END_PERIOD, name));
+          previous = received_cycles[index];
+          count++;
+        end
+      if (count < 2)
+        error($sformatf("user %0d: %0d symbols while the front end ran, expected at least 2 (design: sample assembly; %s)",
+                        user, count, name));
+    end
+  endfunction
+
+  // The clearing write comes two or three frames after the zero frame, so
+  // STATUS alone would hide a second underrun right after the first. The
+  // assembly unit's own sweep counts every underrun.
+  task automatic slip_case(input int steps [4], input int slip);
+    string name;
+    int first_symbol;
+    int cleared;
+    int errors_before;
+    longint stop_cycle;
+    logic [31:0] status;
+    name = $sformatf("beats at steps %0d, %0d, %0d, %0d of the period, slip of %0d cycles", steps[0], steps[1],
+                     steps[2], steps[3], slip);
+    note(name);
+    frames_sent = 0;
+    samples_sent = 0;
+    slip_stop = 1'b0;
+    first_symbol = received_symbols.size();
+    errors_before = error_count;
+
+    // start from a clear STATUS, whatever an earlier case left
+    reg_write(ADDRESS_STATUS, UNDERRUN | OVERRUN | FRAMING);
+    reg_write(ADDRESS_CONTROL, 32'h1);
+    fork
+      slip_driver(steps, slip);
+    join_none
+
+    // no status bit before the slip
+    wait (frames_sent >= SLIP_PERIOD - 1);
+    reg_check(ADDRESS_STATUS, RUNNING, {"design: sample assembly, one sample a period never overruns; ", name});
+
+    // one zero frame for the first late sample
+    wait (samples_sent >= SLIP_PERIOD + 2);
+    reg_check(ADDRESS_STATUS, RUNNING | UNDERRUN, {"design: sample assembly, a slip costs one zero sample; ", name});
+    reg_write(ADDRESS_STATUS, UNDERRUN | OVERRUN | FRAMING);
+    cleared = frames_sent;
+    reg_check(ADDRESS_STATUS, RUNNING, {"interface: STATUS is write-one-to-clear; ", name});
+
+    // one frame later from then on, with no status bit
+    for (int frames = 10; frames <= SLIP_QUIET; frames += 10) begin
+      wait (frames_sent >= cleared + frames + ((frames == SLIP_QUIET) ? 1 : 0));
+      reg_check(ADDRESS_STATUS, RUNNING,
+                {$sformatf("design: sample assembly, %0d frames after the slip's underrun was cleared; ", frames), name});
+    end
+
+    stop_cycle = cycle;
+    stop_run();
+    repeat (80)
+      @(posedge clk);
+    slip_stop = 1'b1;
+    wait (drivers_running == 0);
+
+    // Bits that a check of this case has already reported stay set, so only
+    // RUNNING is checked then.
+    reg_read(ADDRESS_STATUS, status);
+    if (status !== '0 && (error_count == errors_before || status[8]))
+      error($sformatf("read of %03h: expected 00000000, seen %08h (design: sample assembly, clearing RUN lets the frame finish and starts no new one; %s)",
+                      ADDRESS_STATUS, status, name));
+    slip_symbols(first_symbol, stop_cycle, name);
+    note($sformatf("%s: %0d errors", name, error_count - errors_before));
+  endtask
+
+  task automatic test_front_end_slip();
+    reg_write(ADDRESS_WEIGHT_SET, '0);
+    for (int user = 0; user < USERS; user++)
+      for (int element = 0; element < 8; element++)
+        reg_write(weight_address(user, element), weight_word(1500 - 100 * element, -700 + 90 * element));
+    own_setup(16'hFFFF, 32'h1FFF_FFFF, '0, 32'd1, 32'd1000, '0);
+    own_enable(16'hFFFF, config_word(1'b1, 1'b0, 0, 0, 16));
+
+    clear_received();
+    check_mode = CHECK_LOG;
+    symbols_allowed = 1'b1;
+    ready_percent = 100;
+    for (int index = 0; index < SLIP_CASES; index++)
+      slip_case(SLIP_STEPS[index], SLIP_CYCLES[index]);
+  endtask
+
   // REGISTERS
   function automatic logic [31:0] pattern_value(input int index);
     return 32'h9E37_79B9 * 32'(index + 1) ^ 32'h5A00_00A5;
