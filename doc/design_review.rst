@@ -137,10 +137,14 @@ Second reading
        a sample period passed, leaving codes half a chip behind.
      - medium
      - On underrun an all-zero sample is broadcast with normal frame timing,
-       so every NCO and code advances once. A sample still in assembly is
-       kept for the next frame rather than discarded, so that a front end
-       whose phase has slipped does not underrun in every frame.
-     - bench run ``front_end``
+       so every NCO and code advances once. The assembly buffer holds three
+       samples (one broadcast, one waiting for the next frame start, one in
+       assembly), and a sample still in assembly is kept for the next frame.
+       A front end that sends one sample a frame period, at any phase and
+       with its beats anywhere in the period, never overruns, so a later
+       phase slip costs one zero sample and the samples then go out one frame
+       later.
+     - bench runs ``front_end`` and ``front_end_slip``
    * - R2-5
      - An asynchronous core reset in mid-traffic changes macro pins inside
        their setup and hold window, so stored words can be corrupted while

@@ -887,9 +887,8 @@ pin.
      - Minimum low time
    * - ``rst_n`` at the top
      - chip
-     - two ``clk`` edges after the pin rises (``u_core_reset``), and two
-       ``reg_clk`` edges for the register port's copy
-       (``u_core_reset_register``)
+     - two ``clk`` edges after the pin rises (``u_core_reset``). The core
+       reset clears no flop of the ``reg_clk`` domain.
      - 8 ``clk`` cycles and 3 ``reg_clk`` cycles (120 ns)
    * - ``reg_rst_n`` at the top
      - chip

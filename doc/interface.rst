@@ -232,10 +232,10 @@ in the first cycle without one.
 Symbol link
 ===========
 
-A symbol moves when ``sym_valid`` and ``sym_ready`` are both high. While
-``sym_valid`` is high and ``sym_ready`` low, ``sym_data`` holds. Symbols leave
-in the order the loop takes the dumps: oldest first, and lowest partition
-first among dumps that arrived together.
+A symbol moves when ``sym_valid`` and ``sym_ready`` are both high.
+``sym_valid`` and ``sym_data`` hold until the symbol moves, except at a core
+reset. Symbols leave in the order the loop takes the dumps: oldest first,
+and lowest partition first among dumps that arrived together.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +300,8 @@ all of them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack``
 is high after a read, and holds the last read's data after a write. The master then lowers ``reg_req``, the bank lowers ``reg_ack``, and
 the next request may start once ``reg_ack`` is low. An acknowledged write has
 been performed, and a read returns the value at the time of its access.
+``reg_clk`` may stop while no access is in flight (``reg_req`` and
+``reg_ack`` low).
 
 .. list-table:: Register map (word addresses, 32-bit data)
    :header-rows: 1
@@ -337,7 +339,7 @@ been performed, and a read returns the value at the time of its access.
    * - 0x006
      - ``ADAPT_STEP``
      - RW
-     - [3:0] mu, 0 to 11 (larger values act as 11)
+     - [3:0] mu, 0 to 11 (larger values act as 11 and read back as written)
    * - 0x007
      - ``TRACK_ENABLE``
      - RW
@@ -373,7 +375,8 @@ been performed, and a read returns the value at the time of its access.
      - RW
      - [27:16] I, [11:0] Q; reads return each part sign-extended to 16 bits
 
-Unlisted addresses, and user numbers s >= U, read as zero and ignore writes.
+Unlisted addresses, user numbers s >= U and bits outside the listed fields
+read as zero (but for the sign extension of a weight read) and ignore writes.
 
 Release 1.2 adds ``LOCKED`` and ``STATUS.LOCK_LOST`` and changes nothing else
 in the map, so software written for release 1.1 runs unchanged on 1.2; on a
@@ -384,11 +387,11 @@ Lock status (release 1.2)
 
 ``LOCKED`` bit u is bit 3 of the lock count L last written to the lock word
 of global user u, whether the loop wrote it back after a dump or software
-wrote it at 0x100 + 8u + 2. It therefore reads 1 while that L is at least 8,
-the same test that sets the ``locked`` bit of the user's symbols. A core
-reset clears every bit, since the lock macro holds no defined value after a
-reset and software reloads the lock words; a register port reset alone
-leaves it. Writes to ``LOCKED`` are ignored.
+wrote it at 0x100 + 8u + 2. It therefore reads 1 while that L is at least 8.
+The ``locked`` bit of a symbol makes the same test on the lock count that its
+dump writes back. A core reset clears every bit, since the lock macro holds
+no defined value after a reset and software reloads the lock words; a
+register port reset alone leaves it. Writes to ``LOCKED`` are ignored.
 
 ``STATUS.LOCK_LOST`` is set when a loop write-back takes a user's L from 8 or
 more to below 8, that is when a dump that fails the lock test finds L at 8

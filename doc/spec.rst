@@ -438,10 +438,10 @@ previous chip takes the current chip and both registers step once.
 Dump
 ----
 
-A dump ends with the sample whose advance carries and completes the user's
-programmed number of chips N (``DUMP_CHIPS``, 16 to 1023; smaller values act
-as 16). The accumulators, including that sample, are scaled by the user's
-``DUMP_SHIFT`` d (0 to 31) as
+A dump ends with the sample of the first carry at which the chips counted
+since the last dump reach N or more, with N the user's ``DUMP_CHIPS`` (16 to
+1023; smaller values act as 16). The accumulators, including that sample,
+are scaled by the user's ``DUMP_SHIFT`` d (0 to 31) as
 
     v = sat16((acc + 2^(d-1)) >>> d) for d >= 1, and v = sat16(acc) for d = 0
 
@@ -493,21 +493,30 @@ despread, derotated element. The command is applied only if the user's
 At U = 3 and 4 the writer owns slot cycles 8 and 9. It is pipelined across
 slots: cycle 8 reads word j+1 and cycle 9 writes word j, read one slot
 earlier. The update of user s starts in slot s (word 0 read at cycle 8) of the
-first frame in which the command has arrived, the writer is idle and no
-register access to the weights waits. Words 0 to 7 of both macros are then
-written in the following eight slots, so the writer is busy from slot S to
+first frame in which the command stood in the partition's input register by
+cycle 7 of that slot, the writer is idle and no register access to the
+weights waits. Words 0 to 7 of both macros are then written in the
+following eight slots, so the writer is busy from slot S to
 S+8 and the next update can start at slot S+9. An idle writer serves the
-pending user whose slot comes first. ``ENABLE``, ``ADAPT`` and ``SET`` are
-read when an update starts, and a command for a user without ``ADAPT`` is
-dropped then. Each word uses the snapshot as it stands when the word is
-written. With the update starting in frame m,
+pending user whose slot comes first. ``ADAPT`` and ``SET`` are read when an
+update starts, whatever ``ENABLE`` is, and a command for a user without
+``ADAPT`` is dropped then. Each word uses the snapshot as it stands when the
+word is read. With the update starting in frame m,
 the user's sample of frame ``m + floor((j+1)/U) + 1`` is the first to see word
 j. A new command for a user whose previous command has not started replaces
 it. A command that waits keeps waiting while frame timing is stopped and
-starts by the same rule once frames run again. At U = 5 the writer owns slot cycles 6 and 7, and at U = 6 the four idle
-cycles at the end of the frame (read at 36, write at 37, one group of three
-words a frame, cycles 38 and 39 left to register accesses). At U = 5 the
-first-frame rule above counts groups of three words, not single words.
+starts by the same rule once frames run again.
+
+At U = 5 the writer owns slot cycles 6 and 7, and a command counts for the
+window of its slot if it stood in the input register by slot cycle 5. The
+first-frame rule above then counts groups of three words, not single words.
+At U = 6 the writer owns the four idle cycles at the end of the frame. It
+reads group g+1 at frame cycle 36 and writes group g, read one frame earlier,
+at cycle 37, and cycles 38 and 39 are left to register accesses. Group g holds
+words 3g to 3g+2 of the set (elements 6g to 6g+5). An idle writer serves the
+lowest pending local user, and a command counts for the window of a frame if
+it stood in the input register by frame cycle 34. With the update starting in
+frame m, the user's sample of frame m+g+2 is the first to see group g.
 Register accesses to the weights use any cycle without a lane read while the
 writer is idle.
 
@@ -518,32 +527,43 @@ Sample assembly
 ---------------
 
 The front end delivers four 64-bit beats a sample on ``fe_beat`` with
-``fe_valid``, and ``fe_first`` on beat 0. The assembly buffer holds two
-samples. One is assembled while the other is broadcast. The first frame
-starts 4 cycles after the first sample completes with ``CONTROL.RUN`` set,
-and a frame starts every 40 cycles after that. The frame phase is not
-re-aligned later. At each frame start the top takes the
+``fe_valid``, and ``fe_first`` on beat 0. The assembly buffer holds three
+samples: one broadcast through its frame, one complete sample waiting for the
+next frame start, and one in assembly. At each frame start the top takes the
 oldest complete sample for broadcast and frees the buffer of the last frame.
 
-- Underrun: no complete sample at a frame start. The top broadcasts an
-  all-zero sample with normal frame timing, so every NCO and code advances
-  once, and sets ``STATUS.UNDERRUN``. A sample still being assembled is kept
-  and goes out in the next frame once complete. A front end whose phase has
-  slipped against the frame timing therefore costs one zero sample and then
-  runs one frame later, and a sample that lost a beat is dropped by the
-  framing rule when the next ``fe_first`` arrives.
-- Overrun: a beat with ``fe_first`` while both buffers are held. The new
+Frame timing starts with the first sample completed while ``CONTROL.RUN`` is
+set and no frame runs. With edge 0 the ``clk`` edge that samples its last
+beat, frame k starts at edge 5 + 40k. Frame k takes a sample whose last beat
+was sampled by edge 3 + 40k, and it frees the buffer of frame k-1 for an
+``fe_first`` sampled at edge 5 + 40k or later. The frame phase is not
+re-aligned later. A front end that sends one sample every 40 cycles, at any
+phase against the frame timing and with its four beats anywhere within its
+40 cycles, therefore never overruns. A front end whose phase slips later, so
+that a sample misses its frame, costs exactly one zero sample and then runs
+one frame later, with no further status bit.
+
+- Underrun: no complete sample at a frame start. The frame shows no buffer
+  and broadcasts an all-zero sample with normal frame timing, so every NCO
+  and code advances once, and ``STATUS.UNDERRUN`` is set. A sample still
+  being assembled is kept and goes out in the next frame once complete. A
+  sample that lost a beat is dropped by the framing rule when the next
+  ``fe_first`` arrives.
+- Overrun: a beat with ``fe_first`` while all three buffers are held, that is
+  when the front end is more than one sample ahead of the frames. The new
   sample is dropped whole and ``STATUS.OVERRUN`` is set.
 - Framing: ``fe_first`` before four beats, or a beat without ``fe_first`` when
   none is expected. The partial sample is dropped, the new ``fe_first`` starts
-  a sample, and ``STATUS.FRAMING`` is set.
+  a sample, and ``STATUS.FRAMING`` is set. After a reset and after ``RUN`` is
+  set, beats are skipped without a status bit until the first ``fe_first``.
 
 Beats are taken only while ``RUN`` is set, and no status bit is raised
 while it is clear. The remaining beats of a sample dropped by overrun or
-framing are skipped without a further status bit. Clearing ``RUN`` drops the partial
-sample and any complete sample that waits, lets the frame in progress finish
-and starts no new one. Setting it again therefore starts from an empty
-buffer. Neither an
+framing are skipped without a further status bit. Clearing ``RUN`` drops the
+partial sample at once and lets the frame in progress finish. If ``RUN`` is
+still clear when that frame ends (at once if no frame runs), no new frame
+starts and a waiting complete sample is dropped. If ``RUN`` has been set
+again by then, frames go on and the waiting sample is kept. Neither an
 underrun nor clearing ``RUN`` sets ``FRAMING``.
 
 Tracking loop
@@ -571,11 +591,13 @@ The rate word that an update writes has bits 63:61 and 31:29 zero. The
 rounding add, the magnitudes, the error and Dk are computed at full width.
 If the user's ``TRACK_ENABLE`` bit is set, the loop word is written back and a
 rate update is sent. Otherwise neither happens, and the rates that software
-wrote stand.
+wrote stand. The weight-update command is sent for every dump, whatever
+``TRACK_ENABLE``.
 
 The lock word holds a 4-bit count L. If |PI| >= 2*|PQ| and
-|PI| >= ``LOCK_THRESHOLD``, L = min(L+1, 15), otherwise L = max(L-2, 0). The
-user is locked while L >= 8. The lock word is always written back.
+|PI| >= ``LOCK_THRESHOLD``, L' = min(L+1, 15), otherwise L' = max(L-2, 0).
+The user is locked while L >= 8, and the ``locked`` bit of a symbol tests
+the L' that its dump writes back. The lock word is always written back.
 
 Release 1.2 keeps the lock state visible to software without reading every
 lock word (interface specification, section Lock status). Beside the lock
@@ -605,7 +627,8 @@ Loop latency
 
 Latency is counted from the clock edge at which a partition's output register
 launches the dump's first beat (edge 0) to the edge at which the new rates are
-written into that partition's NCO macro.
+written into that partition's NCO macro. The table also gives the edges of
+the dump's symbol.
 
 .. list-table::
    :header-rows: 1
@@ -623,13 +646,19 @@ written into that partition's NCO macro.
    * - 4 to 6
      - discriminators, started on the beats at edge 3
    * - 7
-     - loop filter results registered
+     - loop filter results registered, symbol enters the symbol buffer
+       (counted in ``SYMBOL_LEVEL``) or is dropped when the buffer is full
    * - 8
-     - state written back, rate update registered at the port cluster
+     - state written back, rate update registered at the port cluster, a
+       dropped symbol counted in ``SYMBOLS_DROPPED`` and
+       ``STATUS.SYMBOL_OVERFLOW``
    * - 9
      - rate update in the partition input register
    * - 10
      - rate word at the NCO macro pins
+   * - 11
+     - symbol on ``sym_data`` with ``sym_valid``, if the buffer was empty and
+       ``sym_ready`` is high
    * - 11, 13 at most
      - rate word written, after at most two busy NCO cycles
 
@@ -717,8 +746,14 @@ A core reset alone:
   in the cycle in which the reset asserts, so a word can be corrupted.
   Software must reload weights, NCO words and loop words before enabling a
   user again;
-- gives no register acknowledge while it lasts. A register request pending at
-  the port completes after the core leaves reset, and a write is then applied.
+- clears the core's register acknowledge and busy flag at once. The core
+  reset clears no flop of the ``reg_clk`` domain, and the front end's
+  synchronizers of these two flags have no reset, so the handshake changes
+  only at ``reg_clk`` edges. The front end sees the flags fall two
+  ``reg_clk`` edges later. An access that the core acknowledged just before
+  the reset can still be acknowledged in those edges, since it was
+  performed. A register request pending at the port is performed after the
+  core leaves reset, and a write is then applied.
 
 A register port reset alone:
 
