@@ -93,8 +93,8 @@ detailed_route -output_drc $stem.drc.rpt -output_maze $stem.maze.log -drc_report
 
 # ANTENNA REPAIR AFTER DETAILED ROUTING
 # The fill is taken out so that diodes find room, put back, and the changed
-# nets are routed again.
-for {set round 1} {$round <= 3} {incr round} {
+# nets are routed again. A net can need several rounds, one diode a round.
+for {set round 1} {$round <= 5} {incr round} {
   if {[check_antennas -report_file $stem.antenna_round$round.rpt] == 0} {
     break
   }
@@ -108,7 +108,8 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # FINAL CHECKS
 if {[check_antennas -report_file $stem.antenna.rpt] != 0} {
-  error "antenna violations remain after detailed routing, see $stem.antenna.rpt"
+  write_db [file dirname $::env(FLOW_OUT)]/route_failed.odb
+  error "antenna violations remain after detailed routing, see $stem.antenna.rpt and route_failed.odb"
 }
 estimate_parasitics -global_routing
 report_stage $stem.rpt
