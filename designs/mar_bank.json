@@ -83,7 +83,6 @@
       "+test=both_resets +seed=3",
       "+test=symbol_overflow",
       "+test=front_end",
-      "+test=front_end_slip",
       "+test=registers",
       "+test=register_race +seed=4"
     ]

@@ -144,7 +144,7 @@ Second reading
        with its beats anywhere in the period, never overruns, so a later
        phase slip costs one zero sample and the samples then go out one frame
        later.
-     - bench runs ``front_end`` and ``front_end_slip``
+     - bench run ``front_end`` (with its slip cases), ``make test-assembly``
    * - R2-5
      - An asynchronous core reset in mid-traffic changes macro pins inside
        their setup and hold window, so stored words can be corrupted while

@@ -870,8 +870,10 @@ module mar_bank_tb;
       "port_reset": test_port_reset();
       "both_resets": test_both_resets();
       "symbol_overflow": test_symbol_overflow();
-      "front_end": test_front_end();
-      "front_end_slip": test_front_end_slip();
+      "front_end": begin
+        test_front_end();
+        test_front_end_slip();
+      end
       "registers": test_registers();
       "register_race": test_register_race();
       default: fatal($sformatf("unknown test %s", test_name));
