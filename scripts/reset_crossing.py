@@ -38,7 +38,11 @@ MACROS = {
     "mar_despreader": ("clk", "rst_n"),
 }
 
-STD_FLOP = re.compile(r"^sg13g2_(s?df|dl)")
+STD_FLOP = re.compile(r"^sg13g2_(s?df|dl[hl])")
+
+# The first stage of a two-stage synchronizer in a flat netlist, where the
+# instance path is part of the net's name
+SYNC_STAGE1 = re.compile(r"(^|[./])u_\w+_sync[./]stage1$")
 
 
 class Undecided(Exception):
@@ -227,6 +231,8 @@ class Design:
         if kind.startswith("sg13g2_"):
             clock = next(pin for pin in ("CLK", "GATE", "GATE_N") if pin in pins)
             data = [pin for pin in pins if pin in ("D", "SCD", "SCE")]
+            if "SCE" in pins and self.constant(pins["SCE"][0]) == "0":
+                data = ["D"]
             asynchronous = [(pin, "0") for pin in ("RESET_B", "SET_B") if pin in pins]
             return clock, data, asynchronous
         clock = "EN" if "latch" in kind else "CLK"
@@ -421,10 +427,12 @@ class Design:
         q = cell["connections"]["Q"][index]
         q_n = cell["connections"].get("Q_N", [None])[0]
         marked = any(self.module["netnames"][net].get("attributes", {}).get("crossing_stage1")
+                     or SYNC_STAGE1.search(net)
                      for net, _, _ in self.names.get(q, []))
         if not marked:
             return False
-        loads = self.loads.get(q, []) + self.loads.get(q_n, [])
+        loads = [(load, pin, index) for load, pin, index in self.loads.get(q, []) + self.loads.get(q_n, [])
+                 if not self.shift_only(load, pin)]
         if len(loads) != 1:
             return False
         load, pin, _ = loads[0]
@@ -434,6 +442,18 @@ class Design:
         load_clock = self.flop_pins(load)[0]
         return (self.clock_root(cell["connections"][clock][0], name)
                 == self.clock_root(self.cells[load]["connections"][load_clock][0], load))
+
+    def shift_only(self, name, pin):
+        """A load that reaches nothing but scan data inputs whose scan enable is
+        tied off, such as the next flop of a chain behind its hold buffers."""
+        cell = self.cells[name]
+        if self.kind(name) == "flop":
+            return pin == "SCD" and self.constant(cell["connections"].get("SCE", [None])[0]) == "0"
+        if not cell["type"].startswith("sg13g2_") or self.kind(name) != "comb":
+            return False
+        outputs = [bit for output, direction in cell["port_directions"].items() if direction == "output"
+                   for bit in cell["connections"][output]]
+        return all(self.shift_only(load, load_pin) for bit in outputs for load, load_pin, _ in self.loads.get(bit, []))
 
     # CROSSINGS
     def check(self):
