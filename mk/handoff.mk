@@ -20,7 +20,7 @@ HANDOFF_LEVELS := mar_despreader mar_bank
 mar_despreader_HANDOFF_FROM = $(HANDOFF_SOURCE)/mar_despreader
 mar_despreader_HANDOFF_RELEASE := 1.3
 mar_bank_HANDOFF_FROM = $(HANDOFF_TOP)
-mar_bank_HANDOFF_RELEASE := 1.3
+mar_bank_HANDOFF_RELEASE := 1.4
 
 # Each word is a source and its name in the hand-off, joined by a colon.
 handoff_level = $($(1)_HANDOFF_FROM)/final.gds:$(1)/$(1).gds \
