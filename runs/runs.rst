@@ -369,3 +369,33 @@ the clock tree. Area is the standard-cell area without macros.
      - 0
      - 601,405
      - ``r23_release_build.rst``
+   * - 2026-12-26 16:58, commit 664833c
+     - top
+     - development build of 1.4 in the checkout, route stage: one antenna violation left after three rounds, clean after the fifth
+     - +0.06 (flow's own extraction)
+     - 0.00
+     - +0.05
+     - 0
+     - 0
+     -
+     - ``r24_release_build.rst``
+   * - 2026-12-26 19:02, commit c362d6c
+     - partition
+     - release build 1.4 from a clean clone: SIGNOFF PASS, 29 checks, every figure as in 1.3
+     - +0.118
+     - 0.00
+     - +0.047
+     - 0
+     - 0
+     - 516,197
+     - ``r24_release_build.rst``
+   * - 2026-12-26 20:03, commit c362d6c
+     - top
+     - release build 1.4 from a clean clone: SIGNOFF PASS, 30 checks, 136.686 mW over the frames
+     - +0.056
+     - 0.00
+     - +0.046
+     - 0
+     - 0
+     - 613,646
+     - ``r24_release_build.rst``

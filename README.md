@@ -12,7 +12,7 @@ partition, `mar_despreader`, and 15 SRAM macros.
 
 ![Routed top](runs/pictures/mar_bank_final.png)
 
-The routed top: the four partitions (light grey, outlined and named) around
+The routed top of the release 1.4 build (r24): the four partitions (light grey, outlined and named) around
 the spine, whose own cells are coloured by module (loop blue, port clusters
 and queues orange, assembly and symbol control green, registers purple,
 buffers and clock grey), the SRAM macros in dark grey labelled by kind
@@ -21,6 +21,56 @@ end) and the TopMetal2 supply straps as dotted red lines. The routed
 partition is in `runs/pictures/mar_despreader_final.png`.
 
 ## Status
+
+**Release 1.4** repairs two defects of the top's RTL (commits b436ca2 and
+1093e99) and was built again from the RTL at both levels in a clean clone
+of commit c362d6c (r24, run record `runs/r24_release_build.rst`). Both
+levels are SIGNOFF PASS with `--record` and `lock` judged: partition 29
+checks, top 30 checks. The build was not one uninterrupted make: the top's
+recorded run and the own checks ran by hand, each as its target, on the
+clone's databases. The release bars, the power tables and `make
+frame-window` had not completed when this README was written, so release
+1.4 is not declared yet and release 1.3 below stays the declared release.
+
+- Sample assembly holds three samples: one broadcast through its frame,
+  one complete sample waiting for the next frame start, one in assembly. A
+  front end that sends one sample every 40 cycles, at any phase and with its
+  beats anywhere in its period, never overruns, so a later phase slip costs
+  one zero sample and the samples then go out one frame later
+  (specification, Sample assembly). With two buffers, such a front end lost
+  a third of its samples for as long as it ran. The bench run `front_end`
+  now includes slip cases, and `make test-assembly` sweeps the unit over
+  beat patterns and slips of 1 to 39 cycles (2,458 runs; its bad twin runs
+  the two-buffer unit of release 1.3, where 1,507 break the rule).
+- The register port's acknowledge and busy synchronizers have no reset, and
+  the core reset no longer clears any flop of the `reg_clk` domain, so the
+  handshake changes only at `reg_clk` edges (specification, Resets). `make
+  reset-crossing` checks the RTL and `make reset-crossing-netlist` the top's
+  final netlist: no flop cleared by one domain's reset reaches a data input,
+  clock gate enable or macro input of the other through logic alone
+  (release 1.3's RTL gives 6 violations, 1.4's none).
+- The top's cells fill 41.6% of its fixed spine and channels (42% planned,
+  floorplan notes). The route stage allows five rounds of antenna repair.
+- The specification and interface state thirteen further rules that the
+  design already followed (weight writer windows, symbol edges, register
+  bits, `reg_clk` stopping, lock bit).
+
+| Target | Specification | Release 1.4 (r24) |
+|---|---|---|
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks with `lock`, DRC and LVS clean ([excerpt](runs/excerpts/signoff_mar_bank.txt)) |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks with `lock`, every recorded figure equal to 1.3's ([excerpt](runs/excerpts/signoff_mar_despreader.txt)) |
+| Core clock, top | 135 MHz | setup +0.056 ns, hold +0.046 ns (1.3: +0.014, +0.047) |
+| Core clock, partition | 135 MHz | setup +0.118 ns, hold +0.047 ns |
+| Bank power over the frames | at most 149.903 mW | 136.686 mW (1.3: 135.506) |
+| Bank power over the whole run | at most 147.578 mW | 104.144 mW (1.3: 103.080) |
+| Top's own power over the frames | at most 14.214 mW | 13.060 mW (`make top-power`; 1.3: 11.879) |
+| Flat timing | met in both modes at both corners | top inside +0.056 ns, partitions +0.118 ns, worst hold +0.015 ns at the `fe_first` input |
+| Clocks | slew at most 150 ps, port registers within 0.5 ns | top 93 ps and 0.37 ns; partition 108 ps and 0.17 ns |
+| Static IR drop | at most 1.5% a level | top 0.58%, partition 0.08% |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20; partition 28 of 30 and 20 of 20 |
+| Coverage | 90% of lines and branches | top 99.4% and 94.8%; partition 99.7% and 93.0% |
+| Own checks | pass | reset crossing on the final netlist (0 violations), flat timing, flat load, abstract check (4,912 bits), resolved SDCs (12 runs), scan chains (5,014, 5,014, 5,014, 5,009 and 85 at the top), four-state 18 of 18, netlist latency, top power, `check-levels` (IR 0.66% added), bank views against sign-off (1,138 port checks within 2.9 ps), hand-off (43 files) |
+| Top cells of its own | 24,000 planned | 25,089 synthesized; 41.6% of the fixed spine and channels |
 
 **Release 1.3** is the commit 22de47a: release 1.2's function, ports,
 outlines and targets, built from the RTL at both levels, with the bank's
@@ -127,13 +177,13 @@ Open items:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `mar_pkg.sv` holds the sizes |
-| `tb/` | the self-checking top-level testbench (`mar_bank_tb`), locked |
-| `eco/` | `tb.patch`, the testbench additions of release 1.2, locked and applied to a copy of `tb/` |
+| `tb/` | the self-checking top-level testbench (`mar_bank_tb`) |
+| `eco/` | `tb.patch`, the testbench additions of release 1.2, applied to a copy of `tb/` |
 | `model/` | the bit-accurate reference model and the generator of the test cases |
-| `tests/` | own tests beside sign-off (loop latency, legal U) and the cases in `tests/cases/` |
+| `tests/` | own tests beside sign-off (loop latency, legal U, sample assembly sweep) and the cases in `tests/cases/` |
 | `constraints/` | SDCs of both levels, by mode |
 | `flow/`, `mk/` | ORFS synthesis settings and our own OpenROAD stages |
-| `scripts/` | floorplan and cross-level checks, flat timing, gate-level simulation helpers, layout pictures |
+| `scripts/` | floorplan and cross-level checks, reset crossing check, flat timing, gate-level simulation helpers, layout pictures |
 | `signoff/` | sign-off configurations (`*_setup.toml` shared, the frame-window and whole-run configurations on them) and the locked limits |
 | `doc/` | specification, interface, floorplan notes, integration notes, design review; `doc/power/` the generated power tables of each release |
 | `runs/` | run table, run records and layout pictures |
