@@ -104,7 +104,7 @@ power-macro-counts: $(POWER_COUNTS)/obj/bench
 # (doc/power) against the tables that power-tables wrote. A table whose units
 # do not add up to the run's power is refused.
 POWER_COMPARE_BEFORE ?= doc/power/r22_frames
-POWER_COMPARE_LABEL ?= release 1.3
+POWER_COMPARE_LABEL ?= release 1.4
 
 .PHONY: power-compare power-compare-bad
 power-compare:
