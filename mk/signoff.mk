@@ -53,9 +53,15 @@ signoff-bank-whole: final-bank signoff-despreader-whole bench-sources
 # RELEASE BARS
 # The command compares a release run's figures with runs/signoff.csv and
 # refuses to record in the same run, so the bars follow a recorded build on
-# the same databases.
-release: bench-sources
+# the same databases. The two levels' bars are independent runs, side by
+# side under make -j2.
+.PHONY: release-despreader release-bank
+release: release-despreader release-bank
+
+release-despreader: bench-sources
 	$(SIGNOFF) signoff/mar_despreader.toml --release --out build/signoff/release_despreader
+
+release-bank: bench-sources
 	$(SIGNOFF) signoff/mar_bank.toml --release --out build/signoff/release_bank
 
 .DEFAULT_GOAL := $(SIGNOFF_SAVED_GOAL)
