@@ -45,4 +45,29 @@ reset-crossing-netlist:
 	@cd $(CROSSING_PROJECT) && $(CROSSING_CHECK) --design designs/mar_bank.json --netlist $(CROSSING_NETLIST) \
 	  --liberty $(CROSSING_PARTITION_LIB) --out $(CROSSING_BUILD)/netlist
 
+# The netlist form on the bad case: the small top above, synthesized flat
+# to the kit's cells here, with each flop named after the register that it
+# holds. The check must find the same four endpoints in the netlist.
+CROSSING_KIT_LIB := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CROSSING_BAD_NETLIST := $(CROSSING_BUILD)/bad_netlist
+CROSSING_BAD_NETLIST_ENDPOINTS := u_register_port.request_reg D,u_register_port.reg_ack_reg D,u_register_port.u_hold_gate.u_cell GATE,u_register_port.u_read_gate.u_cell GATE
+
+.PHONY: reset-crossing-netlist-bad
+reset-crossing-netlist-bad:
+	@rm -rf $(CROSSING_BAD_NETLIST) && mkdir -p $(CROSSING_BAD_NETLIST)
+	@cd $(CROSSING_PROJECT) && yosys -q -l $(CROSSING_BAD_NETLIST)/synth.log -p "read_liberty -lib $(CROSSING_KIT_LIB); \
+	  read_slang -D SYNTHESIS --top mar_bad_bank $(CROSSING_BAD_FILES); hierarchy -top mar_bad_bank; synth -top mar_bad_bank; \
+	  dfflibmap -liberty $(CROSSING_KIT_LIB); abc -liberty $(CROSSING_KIT_LIB); opt_clean; \
+	  rename -wire -suffix _reg t:sg13g2_*df*; write_verilog -noattr $(CROSSING_BAD_NETLIST)/synth.v" \
+	  || { tail -20 $(CROSSING_BAD_NETLIST)/synth.log; echo "FAIL: the bad case does not synthesize"; exit 1; }
+	@cd $(CROSSING_PROJECT) && $(CROSSING_CHECK) --netlist $(CROSSING_BAD_NETLIST)/synth.v --top mar_bad_bank \
+	  --out $(CROSSING_BAD_NETLIST) > $(CROSSING_BAD_NETLIST)/check.log; status=$$?; \
+	  cat $(CROSSING_BAD_NETLIST)/check.log; \
+	  if [ $$status -ne 1 ]; then echo "FAIL: the check of the bad netlist ended with status $$status, not in violations"; exit 1; fi; \
+	  endpoints='$(CROSSING_BAD_NETLIST_ENDPOINTS)'; IFS=,; for endpoint in $$endpoints; do \
+	    grep -q "^VIOLATION source .* reset rst_n endpoint $$endpoint clock reg_clk$$" $(CROSSING_BAD_NETLIST)/check.log \
+	      || { echo "FAIL: no violation at $$endpoint in the netlist"; exit 1; }; \
+	  done; \
+	  echo "reset-crossing-netlist-bad: in the synthesized bad case the core reset is found reaching both handshake flops and both clock gates"
+
 .DEFAULT_GOAL := $(CROSSING_SAVED_GOAL)

@@ -32,7 +32,7 @@ endef
 .PHONY: tests test-latency test-latency-bad test-users test-users-bad
 
 tests: test-latency test-latency-bad test-users test-users-bad test-reset-random test-reset-random-bad \
-  test-proofs test-proofs-bad test-dump-limits-case test-dump-limits-case-bad reset-crossing reset-crossing-bad \
+  test-proofs test-proofs-bad test-dump-limits-case test-dump-limits-case-bad reset-crossing reset-crossing-bad reset-crossing-netlist-bad \
   test-assembly test-assembly-bad
 
 # LOOP LATENCY
