@@ -405,11 +405,12 @@ q is bits 31:24 of the carrier phase. The quarter-wave table holds
      - T[i]
      - -T[63-i]
 
-    rI = (yI*cos + yQ*sin + 128) >>> 8
+The rotated sample is::
 
+    rI = (yI*cos + yQ*sin + 128) >>> 8
     rQ = (yQ*cos - yI*sin + 128) >>> 8
 
-Both fit 22 bits because |yI| and |yQ| are at most 2^20 and the table at most
+Both fit 22 bits because ``|yI|`` and ``|yQ|`` are at most 2^20 and the table at most
 255.
 
 Code generator and correlators
@@ -594,8 +595,8 @@ rate update is sent. Otherwise neither happens, and the rates that software
 wrote stand. The weight-update command is sent for every dump, whatever
 ``TRACK_ENABLE``.
 
-The lock word holds a 4-bit count L. If |PI| >= 2*|PQ| and
-|PI| >= ``LOCK_THRESHOLD``, L' = min(L+1, 15), otherwise L' = max(L-2, 0).
+The lock word holds a 4-bit count L. If ``|PI| >= 2*|PQ|`` and
+``|PI| >= LOCK_THRESHOLD``, L' = min(L+1, 15), otherwise L' = max(L-2, 0).
 The user is locked while L >= 8, and the ``locked`` bit of a symbol tests
 the L' that its dump writes back. The lock word is always written back.
 
@@ -834,7 +835,7 @@ register loads in exactly the cycles in which it loaded in release 1.2, and
 an enable stuck at 1 leaves its next state unchanged.
 
 Gates of the partition
-~~~~~~~~~~~~~~~~~~~~~~
+----------------------
 
 .. list-table:: Gates of the partition (U = 4)
    :header-rows: 1
@@ -917,7 +918,7 @@ That is 25 new gates on 1,314 flops. The correlator copies take the
 existing gate of the working accumulators, whose enable is the same.
 
 Enables and the worst path
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+--------------------------
 
 The worst logic path of the release 1.2 partition starts at
 ``element_valid``. The lane beat and the sign snapshot gates therefore take
@@ -936,7 +937,7 @@ state. Its enable then stays off the request address decode, which the load
 condition goes through.
 
 Changes of the top
-~~~~~~~~~~~~~~~~~~
+------------------
 
 .. list-table:: Changes of the top
    :header-rows: 1

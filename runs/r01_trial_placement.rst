@@ -1,6 +1,6 @@
-=================================
+======================================
 r01 First trial placement, both levels
-=================================
+======================================
 
 The first full-size synthesis and placement of both levels, on the RTL of
 commit 12c05f7, with scan flops, clock gates, 5% OCV and 0.22 ns uncertainty

@@ -1,6 +1,6 @@
-===================================
+====================================
 r07 Top clock tree and its balancing
-===================================
+====================================
 
 The first tree at the top (``make cts-bank`` with the partition views of the
 placed partition, 07:10) was unusable. Those views give the partition's

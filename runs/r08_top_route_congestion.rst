@@ -1,6 +1,6 @@
-=====================================
+======================================
 r08 Top global route: spine congestion
-=====================================
+======================================
 
 The first global route of the top (``make final-bank``, 08:45 to 09:00,
 spine of 398.88 um at 52% utilization) failed after 30 extra iterations::

@@ -1,6 +1,6 @@
-==========================================
+=====================================================
 r10 Top global route: layer share and macro corridors
-==========================================
+=====================================================
 
 Trials of global routing alone on the placed top (10 and 30 extra
 iterations, 4 threads), judged by overflow binned in 100 um tiles, on gcells
