@@ -32,7 +32,8 @@ endef
 .PHONY: tests test-latency test-latency-bad test-users test-users-bad
 
 tests: test-latency test-latency-bad test-users test-users-bad test-reset-random test-reset-random-bad \
-  test-proofs test-proofs-bad test-dump-limits-case test-dump-limits-case-bad reset-crossing reset-crossing-bad reset-crossing-netlist-bad \
+  test-proofs test-proofs-bad test-proofs-partition test-proofs-partition-bad \
+  test-dump-limits-case test-dump-limits-case-bad reset-crossing reset-crossing-bad reset-crossing-netlist-bad \
   test-assembly test-assembly-bad
 
 # LOOP LATENCY
@@ -227,6 +228,7 @@ TEST_PARTITION_RTL := mar_pkg.sv mar_clock_gate.sv mar_reset_sync.sv mar_sram_25
 TEST_PARTITION_FORMAL := $(addprefix $(TEST_FORMAL)/,mar_clock_steps.v mar_proof_broadcast.sv RM_IHPSG13_1P_64x64_c2_bm_bist.v)
 TEST_SNAPSHOT_GATE := /u_snapshot_gate (/{n;s/^      \.clk(clk),$$/      .clk((u == 3) ? ~clk : clk),/;}
 TEST_WRITER_AT_COMMIT := s/^    if (token\[0\]) begin$$/    if (slot_cycle == 4'd7) begin/
+TEST_WRITER_GATE_AT_COMMIT := s/^    \.enable(token\[0\]),$$/    .enable(token[0] | (slot_cycle == 4'd7)),/
 TEST_COMMIT_AT_START := s/^    assign commit = record_late \& record_dump;$$/    assign commit = record_dump \& (slot_cycle == 3'd0);/
 
 # Folder $(1) with proof $(2) on the whole partition.
@@ -261,9 +263,9 @@ test-proofs:
 
 # The partition's snapshot clock gate of user 3 on the inverted clock, and
 # its input register of elem_valid stuck at 1, the two survivors of release
-# 1.2. Both inductions fail on the 1.3 RTL, whose new gated registers in the
-# snapshot, lanes and correlators the proofs' invariants do not cover, so
-# the target stays out of make tests and is listed as a miss.
+# 1.2. The element proof holds both copies of that register at 1, and the
+# first copy alone in a second set of readers. Both proofs close by
+# induction at depth 4 in under a minute.
 test-proofs-partition:
 	$(call test_partition_folder,$(TEST_PROOF)/snapshot,mar_snapshot_proof)
 	$(call test_snapshot_changed,$(TEST_PROOF)/snapshot)
@@ -286,15 +288,18 @@ test-proofs-bad:
 	@echo "test-proofs-bad: both changed designs fail their proofs"
 
 # A writer that takes its regressor at slot cycle 7, the cycle of the
-# commit, must see the snapshot taken half a cycle early. A snapshot
-# committed at slot cycle 0, when the stuck register has written beat 3's
-# signs over beat 0, must differ.
+# commit, must see the snapshot taken half a cycle early. Its operand gate
+# opens at cycle 7 too, since the gate alone would hold the regressor and
+# hide the change. A snapshot committed at slot cycle 0, when the stuck
+# register has written beat 3's signs over beat 0, must differ.
 test-proofs-partition-bad:
 	$(call test_partition_folder,$(TEST_PROOF)/snapshot_bad,mar_snapshot_proof)
 	$(call test_snapshot_changed,$(TEST_PROOF)/snapshot_bad)
-	@sed -i "$(TEST_WRITER_AT_COMMIT)" $(TEST_PROOF)/snapshot_bad/mar_desp_writer.sv
+	@sed -i -e "$(TEST_WRITER_GATE_AT_COMMIT)" -e "$(TEST_WRITER_AT_COMMIT)" $(TEST_PROOF)/snapshot_bad/mar_desp_writer.sv
 	@grep -q "^    if (slot_cycle == 4'd7) begin$$" $(TEST_PROOF)/snapshot_bad/mar_desp_writer.sv \
 	  || { echo "FAIL: the regressor load was not found in the copy of mar_desp_writer.sv"; exit 1; }
+	@grep -q "^    \.enable(token\[0\] | (slot_cycle == 4'd7)),$$" $(TEST_PROOF)/snapshot_bad/mar_desp_writer.sv \
+	  || { echo "FAIL: the operand gate was not found in the copy of mar_desp_writer.sv"; exit 1; }
 	$(call test_proof_search,$(TEST_PROOF)/snapshot_bad,mar_snapshot_proof,returned FAIL)
 	$(call test_partition_folder,$(TEST_PROOF)/element_bad,mar_element_proof)
 	@sed -i "$(TEST_COMMIT_AT_START)" $(TEST_PROOF)/element_bad/mar_desp_snapshot.sv

@@ -89,10 +89,14 @@ module mar_element_proof
   // The changed input register holds 1, so copies of the sequencer, the
   // lanes and the snapshot take a constant and every other input from the
   // partition, and the copies of the lanes and snapshot take the copied
-  // sequencer's slot timing.
+  // sequencer's slot timing. The register's second copy, which opens the
+  // gates of the beat and sign registers, holds 1 here as well, as the one
+  // register of release 1.2 did. A second pair of lanes and snapshot holds
+  // only the first copy at 1, as a mutant of the 1.3 RTL does.
   logic                          frame_active_changed;
   logic [5:0]                    frame_cycle_changed;
   logic [3:0]                    slot_cycle_changed;
+  logic [3:0]                    cycle_count_changed;
   logic                          slot_active_changed;
   logic                          context_load_changed;
   logic [2:0]                    context_user_changed;
@@ -109,6 +113,7 @@ module mar_element_proof
     .frame_active(frame_active_changed),
     .frame_cycle(frame_cycle_changed),
     .slot_cycle(slot_cycle_changed),
+    .cycle_count(cycle_count_changed),
     .slot_active(slot_active_changed),
     .context_load(context_load_changed),
     .context_user(context_user_changed)
@@ -117,8 +122,10 @@ module mar_element_proof
   mar_desp_lanes u_lanes_changed (
     .clk(clk),
     .reset_n(u_partition.reset_n),
+    .test_enable(u_partition.test_enable),
     .element_beat(u_partition.element_beat),
     .element_valid(1'b1),
+    .element_valid_copy(1'b1),
     .slot_active(slot_active_changed),
     .slot_cycle(slot_cycle_changed),
     .slot_enable(u_partition.slot_enable),
@@ -136,6 +143,9 @@ module mar_element_proof
     .element_beat(u_partition.element_beat),
     .element_valid(1'b1),
     .slot_cycle(slot_cycle_changed[2:0]),
+    .element_valid_copy(1'b1),
+    .element_first_copy(u_partition.element_first_copy),
+    .cycle_count(cycle_count_changed),
     .phase_ready(u_partition.phase_ready),
     .phase(u_partition.carrier_angle[7:5]),
     .record_valid(u_partition.record_valid),
@@ -143,6 +153,47 @@ module mar_element_proof
     .record_prompt(u_partition.record_prompt),
     .record_dump(u_partition.record_dump),
     .snapshot(snapshot_changed)
+  );
+
+  logic                          sample_valid_alone;
+  logic signed [SAMPLE_BITS-1:0] sample_i_alone;
+  logic signed [SAMPLE_BITS-1:0] sample_q_alone;
+  logic [U-1:0][63:0]            snapshot_alone;
+
+  mar_desp_lanes u_lanes_alone (
+    .clk(clk),
+    .reset_n(u_partition.reset_n),
+    .test_enable(u_partition.test_enable),
+    .element_beat(u_partition.element_beat),
+    .element_valid(1'b1),
+    .element_valid_copy(u_partition.element_valid_copy),
+    .slot_active(slot_active_changed),
+    .slot_cycle(slot_cycle_changed),
+    .slot_enable(u_partition.slot_enable),
+    .slot_first_macro(u_partition.slot_first_macro),
+    .weight_word(u_partition.weight_word),
+    .sample_valid(sample_valid_alone),
+    .sample_i(sample_i_alone),
+    .sample_q(sample_q_alone)
+  );
+
+  mar_desp_snapshot u_snapshot_alone (
+    .clk(clk),
+    .reset_n(u_partition.reset_n),
+    .test_enable(u_partition.test_enable),
+    .element_beat(u_partition.element_beat),
+    .element_valid(1'b1),
+    .slot_cycle(slot_cycle_changed[2:0]),
+    .element_valid_copy(u_partition.element_valid_copy),
+    .element_first_copy(u_partition.element_first_copy),
+    .cycle_count(cycle_count_changed),
+    .phase_ready(u_partition.phase_ready),
+    .phase(u_partition.carrier_angle[7:5]),
+    .record_valid(u_partition.record_valid),
+    .record_user(u_partition.record_user),
+    .record_prompt(u_partition.record_prompt),
+    .record_dump(u_partition.record_dump),
+    .snapshot(snapshot_alone)
   );
 
   // FRAME STATE
@@ -170,6 +221,8 @@ module mar_element_proof
     assert (!delivered_first || delivered_valid);
     assert (u_partition.element_valid == delivered_valid);
     assert (u_partition.element_first == delivered_first);
+    assert (u_partition.element_valid_copy == delivered_valid);
+    assert (u_partition.element_first_copy == delivered_first);
     assert (u_partition.frame_active == delivered_live);
     assert (!delivered_live || u_partition.frame_cycle == delivered_position);
     assert (!u_partition.frame_active || u_partition.element_valid == (u_partition.slot_active && !u_partition.slot_cycle[0] && u_partition.slot_cycle < 4'd8));
@@ -239,16 +292,35 @@ module mar_element_proof
     assert (u_snapshot_changed.gen_split.record_late == u_partition.u_snapshot.gen_split.record_late);
   end
 
+  // FIRST COPY ALONE
+  // The beat and sign gates open only with the second copy, so these
+  // registers load as the partition's do.
+  always_comb begin
+    assert (u_lanes_alone.token == u_partition.u_lanes.token);
+    assert (u_lanes_alone.token_first == u_partition.u_lanes.token_first);
+    assert (u_lanes_alone.token_last == u_partition.u_lanes.token_last);
+    assert (u_lanes_alone.beat == u_partition.u_lanes.beat);
+    assert (u_lanes_alone.gen_split.token_odd == u_partition.u_lanes.gen_split.token_odd);
+    assert (u_lanes_alone.lane_staged == u_partition.u_lanes.lane_staged);
+    assert (u_lanes_alone.lane_element == u_partition.u_lanes.lane_element);
+    assert (u_snapshot_alone.signs == u_partition.u_snapshot.signs);
+    assert (u_snapshot_alone.quadrant == u_partition.u_snapshot.quadrant);
+    assert (u_snapshot_alone.gen_split.record_late == u_partition.u_snapshot.gen_split.record_late);
+  end
+
   // OUTPUTS
   always_comb begin
     assert (frame_active_changed == u_partition.frame_active);
     assert (frame_cycle_changed == u_partition.frame_cycle);
     assert (slot_cycle_changed == u_partition.slot_cycle);
+    assert (cycle_count_changed == u_partition.cycle_count);
     assert (slot_active_changed == u_partition.slot_active);
     assert (context_load_changed == u_partition.context_load);
     assert (context_user_changed == u_partition.context_user);
     assert (sample_valid_changed == u_partition.sample_valid);
     assert (snapshot_changed == u_partition.snapshot);
+    assert (sample_valid_alone == u_partition.sample_valid);
+    assert (snapshot_alone == u_partition.snapshot);
   end
 
 endmodule

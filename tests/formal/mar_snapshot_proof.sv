@@ -86,6 +86,20 @@ module mar_snapshot_proof
     .test_mode(1'b0)
   );
 
+  // SEARCH
+  // The bounded search of a changed design runs from one reset with frames
+  // back to back. These are traces that the broadcast allows, so a failure
+  // found there is real, and the search reaches step 89 in under a minute
+  // instead of about eight.
+`ifdef SEARCH
+  always_comb begin
+    assume (frame_wanted);
+    if (!first_step) begin
+      assume (rst_n);
+    end
+  end
+`endif
+
   // UPDATE BUS
   // The top sends the weight-update command of a dump after the dump, so a
   // command for the user follows a dump of that user that the partition sent
@@ -125,6 +139,9 @@ module mar_snapshot_proof
     .element_beat(u_partition.element_beat),
     .element_valid(u_partition.element_valid),
     .slot_cycle(u_partition.slot_cycle[2:0]),
+    .element_valid_copy(u_partition.element_valid_copy),
+    .element_first_copy(u_partition.element_first_copy),
+    .cycle_count(u_partition.cycle_count),
     .phase_ready(u_partition.phase_ready),
     .phase(u_partition.carrier_angle[7:5]),
     .record_valid(u_partition.record_valid),
@@ -137,6 +154,7 @@ module mar_snapshot_proof
   mar_desp_writer u_writer_changed (
     .clk(clk),
     .reset_n(u_partition.reset_n),
+    .test_enable(u_partition.test_enable),
     .frame_active(u_partition.frame_active),
     .frame_cycle(u_partition.frame_cycle),
     .slot_active(u_partition.slot_active),
