@@ -1172,3 +1172,57 @@ Power by unit, side by side, is in ``doc/power/r23_compare_despreader.rst``
 and ``doc/power/r23_compare_bank.rst``, and the full tables of each release
 (by unit, clock gating, SRAM accesses, clock tree) in ``doc/power/``. Each
 change with its estimate and its measured saving is in the run record r23.
+
+Release 1.4
+-----------
+
+The partition's layout is release 1.3's, bit for bit. The top was laid
+out again with the third sample buffer, whose 256 flops sit behind clock
+gates of their own. Its own power rises by 1.18 mW over the frames and
+1.06 mW over the whole run: 0.12 mW in the sample assembly, 0.64 mW in the
+clock tree and 0.43 mW in repair and port buffers of the new layout. The
+bank stays 8.8% under its bound.
+
+.. list-table:: Top ``mar_bank``, release 1.3 (r23) and 1.4 (r25), mW
+   :header-rows: 1
+
+   * - Part
+     - 1.3 frames
+     - 1.4 frames
+     - 1.3 whole run
+     - 1.4 whole run
+   * - ``power_mw``
+     - 135.506
+     - 136.686
+     - 103.080
+     - 104.144
+   * - clock
+     - 5.580
+     - 6.232
+     - 5.417
+     - 6.112
+   * - sequential
+     - 3.438
+     - 3.493
+     - 3.056
+     - 3.101
+   * - combinational
+     - 2.391
+     - 2.863
+     - 1.699
+     - 2.023
+   * - macro
+     - 124.097
+     - 124.097
+     - 92.907
+     - 92.908
+   * - top's own power
+     - 11.879
+     - 13.060
+     - 10.538
+     - 11.601
+
+The tables of release 1.4 by unit, clock gating, SRAM accesses and clock
+tree are in ``doc/power/r25_frames_bank.rst`` and
+``doc/power/r25_frames_despreader.rst``, and against release 1.2 in
+``doc/power/r25_compare_bank.rst`` and ``doc/power/r25_compare_despreader.rst``.

@@ -7,7 +7,7 @@
 # those that the power run's bench prints, unless POWER_TABLES_SAMPLES is set.
 POWER_TABLES_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 POWER_TABLES_OUT ?= build/power_tables
-POWER_TABLES_LABEL ?= whole run
+POWER_TABLES_LABEL ?= frame window
 POWER_TABLES_SAMPLES ?=
 POWER_TABLES_CLOCKS := clk reg_clk
 POWER_TABLES_DESPREADER_RUN ?= build/signoff/full_despreader

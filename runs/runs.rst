@@ -399,3 +399,23 @@ the clock tree. Area is the standard-cell area without macros.
      - 0
      - 613,646
      - ``r24_release_build.rst``
+   * - 2026-12-26 22:10, commit 2b99f1e
+     - partition
+     - release build 1.4 from an empty build folder: recorded run SIGNOFF PASS, 29 checks; release bars PASS, 30 checks; GDS as r24
+     - +0.118
+     - 0.00
+     - +0.047
+     - 0
+     - 0
+     - 516,197
+     - ``r25_release_build.rst``
+   * - 2026-12-27 00:47, commit 2b99f1e
+     - top
+     - release build 1.4 from an empty build folder: recorded run FAIL on ``rtl`` (cycle 0 only); release bars PASS, 31 checks; GDS as r24
+     - +0.056
+     - 0.00
+     - +0.046
+     - 0
+     - 0
+     - 613,646
+     - ``r25_release_build.rst``

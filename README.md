@@ -12,7 +12,7 @@ partition, `mar_despreader`, and 15 SRAM macros.
 
 ![Routed top](runs/pictures/mar_bank_final.png)
 
-The routed top of the release 1.4 build (r24): the four partitions (light grey, outlined and named) around
+The routed top of release 1.4 (r25): the four partitions (light grey, outlined and named) around
 the spine, whose own cells are coloured by module (loop blue, port clusters
 and queues orange, assembly and symbol control green, registers purple,
 buffers and clock grey), the SRAM macros in dark grey labelled by kind
@@ -22,15 +22,20 @@ partition is in `runs/pictures/mar_despreader_final.png`.
 
 ## Status
 
-**Release 1.4** repairs two defects of the top's RTL (commits b436ca2 and
-1093e99) and was built again from the RTL at both levels in a clean clone
-of commit c362d6c (r24, run record `runs/r24_release_build.rst`). Both
-levels are SIGNOFF PASS with `--record` and `lock` judged: partition 29
-checks, top 30 checks. The build was not one uninterrupted make: the top's
-recorded run and the own checks ran by hand, each as its target, on the
-clone's databases. The release bars, the power tables and `make
-frame-window` had not completed when this README was written, so release
-1.4 is not declared yet and release 1.3 below stays the declared release.
+**Release 1.4** is the commit 2b99f1e. It repairs two defects of the top's
+RTL (commits b436ca2 and 1093e99) and is built from the RTL at both levels.
+In a clean clone placed beside the checkout, with an empty build folder,
+`make -j3 signoff SIGNOFF_FLAGS=--record` built both levels and signed the
+partition off (SIGNOFF PASS, 29 checks with `lock`). The top's recorded run
+failed one check, `rtl`, on a difference in cycle 0 of two registers whose
+power-up value is undefined, which the command does not judge; the same
+check passed on the same databases alone and in the release bars (run
+record). The own checks and the hand-off then ran as one make on the same
+databases, and `make -j2 release` passed the release bars on both levels:
+partition SIGNOFF PASS with 30 checks, top SIGNOFF PASS with 31 (r25, run
+record `runs/r25_release_build.rst`). Both layouts are bit for bit those of
+the earlier build r24, whose recorded top figures `runs/signoff.csv` holds
+and this build repeats exactly. `signoff/pending` is empty.
 
 - Sample assembly holds three samples: one broadcast through its frame,
   one complete sample waiting for the next frame start, one in assembly. A
@@ -39,138 +44,108 @@ frame-window` had not completed when this README was written, so release
   one zero sample and the samples then go out one frame later
   (specification, Sample assembly). With two buffers, such a front end lost
   a third of its samples for as long as it ran. The bench run `front_end`
-  now includes slip cases, and `make test-assembly` sweeps the unit over
-  beat patterns and slips of 1 to 39 cycles (2,458 runs; its bad twin runs
-  the two-buffer unit of release 1.3, where 1,507 break the rule).
+  includes slip cases, and `make test-assembly` sweeps the unit over beat
+  patterns and slips of 1 to 39 cycles (2,458 runs; its bad twin runs the
+  two-buffer unit of release 1.3, where 1,507 break the rule).
 - The register port's acknowledge and busy synchronizers have no reset, and
-  the core reset no longer clears any flop of the `reg_clk` domain, so the
-  handshake changes only at `reg_clk` edges (specification, Resets). `make
+  the core reset clears no flop of the `reg_clk` domain, so the handshake
+  changes only at `reg_clk` edges (specification, Resets). `make
   reset-crossing` checks the RTL and `make reset-crossing-netlist` the top's
   final netlist: no flop cleared by one domain's reset reaches a data input,
   clock gate enable or macro input of the other through logic alone
-  (release 1.3's RTL gives 6 violations, 1.4's none).
+  (release 1.3's register port gives 6 violations in RTL and in a
+  synthesized netlist, 1.4 none).
 - The top's cells fill 41.6% of its fixed spine and channels (42% planned,
   floorplan notes). The route stage allows five rounds of antenna repair.
 - The specification and interface state thirteen further rules that the
   design already followed (weight writer windows, symbol edges, register
   bits, `reg_clk` stopping, lock bit).
+- The proofs that release 1.2's two partition survivors change no output
+  (`make test-proofs-partition`) pass again on the current RTL and run in
+  `make tests`. Their harnesses had left the ports added in release 1.3
+  unconnected. `make reset-crossing-netlist-bad` gives the netlist form of
+  the crossing check its bad input.
 
-| Target | Specification | Release 1.4 (r24) |
+| Target | Specification | Release 1.4 (r25) |
 |---|---|---|
-| Top sign-off | SIGNOFF PASS | PASS, 30 checks with `lock`, DRC and LVS clean ([excerpt](runs/excerpts/signoff_mar_bank.txt)) |
-| Partition sign-off | SIGNOFF PASS | PASS, 29 checks with `lock`, every recorded figure equal to 1.3's ([excerpt](runs/excerpts/signoff_mar_despreader.txt)) |
-| Core clock, top | 135 MHz | setup +0.056 ns, hold +0.046 ns (1.3: +0.014, +0.047) |
+| Top sign-off | SIGNOFF PASS | release bars PASS, 31 checks with `lock`, DRC and LVS clean ([excerpt](runs/excerpts/signoff_mar_bank.txt)); recorded run FAIL on `rtl` alone (cycle 0, above) |
+| Partition sign-off | SIGNOFF PASS | recorded run PASS, 29 checks with `lock`, DRC and LVS clean; release bars PASS, 30 checks ([excerpt](runs/excerpts/signoff_mar_despreader.txt)) |
+| Core clock, top | 135 MHz (7.407 ns), every mode and corner | setup +0.056 ns, hold +0.046 ns (1.3: +0.014, +0.047) |
 | Core clock, partition | 135 MHz | setup +0.118 ns, hold +0.047 ns |
-| Bank power over the frames | at most 149.903 mW | 136.686 mW (1.3: 135.506) |
+| Flat timing across the levels | met in both modes at both corners | top inside +0.056 ns, partitions +0.118 ns, worst hold +0.015 ns (fast, at the `fe_first` input) |
+| Bank power over the frames | at most 149.903 mW (15% under 1.2) | 136.686 mW (1.3: 135.506) |
 | Bank power over the whole run | at most 147.578 mW | 104.144 mW (1.3: 103.080) |
-| Top's own power over the frames | at most 14.214 mW | 13.060 mW (`make top-power`; 1.3: 11.879) |
-| Flat timing | met in both modes at both corners | top inside +0.056 ns, partitions +0.118 ns, worst hold +0.015 ns at the `fe_first` input |
-| Clocks | slew at most 150 ps, port registers within 0.5 ns | top 93 ps and 0.37 ns; partition 108 ps and 0.17 ns |
-| Static IR drop | at most 1.5% a level | top 0.58%, partition 0.08% |
+| Partition power | at most 40.536 mW frames, 33.731 mW whole | 30.907 mW frames, 23.136 mW whole |
+| Top's own power | at most 14.214 mW frames, 12.656 mW whole | 13.060 mW frames, 11.601 mW whole (`make top-power`; 1.3: 11.879 and 10.538) |
+| Clocks | clock-pin slew at most 150 ps (typical), port registers within 0.5 ns of the mean | top 93 ps and 0.37 ns; partition 108 ps and 0.17 ns |
+| Static IR drop | at most 1.5% a level, 3% in all | top 0.58%, partition 0.08%, 0.66% with both levels added (`make check-levels`) |
+| Cycles per sample, users tracked | at most 40, at least 16 | 40, 16 |
+| Bench runs | all pass | top 16 of 16, partition 15 of 15 on the RTL; 24 of 24 gate-level at each level |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20; partition 28 of 30 and 20 of 20 |
 | Coverage | 90% of lines and branches | top 99.4% and 94.8%; partition 99.7% and 93.0% |
-| Own checks | pass | reset crossing on the final netlist (0 violations), flat timing, flat load, abstract check (4,912 bits), resolved SDCs (12 runs), scan chains (5,014, 5,014, 5,014, 5,009 and 85 at the top), four-state 18 of 18, netlist latency, top power, `check-levels` (IR 0.66% added), bank views against sign-off (1,138 port checks within 2.9 ps), hand-off (43 files) |
-| Top cells of its own | 24,000 planned | 25,089 synthesized; 41.6% of the fixed spine and channels |
+| Loop latency without contention | at most 16 cycles | 11 on the RTL and on the final netlists (`make test-latency`, `make latency-netlist`) |
+| Scan chains | every flop on a chain, flushed | partition 940, 940, 940, 939; top 5,014, 5,014, 5,014, 5,009, 85 |
+| Own checks | pass | reset crossing on the final netlist (0 violations), flat timing, flat load, abstract check (4,912 bits within 10 ps), bank views against sign-off (1,138 port checks within 2.9 ps), resolved SDCs (12 runs), scan chains flushed, four-state 18 of 18, netlist latency, `check-levels`, top power, frame window, power tables, hand-off (43 files) |
+| Cells | partition 32,000, top 24,000 planned | partition 28,572, top 25,089 synthesized |
+| Outlines | fixed at RTL freeze | partition 923.04 x 1379.70 um, top 2372.64 x 2797.20 um |
 
-**Release 1.3** is the commit 22de47a: release 1.2's function, ports,
+Every figure in the table is from the release build r25, its sign-off and
+release runs and its own checks, except what the `make test-*` targets give, which run in CI on every
+commit. Power by unit, clock gating, SRAM accesses and clock tree is in
+`doc/power/` (r25 tables) and the specification, section Power.
+
+**Release 1.3** is the commit 22de47a (r23): release 1.2's function, ports,
 outlines and targets, built from the RTL at both levels, with the bank's
-power over the running frames of the workload 135.506 mW against
-176.356 mW in release 1.2 (-23.2%, target at most 149.903 mW,
-15% less). In a clean clone placed beside the checkout, with an empty
-build folder, make built both levels and the sign-off command signed them
-off with `--record` and `lock` judged in every run (r23, run record
-`runs/r23_release_build.rst`). The clone took the commits that landed while
-it ran, and make reran only the stages whose inputs changed. The first
-`make -j2 signoff` stopped on a whole-run configuration of its own, so the
-rest of its recipe ran target by target and sign-off run by sign-off run.
-The release bars then passed on both levels against the figures that the
-build recorded in `runs/signoff.csv`: partition PASS (30 checks), top
-PASS (31 checks). Every
-own check passes on the same layouts. `signoff/pending` is empty.
-
-What changed since release 1.2 (commit 24b0f1d, r21):
-- The lock status change of 1.2 is in `rtl/` and `model/`; the ECO stages,
+power over the running frames of the workload 135.506 mW against 176.356 mW
+in release 1.2 (-23.2%). Against release 1.2 (commit 24b0f1d, r21) it
+brought:
+- The lock status change of 1.2 in `rtl/` and `model/`. The ECO stages,
   their configuration and patches are gone from main, and 1.2 rebuilds from
-  its own commit (below). The bench is `tb/` with `eco/tb.patch`, both
-  locked.
-- 26 new clock gates through `mar_clock_gate` on registers that load
-  rarely (25 in the partition: writer, rotator, NCO rate buffer, dump
-  scaler, weight port data, lanes, register request, sign snapshot,
-  correlator records; one on the top's symbol output entries), each on
+  its own commit (below).
+- 26 clock gates through `mar_clock_gate` on registers that load rarely
+  (25 in the partition, one on the top's symbol output entries), each on
   registers that keep their load condition, so the ports see the function
   of 1.2 cycle for cycle. The loop and lock state macros' write pins clear
-  while idle (specification, section Release 1.3). The plan was reviewed
-  before its RTL was written (design review, section Power plan review).
+  while idle (specification, section Release 1.3).
 - Clock trees built for power: buf_2 leaves and buf_8 branches in the
   partition, buf_4 leaves at the top, no dummy loads, buf_8 trunk
-  repeaters; clock nets over eight loads split by position; the top's long
-  clock net repair goes towards one side at a time.
+  repeaters; clock nets over eight loads split by position.
 - The top's ECO stage buffers SRAM outputs whose nets exceed 0.055 pF.
-- Power is judged over the frame window (specification, section Power),
-  with `power_mw` goals in both configurations, whole-run configurations
-  beside them, and own checks of the top's own power (`make top-power`),
-  the window (`make frame-window`) and tables by unit, clock gating, SRAM
-  access and clock tree (`make power-tables`, `make power-compare`).
+- Power judged over the frame window (specification, section Power), with
+  `power_mw` goals in both configurations, whole-run configurations beside
+  them, and own checks of the top's own power, the window and the tables.
 - A post-route power recovery stage was tried and left out: 0.03 mW on the
   1.2 partition, and it cost setup slack at the top (r22).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Bank power over the frames | at least 15% under 1.2 (176.356 mW), at most 149.903 mW | 135.506 mW (-23.2%) | r23 |
-| Bank power over the whole run | no higher than 1.2 (147.578 mW) | 103.080 mW (-30.2%) | r23 |
-| Partition power | no higher than 1.2 (40.536 mW frames, 33.731 mW whole) | 30.907 mW frames (-23.8%), 23.136 mW whole (-31.4%) | r23 |
-| Top's own power | no higher than 1.2 (14.214 mW frames, 12.656 mW whole) | 11.879 mW frames, 10.538 mW whole | `make top-power` in r23 |
-| Partition sign-off | SIGNOFF PASS with power goals | PASS, 29 checks with `lock`, DRC and LVS clean; release bars PASS, 30 checks ([excerpt](runs/excerpts/signoff_mar_despreader.txt)) | r23 |
-| Top sign-off | SIGNOFF PASS with power goals | PASS, 30 checks with `lock`, DRC and LVS clean; release bars PASS, 31 checks ([excerpt](runs/excerpts/signoff_mar_bank.txt)) | r23 |
-| Core clock, partition | 135 MHz (7.407 ns), every mode and corner | setup +0.118 ns, hold +0.047 ns (1.2: +0.122, +0.043) | r23 |
-| Core clock, top | 135 MHz | setup +0.014 ns, hold +0.047 ns (1.2: +0.085, +0.039) | r23 |
-| Flat timing across the levels | met in both modes at both corners | top inside +0.014 ns setup, partitions inside +0.118 ns; worst hold +0.018 ns (fast, at the top's inputs) | `make flat-timing` in r23 |
-| Partition views against flat timing | no better at any partition pin (10 ps) | 4,912 bit checks in both modes at both corners pass | `make abstract-check` in r23 |
-| Bank views against sign-off | no arc better, over 20 ps explained | 1,138 port checks, within 2.8 ps | `make bank-wrapper-check` in r23 |
-| Resolved SDCs | time the layout as the source SDCs | every endpoint equal in 12 runs | `make resolved-sdc-check` in r23 |
-| Flat load | every partition wire counted once | source and resolved sets equal at 1,609 values | `make flat-load-check` in r23 |
-| Clocks | clock-pin slew at most 150 ps (typical), port registers within 0.5 ns of the mean | partition 108 ps and 0.17 ns; top 141 ps and 0.43 ns | r23 |
-| Static IR drop | at most 1.5% a level, 3% in all | partition 0.08%, top 0.50% | r23 |
-| Cycles per sample | at most 40 | 40 | r23 bench |
-| Users tracked | at least 16 | 16 | r23 bench |
-| Bench runs | all pass | partition 15 of 15, top 16 of 16 on the RTL; 24 of 24 gate-level at each level | r23 |
-| Coverage | 90% of lines and branches | top 99.4% and 94.4%; partition 99.7% and 93.0% (21 unreachable hold arms of gated registers) | r23 |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20; partition 28 of 30 and 20 of 20 | r23 |
-| Loop latency without contention | at most 16 cycles | 11 on the RTL and on the final netlists | `make test-latency`, `make latency-netlist` in r23 |
-| Scan chains | every flop on a chain, flushed | partition 940, 940, 940, 939; top 4,949, 4,949, 4,949, 4,944, 87 | `make scan-shift-*` in r23 |
-| Four-state reset | no control output unknown after reset | 18 of 18 | `make fourstate` in r23 |
-| Partition cells | 32,000 planned | 28,572 synthesized | r23 |
-| Top cells of its own | 24,000 planned | 24,575 synthesized | r23 |
-| Outlines | fixed at RTL freeze | partition 923.04 x 1379.70 um, top 2372.64 x 2797.20 um | r23 |
-
-Every figure in the table is from the release build r23, its sign-off runs
-recorded in `runs/signoff.csv` and its own checks, except what the `make
-test-*` targets give, which run in CI on every commit. Power by unit, clock
-gating, SRAM accesses and the clock tree of both releases are in
-`doc/power/` and the specification, section Power.
-
 Open items:
-- Mutants: the partition's weight wrapper `read` stuck at 1 (proved
-  unobservable by `make test-proofs`) and `pending_error[6]` stuck at 0,
-  which the bench does not observe; at the top `second_due` stuck at 1
-  (proved by `make test-proofs`) and `u_desp_sw.u_update.request_write`
-  without its reset, which sits in a gated block read only after a register
-  beat has loaded it. With `--seed 2` the top catches 20 of 30, against 22
-  of 30 for the 1.2 RTL, so that draw fails the bar on both releases; the
-  survivors are listed in the run record. The testbench is locked, so no
-  test was added for them.
-- `make test-proofs-partition`: the k-induction proofs of release 1.2's two
-  partition survivors fail on the 1.3 RTL, whose new gated registers their
-  invariants do not cover. Those two mutants are not in 1.3's default draw.
-- Branch coverage fell from 98.4% to 93.0% in the partition and from 97.7%
-  to 94.4% at the top: a gated register keeps its load condition, whose
-  hold arm never runs.
-- The top's setup slack is +0.014 ns, its clock slew 141 ps of 150, and
-  its port registers 0.43 ns of 0.5 from the mean, closer to the limits
-  than in 1.2 (+0.085 ns, 121 ps).
+- The sign-off command's `rtl` check failed once in four runs on the same
+  top netlist and RTL: in the recorded run of r25 it read the RTL a second
+  time with full optimization, which folds the symbol buffer's write data
+  bits 30 and 29 (constant zeros, no reset) into constants, and reported
+  their random power-up values as differences in cycle 0. The release bars
+  passed it, so no item is pending; a later recorded run can meet it again.
+- Mutants of the default draw: the partition's weight wrapper `read` stuck
+  at 1 (proved unobservable by `make test-proofs`) and `pending_error[6]`
+  stuck at 0, which the bench does not observe; at the top `second_due`
+  stuck at 1 (proved by `make test-proofs`) and
+  `u_desp_sw.u_update.request_write` without its reset, which sits in a
+  gated block read only after a register beat has loaded it. With `--seed
+  2` the top catches 20 of 30 (1.3 the same, 1.2 22), so that draw fails
+  the bar; the partition catches 27 of 30 and 17 of 20. No test was written
+  for these survivors.
+- Hold at the `fe_first` input is +0.015 ns flat at the fast corner, the
+  thinnest margin of the top.
+- One net of the top needs the route stage's fifth antenna round (in r24
+  and r25 alike), and the cause of the four rounds without effect was not
+  traced. The stricter antenna deck of the kit's closing notes finds one
+  net at a ratio of 201.0 against 200 (220 may stand).
+- The project's bench sends zero samples in `front_end` and cannot see the
+  order of the samples; only `make test-assembly` checks it.
+- Branch coverage is 93.0% in the partition and 94.8% at the top: a gated
+  register keeps its load condition, whose hold arm never runs.
 - Older items stand: 20 points of the top's RTL comparison rest on random
-  runs, the stricter antenna deck was not run on the 1.3 layouts, ties up
-  to 96 um from a pin, the die larger than the plan, weak beam shaping.
+  runs, ties up to 96 um from a pin, the die larger than the plan, weak beam
+  shaping.
 
 ## Layout of the repository
 
@@ -231,10 +206,11 @@ run) and `make power-tables` (power by unit, clock gating, SRAM accesses and
 clock tree). Each own check has a `-bad` twin that must fail. `make -j2
 signoff` builds the top while the partition is signed off.
 
-`make release` runs the sign-off command with its release bars on both
-levels. It compares every figure with `runs/signoff.csv`, so it follows a
-`make signoff SIGNOFF_FLAGS=--record` on the same databases. `make handoff`
-copies the hand-off views of release 1.3 into `build/handoff`: each level's
+`make -j2 release` runs the sign-off command with its release bars on both
+levels side by side. It compares every figure with `runs/signoff.csv`, so it
+follows a `make signoff SIGNOFF_FLAGS=--record` on the same databases. `make
+handoff` copies the hand-off views into `build/handoff` (the top's files of
+release 1.4, the partition's of release 1.3, whose layout 1.4 keeps): each level's
 GDS, netlist and SPEF (slow, typ, fast), the partition's LEF and Liberty,
 the bank's own LEF and Liberty in `func` and `shift` at each corner with the
 reference arrivals of its clocks (`make bank-views`), for each level and mode
@@ -242,8 +218,7 @@ the source SDC and one resolved SDC a corner (`make resolved-sdc`), and
 `manifest.txt` with the release and SHA-256 of each file. Other targets:
 `make final-despreader`, `make final-bank`, `make pictures`, `make
 port-shares`, `make abstract-ports`, `make power-macro-counts` (SRAM reads
-and writes of the workload from a monitor bound into the wrappers), and
-`make test-proofs-partition` (listed under Open items). The integration
+and writes of the workload from a monitor bound into the wrappers). The integration
 notes (`doc/integration.rst`) describe what chip integration needs, and
 which SDC it reads.
 
