@@ -489,7 +489,10 @@ Where requests meet
      - as in the design specification, with sticky bits in ``STATUS``.
    * - register request while the core is in reset
      - no acknowledge until the core leaves reset, then the access is
-       performed.
+       performed. An access that the core acknowledged just before the
+       reset can still be acknowledged in the first two ``reg_clk`` edges
+       of the reset, and a read then returns the value read before the
+       reset.
    * - register request during or after a register port reset
      - no request is taken until the core's access in flight has finished,
        and its answer is discarded.

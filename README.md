@@ -42,8 +42,7 @@ and this build repeats exactly. `signoff/pending` is empty.
   front end that sends one sample every 40 cycles, at any phase and with its
   beats anywhere in its period, never overruns, so a later phase slip costs
   one zero sample and the samples then go out one frame later
-  (specification, Sample assembly). With two buffers, such a front end lost
-  a third of its samples for as long as it ran. The bench run `front_end`
+  (specification, Sample assembly). The bench run `front_end`
   includes slip cases, and `make test-assembly` sweeps the unit over beat
   patterns and slips of 1 to 39 cycles (2,458 runs; its bad twin runs the
   two-buffer unit of release 1.3, where 1,507 break the rule).
