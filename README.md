@@ -135,8 +135,12 @@ Open items:
 - Hold at the `fe_first` input is +0.015 ns flat at the fast corner, the
   thinnest margin of the top.
 - One net of the top needs the route stage's fifth antenna round (in r24
-  and r25 alike), and the cause of the four rounds without effect was not
-  traced. The stricter antenna deck of the kit's closing notes finds one
+  and r25 alike). Read on r25's routed database: the gate that violates is
+  the buffer `fanout8471` on `dump_beat[91]`, in the spine above the loop
+  macros, where cells fill 83% of the 40 um square around it. The repairs
+  of rounds 2, 3 and 4 each place a diode 68 to 76 um above it, and its
+  cumulative Metal4 ratio stays at 726.68 against 200 in rounds 3 to 5. The
+  fifth diode lands 79 um below it and clears it. No fix was tried. The stricter antenna deck of the kit's closing notes finds one
   net at a ratio of 201.0 against 200 (220 may stand).
 - The project's bench sends zero samples in `front_end` and cannot see the
   order of the samples; only `make test-assembly` checks it.
