@@ -840,6 +840,7 @@ module mar_bank_tb;
   endtask
 
   `include "mar_bank_tb_tests.svh"
+  `include "mar_bank_tb_bank_checks.svh"
 
   // RUN SELECTION
   initial begin

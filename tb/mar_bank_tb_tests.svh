@@ -222,6 +222,7 @@
         error($sformatf("user %0d: %0d symbols in %0d frames (design: dump)", user, received_count[user], RACE_FRAMES));
       else if (!RACE_USERS[user] && received_count[user] != 0)
         error($sformatf("user %0d is disabled and sent %0d symbols (interface: user registers)", user, received_count[user]));
+    rate_register_meet();
   endtask
 
   // CORE RESET
@@ -308,6 +309,7 @@
     reg_check(ADDRESS_LOOP_GAINS, 32'h0A0B_0C0D, "interface: register map");
     repeat (100)
       @(posedge clk);
+    core_release_edge();
   endtask
 
   // REGISTER PORT RESET
