@@ -841,6 +841,7 @@ module mar_bank_tb;
 
   `include "mar_bank_tb_tests.svh"
   `include "mar_bank_tb_bank_checks.svh"
+  `include "mar_bank_tb_update_checks.svh"
 
   // RUN SELECTION
   initial begin

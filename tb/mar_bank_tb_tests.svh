@@ -99,6 +99,7 @@
     repeat (20)
       @(posedge clk);
     run_whole_case("dump_limits", 85);
+    test_dump_limits_and_step();
   endtask
 
   // WEIGHT RACE
