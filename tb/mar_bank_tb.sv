@@ -842,6 +842,7 @@ module mar_bank_tb;
   `include "mar_bank_tb_tests.svh"
   `include "mar_bank_tb_bank_checks.svh"
   `include "mar_bank_tb_update_checks.svh"
+  `include "mar_bank_tb_frame_checks.svh"
 
   // RUN SELECTION
   initial begin
@@ -875,6 +876,7 @@ module mar_bank_tb;
       "front_end": begin
         test_front_end();
         test_front_end_slip();
+        test_frame_checks();
       end
       "registers": test_registers();
       "register_race": test_register_race();
