@@ -93,6 +93,15 @@ release runs and its own checks, except what the `make test-*` targets give, whi
 commit. Power by unit, clock gating, SRAM accesses and clock tree is in
 `doc/power/` (r25 tables) and the specification, section Power.
 
+After release 1.4, main adds bench checks to four runs (`weight_race`,
+`core_reset`, `saturation`, `front_end`) for survivors of the mutant
+check's second draw, with the RTL and the layouts unchanged (commit
+16c3f27, run record `runs/r26_bench_survivors.rst`). On that commit the
+top's bench passes 16 of 16 runs on the RTL and 24 of 24 on its netlists,
+the twelve RTL runs take 25.1 s together, coverage is 99.4% of lines and
+94.8% of branches, and the default draw stays at 30 of 30 and 18 of 20.
+The partition's default draw rises to 29 of 30 and 20 of 20.
+
 **Release 1.3** is the commit 22de47a (r23): release 1.2's function, ports,
 outlines and targets, built from the RTL at both levels, with the bank's
 power over the running frames of the workload 135.506 mW against 176.356 mW
@@ -123,15 +132,17 @@ Open items:
   bits 30 and 29 (constant zeros, no reset) into constants, and reported
   their random power-up values as differences in cycle 0. The release bars
   passed it, so no item is pending; a later recorded run can meet it again.
-- Mutants of the default draw: the partition's weight wrapper `read` stuck
-  at 1 (proved unobservable by `make test-proofs`) and `pending_error[6]`
-  stuck at 0, which the bench does not observe; at the top `second_due`
-  stuck at 1 (proved by `make test-proofs`) and
-  `u_desp_sw.u_update.request_write` without its reset, which sits in a
-  gated block read only after a register beat has loaded it. With `--seed
-  2` the top catches 20 of 30 (1.3 the same, 1.2 22), so that draw fails
-  the bar; the partition catches 27 of 30 and 17 of 20. No test was written
-  for these survivors.
+- Mutants: the top's survivors of the default draw are `second_due` stuck
+  at 1 (proved by `make test-proofs`) and `u_desp_sw.u_update.request_write`
+  without its reset, whose value is used only after a register beat has
+  loaded it; the partition's one survivor, its weight wrapper's `read`
+  stuck at 1, is proved by `make test-proofs`. With `--seed 2` the top
+  catches 23 of 30 and 17 of 20, so that draw fails its bar of 26; the
+  partition catches 28 of 30 and 18 of 20. Run record r26 gives each
+  survivor and why no check at the ports sees it (queues that never hold
+  two dumps with four users a partition, hold arms that only a clock
+  gate's test pin reaches, reads that no output uses). None of these was
+  proved.
 - Hold at the `fe_first` input is +0.015 ns flat at the fast corner, the
   thinnest margin of the top.
 - One net of the top needs the route stage's fifth antenna round (in r24
@@ -142,8 +153,9 @@ Open items:
   cumulative Metal4 ratio stays at 726.68 against 200 in rounds 3 to 5. The
   fifth diode lands 79 um below it and clears it. No fix was tried. The stricter antenna deck of the kit's closing notes finds one
   net at a ratio of 201.0 against 200 (220 may stand).
-- The project's bench sends zero samples in `front_end` and cannot see the
-  order of the samples; only `make test-assembly` checks it.
+- The slip cases of the bench run `front_end` send zero samples. Its
+  random-sample checks were not tried against a fault of sample order, so
+  only `make test-assembly` is known to check the order.
 - Branch coverage is 93.0% in the partition and 94.8% at the top: a gated
   register keeps its load condition, whose hold arm never runs.
 - Older items stand: 20 points of the top's RTL comparison rest on random
