@@ -140,9 +140,18 @@ below).
    * - top, ``coverage``
      - 99.4% lines, 94.8% branches
      - 99.431% lines, 94.803% branches (PASS)
+   * - partition, ``bench``
+     - 15 of 15
+     - 15 of 15 (PASS)
+   * - partition, ``gatesim``
+     - 24 of 24
+     - 24 of 24 on the synthesized and final netlists (PASS)
+   * - partition, ``coverage``
+     - 99.7% lines, 93.0% branches
+     - 99.739% lines, 93.041% branches (PASS)
    * - twelve RTL runs together
      - 22.7 s
-     - 25.1 s (limit 40 s)
+     - 25.1 s at the top, 25.4 s in the partition (limit 40 s)
 
 The extra 2.4 s come from ``front_end`` (simulated time 339 us to 512 us),
 ``saturation`` (788 us to 922 us) and ``weight_race``.

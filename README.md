@@ -100,7 +100,9 @@ check's second draw, with the RTL and the layouts unchanged (commit
 top's bench passes 16 of 16 runs on the RTL and 24 of 24 on its netlists,
 the twelve RTL runs take 25.1 s together, coverage is 99.4% of lines and
 94.8% of branches, and the default draw stays at 30 of 30 and 18 of 20.
-The partition's default draw rises to 29 of 30 and 20 of 20.
+The partition passes 15 of 15 runs on the RTL and 24 of 24 on its
+netlists, with coverage of 99.7% and 93.0%, and its default draw rises to
+29 of 30 and 20 of 20.
 
 **Release 1.3** is the commit 22de47a (r23): release 1.2's function, ports,
 outlines and targets, built from the RTL at both levels, with the bank's
