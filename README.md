@@ -153,8 +153,9 @@ Open items:
   macros, where cells fill 83% of the 40 um square around it. The repairs
   of rounds 2, 3 and 4 each place a diode 68 to 76 um above it, and its
   cumulative Metal4 ratio stays at 726.68 against 200 in rounds 3 to 5. The
-  fifth diode lands 79 um below it and clears it. No fix was tried. The stricter antenna deck of the kit's closing notes finds one
-  net at a ratio of 201.0 against 200 (220 may stand).
+  fifth diode lands 79 um below it and clears it. No fix was tried. The
+  stricter antenna deck of the kit's closing notes finds one net at a
+  ratio of 201.0 against 200 (220 may stand).
 - The slip cases of the bench run `front_end` send zero samples. Its
   random-sample checks were not tried against a fault of sample order, so
   only `make test-assembly` is known to check the order.
